@@ -1,0 +1,18 @@
+module sync_cell (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  // no reset, so a request keeps being followed while its domain is in reset
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    second_stage <= first_stage;
+  end
+
+  assign q = second_stage;
+
+endmodule
