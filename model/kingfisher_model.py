@@ -1,0 +1,337 @@
+#!/usr/bin/env python3
+import re
+import sys
+from pathlib import Path
+
+PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "kfb_pkg.sv"
+
+SCREEN_MAX = 4095
+TILE_SHIFT = 6
+SLICES = 8
+STATE_MASK = 0xFFFF
+COUNTER_MASK = 0xFFFFFFFF
+
+STATE_CHANGE_BIT = 116
+FLUSH_BIT = 117
+SCISSOR_BIT = 118
+
+KIND_PAIR = 0
+KIND_WINDOW = 1
+
+WHOLE_SCREEN = (0, 0, SCREEN_MAX, SCREEN_MAX)
+
+COUNTER_NAMES = (
+    ["ACCEPTED"]
+    + [f"PAIRS{port}" for port in range(SLICES)]
+    + ["CLOSE_FULL", "CLOSE_FLUSH", "CLOSE_STATE"]
+)
+
+
+def window_depth(package=PACKAGE):
+    text = Path(package).read_text()
+    match = re.search(r"^\s*parameter\s+int\s+WINDOW_DEPTH\s*=\s*(\d+)\s*;", text, re.MULTILINE)
+    if match is None:
+        raise SystemExit(f"WINDOW_DEPTH not found in {package}")
+    return int(match.group(1))
+
+
+# record fields
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def bit(value, position):
+    return (value >> position) & 1
+
+
+def primitive(vertices, pointer=0, forwarded=0, state_change=False, flush=False):
+    value = 0
+    for index, (x, y) in enumerate(vertices):
+        value |= (x & 0xFFFF) << (32 * index)
+        value |= (y & 0xFFFF) << (32 * index + 16)
+    value |= (pointer & 0xFFFFF) << 96
+    value |= int(state_change) << STATE_CHANGE_BIT
+    value |= int(flush) << FLUSH_BIT
+    value |= (forwarded & 0x1FF) << 119
+    return value
+
+
+def scissor_record(xmin, ymin, xmax, ymax, state_change=False, flush=False, unused=0, forwarded=0):
+    value = 0
+    for index, pixel in enumerate((xmin, ymin, xmax, ymax)):
+        value |= (pixel & 0xFFFF) << (16 * index)
+    value |= (unused & ((1 << 52) - 1)) << 64
+    value |= int(state_change) << STATE_CHANGE_BIT
+    value |= int(flush) << FLUSH_BIT
+    value |= 1 << SCISSOR_BIT
+    value |= (forwarded & 0x1FF) << 119
+    return value
+
+
+def forwarded_bits(prim):
+    low = prim & ((1 << 116) - 1)
+    high = (prim >> 119) & 0x1FF
+    return low | (high << 116)
+
+
+def pair_record(prim, tx, ty, tile_end):
+    return forwarded_bits(prim) | (int(tile_end) << 125) | (KIND_PAIR << 126) | (tx << 128) | (ty << 134)
+
+
+def window_record(state):
+    return (state & STATE_MASK) | (KIND_WINDOW << 126)
+
+
+# box unit
+
+def clip_scissor(prim):
+    xmin, ymin, xmax, ymax = (signed16(prim >> (16 * index)) for index in range(4))
+    xmin = max(xmin, 0)
+    ymin = max(ymin, 0)
+    xmax = min(xmax, SCREEN_MAX)
+    ymax = min(ymax, SCREEN_MAX)
+    if xmin > xmax or ymin > ymax:
+        return None
+    return (xmin, ymin, xmax, ymax)
+
+
+def tile_box(prim, scissor):
+    if scissor is None:
+        return None
+    xs = [signed16(prim >> low) for low in (0, 32, 64)]
+    ys = [signed16(prim >> low) for low in (16, 48, 80)]
+    sxmin, symin, sxmax, symax = scissor
+
+    # python's >> on a negative int is the arithmetic shift
+    cx0 = max(min(xs) >> 2, sxmin)
+    cx1 = min(max(xs) >> 2, sxmax)
+    cy0 = max(min(ys) >> 2, symin)
+    cy1 = min(max(ys) >> 2, symax)
+    if cx0 > cx1 or cy0 > cy1:
+        return None
+    return (cx0 >> TILE_SHIFT, cy0 >> TILE_SHIFT, cx1 >> TILE_SHIFT, cy1 >> TILE_SHIFT)
+
+
+def owner(tx, ty):
+    return (tx & 3) | ((ty & 1) << 2)
+
+
+def slice_tiles(box, index):
+    if box is None:
+        return []
+    tx0, ty0, tx1, ty1 = box
+    return [
+        (tx, ty)
+        for ty in range(ty0, ty1 + 1)
+        if (ty & 1) == (index >> 2)
+        for tx in range(tx0, tx1 + 1)
+        if (tx & 3) == (index & 3)
+    ]
+
+
+# slices and windows
+
+class Slice:
+    def __init__(self, index, depth):
+        self.index = index
+        self.depth = depth
+        self.state = 0
+        self.entries = []
+        self.window_state = 0
+        self.records = []
+
+    def close(self):
+        if not self.entries:
+            return False
+
+        runs = {}
+        for prim, tiles in self.entries:
+            for tile in tiles:
+                runs.setdefault(tile, []).append(prim)
+
+        self.records.append(window_record(self.window_state))
+        for tx, ty in sorted(runs, key=lambda tile: (tile[1], tile[0])):
+            run = runs[(tx, ty)]
+            for position, prim in enumerate(run):
+                self.records.append(pair_record(prim, tx, ty, position == len(run) - 1))
+
+        self.entries = []
+        return True
+
+    def step(self, prim, box):
+        closes = []
+
+        if bit(prim, STATE_CHANGE_BIT):
+            self.state = (self.state + 1) & STATE_MASK
+            if self.close():
+                closes.append("CLOSE_STATE")
+
+        tiles = slice_tiles(box, self.index)
+        if tiles:
+            if not self.entries:
+                self.window_state = self.state
+            self.entries.append((prim, tiles))
+            if len(self.entries) == self.depth:
+                self.close()
+                closes.append("CLOSE_FULL")
+
+        if bit(prim, FLUSH_BIT) and self.close():
+            closes.append("CLOSE_FLUSH")
+
+        return closes
+
+
+class Binner:
+    def __init__(self, depth):
+        self.scissor = WHOLE_SCREEN
+        self.slices = [Slice(index, depth) for index in range(SLICES)]
+        self.counts = dict.fromkeys(COUNTER_NAMES, 0)
+
+    def send(self, prim):
+        self.counts["ACCEPTED"] += 1
+
+        # the new scissor applies from the next record on
+        if bit(prim, SCISSOR_BIT):
+            box = None
+            self.scissor = clip_scissor(prim)
+        else:
+            box = tile_box(prim, self.scissor)
+
+        for slice_ in self.slices:
+            for cause in slice_.step(prim, box):
+                self.counts[cause] += 1
+
+    def ports(self):
+        return [list(slice_.records) for slice_ in self.slices]
+
+    def counters(self):
+        counts = dict(self.counts)
+        for port, slice_ in enumerate(self.slices):
+            counts[f"PAIRS{port}"] = sum(1 for record in slice_.records if record_kind(record) == KIND_PAIR)
+        return [counts[name] & COUNTER_MASK for name in COUNTER_NAMES]
+
+
+def record_kind(record):
+    return (record >> 126) & 3
+
+
+def run(prims, depth):
+    binner = Binner(depth)
+    for prim in prims:
+        binner.send(prim)
+    return binner.ports(), binner.counters()
+
+
+# self-test on hand-worked values
+
+def self_test():
+    failures = []
+
+    def expect(name, got, want):
+        if got != want:
+            failures.append(f"{name}: got {got!r}, expected {want!r}")
+
+    def hex35(value):
+        return f"{value:035x}"
+
+    # box computation
+    expect("box in tile 0", tile_box(primitive([(-5, 3), (10, 9), (1, 1)]), WHOLE_SCREEN), (0, 0, 0, 0))
+    expect("box past the left edge", tile_box(primitive([(-400, 8), (-4, 8), (-4, 8)]), WHOLE_SCREEN), None)
+    expect("box at quarter pixel -1", tile_box(primitive([(-3, 8), (-1, 8), (-2, 8)]), WHOLE_SCREEN), None)
+    expect("box at pixel -1 and 0", tile_box(primitive([(-4, 8), (3, 8), (0, 8)]), WHOLE_SCREEN), (0, 0, 0, 0))
+    expect("box at pixel 4095", tile_box(primitive([(16380, 16383)] * 3), WHOLE_SCREEN), (63, 63, 63, 63))
+    expect("box at pixel 4096", tile_box(primitive([(16384, 100)] * 3), WHOLE_SCREEN), None)
+    expect("box of extreme vertices",
+           tile_box(primitive([(-32768, -32768), (32767, 32767), (0, 0)]), WHOLE_SCREEN), (0, 0, 63, 63))
+    expect("box of 64 to 127 pixels",
+           tile_box(primitive([(256, 0), (511, 0), (300, 1023)]), WHOLE_SCREEN), (1, 0, 1, 3))
+    expect("box under empty scissor", tile_box(primitive([(0, 0)] * 3), None), None)
+    expect("box clamped to scissor",
+           tile_box(primitive([(0, 0), (16383, 16383), (0, 16383)]), (100, 200, 300, 400)), (1, 3, 4, 6))
+
+    # scissor records
+    expect("scissor past both edges", clip_scissor(scissor_record(-100, -1, 5000, 4096)), WHOLE_SCREEN)
+    expect("scissor of extreme values", clip_scissor(scissor_record(-32768, -32768, 32767, 32767)), WHOLE_SCREEN)
+    expect("scissor with min above max", clip_scissor(scissor_record(100, 0, 50, 4095)), None)
+    expect("scissor right of the screen", clip_scissor(scissor_record(5000, 0, 6000, 4095)), None)
+    expect("scissor above the screen", clip_scissor(scissor_record(0, -300, 4095, -1)), None)
+    expect("scissor of one pixel", clip_scissor(scissor_record(4095, 0, 4095, 0)), (4095, 0, 4095, 0))
+
+    # slice ownership
+    expect("owner of (5,3)", owner(5, 3), 5)
+    expect("owner of (60,62)", owner(60, 62), 0)
+    expect("tiles of slice 0 in (0..4, 0..1)", slice_tiles((0, 0, 4, 1), 0), [(0, 0), (4, 0)])
+    expect("tiles of slice 6 in (0..4, 0..1)", slice_tiles((0, 0, 4, 1), 6), [(2, 1)])
+    expect("tiles of slice 3 in (0..2, 0..1)", slice_tiles((0, 0, 2, 1), 3), [])
+
+    # record encoding
+    prim_a = primitive([(8, 8), (40, 8), (8, 40)], pointer=0x00ABC)
+    expect("primitive encoding", f"{prim_a:032x}", "00000abc" "00280008" "00080028" "00080008")
+    expect("pair record", hex35(pair_record(prim_a, 0, 0, True)), "000" "20000abc" "00280008" "00080028" "00080008")
+    prim_flags = primitive([(0, 0)] * 3, pointer=0xFFFFF, forwarded=0x1FF, state_change=True, flush=True)
+    expect("forwarded flag positions", hex35(pair_record(prim_flags, 63, 63, False)),
+           "fff" "1fffffff" "00000000" "00000000" "00000000")
+    expect("window record", hex35(window_record(0x1234)), "000" "40000000" "00000000" "00000000" "00001234")
+
+    # state A and state B windows that would otherwise look alike
+    prim_b = primitive([(1024, 8), (1040, 8), (1024, 24)], pointer=0x00DEF, state_change=True)
+    empty_flush = primitive([(-400, -400)] * 3, flush=True)
+    ports, counters = run([prim_a, prim_b, empty_flush], 56)
+    expect("state windows port 0", [hex35(record) for record in ports[0]], [
+        "000" "40000000" "00000000" "00000000" "00000000",
+        "000" "20000abc" "00280008" "00080028" "00080008",
+        "000" "40000000" "00000000" "00000000" "00000001",
+        "004" "20000def" "00180400" "00080410" "00080400",
+    ])
+    expect("state windows other ports", [len(records) for records in ports[1:]], [0] * 7)
+    expect("state windows counters", counters, [3, 2, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1])
+
+    # window rules at depth 2
+    tile_0 = primitive([(8, 8)] * 3, pointer=1)
+    tile_4 = primitive([(1032, 8)] * 3, pointer=2, flush=True)
+    tile_0_again = primitive([(8, 8)] * 3, pointer=3)
+    tile_8 = primitive([(2056, 8)] * 3, pointer=4, state_change=True, flush=True)
+    stream = [
+        tile_0,
+        tile_4,
+        empty_flush,
+        primitive([(-400, -400)] * 3, state_change=True),
+        tile_0_again,
+        tile_8,
+        scissor_record(0, 0, 4095, 4095, flush=True),
+    ]
+    ports, counters = run(stream, 2)
+    expect("window rules port 0", [hex35(record) for record in ports[0]], [
+        "000" "40000000" "00000000" "00000000" "00000000",
+        "000" "20000001" "00080008" "00080008" "00080008",
+        "004" "20000002" "00080408" "00080408" "00080408",
+        "000" "40000000" "00000000" "00000000" "00000001",
+        "000" "20000003" "00080008" "00080008" "00080008",
+        "000" "40000000" "00000000" "00000000" "00000002",
+        "008" "20000004" "00080808" "00080808" "00080808",
+    ])
+    expect("window rules counters", counters, [7, 4, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1])
+
+    # tile order and tile_end across entries
+    wide = primitive([(0, 0), (1279, 0), (0, 1023)], pointer=5)
+    narrow = primitive([(1100, 100)] * 3, pointer=6, flush=True)
+    ports, counters = run([wide, narrow], 56)
+    expect("raster order port 0", [(record >> 128, (record >> 125) & 1, (record >> 96) & 0xFFFFF)
+                                   for record in ports[0][1:]],
+           [(0x000, 1, 5), (0x004, 0, 5), (0x004, 1, 6), (0x080, 1, 5), (0x084, 1, 5)])
+    expect("raster order port 4", [record >> 128 for record in ports[4][1:]], [0x040, 0x044, 0x0C0, 0x0C4])
+    expect("raster order counters", counters, [2, 5, 2, 2, 2, 4, 2, 2, 2, 0, 8, 0])
+
+    for failure in failures:
+        print(f"FAIL {failure}")
+    print(f"self-test: {'FAILED' if failures else 'passed'}")
+    return not failures
+
+
+if __name__ == "__main__":
+    if sys.argv[1:] == ["--self-test"]:
+        sys.exit(0 if self_test() else 1)
+    print(f"usage: {sys.argv[0]} --self-test", file=sys.stderr)
+    sys.exit(2)
