@@ -1,0 +1,86 @@
+create_clock -name core_clk -period 1176 [get_ports core_clk]
+create_clock -name hclk -period 2500 [get_ports hclk]
+
+# the layout flow may set ::scan_en_free to 1, so that repair sees the shift paths too
+if {!([info exists ::scan_en_free] && $::scan_en_free)} {
+    # functional mode: scan_en is low, so the scan muxes pass D and the clock gates follow their enables
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# margins
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ahb_outside [at_mean_arrival hclk]
+
+# west edge: primitives in, credits out
+set west_inputs [get_ports {prim_valid prim_data[*]}]
+set_input_delay {*}$core_outside -max 470 $west_inputs
+set_input_delay {*}$core_outside -min 0 $west_inputs
+set_output_delay {*}$core_outside -max 470 [get_ports prim_credit]
+set_output_delay {*}$core_outside -min 0 [get_ports prim_credit]
+
+# east edge: raster engine ports
+set east_outputs [get_ports {rast*_valid rast*_data[*]}]
+set_output_delay {*}$core_outside -max 590 $east_outputs
+set_output_delay {*}$core_outside -min 0 $east_outputs
+set_input_delay {*}$core_outside -max 590 [get_ports rast*_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports rast*_ready]
+
+# north edge: AHB-Lite slave
+set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
+set ahb_outputs [get_ports {hreadyout hresp hrdata[*]}]
+set_input_delay {*}$ahb_outside -max 1100 $ahb_inputs
+set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
+set_output_delay {*}$ahb_outside -max 1100 $ahb_outputs
+set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
+
+# south edge: scan, chain 35 on hclk and the others on core_clk
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+    lappend core_scan_in scan_in\[$chain\]
+    lappend core_scan_out scan_out\[$chain\]
+}
+set core_scan_delay [expr {0.4 * [get_property [get_clocks core_clk] period]}]
+set_input_delay {*}$core_outside -max $core_scan_delay [get_ports [concat scan_en $core_scan_in]]
+set_input_delay {*}$core_outside -min 0 [get_ports [concat scan_en $core_scan_in]]
+set_output_delay {*}$core_outside -max $core_scan_delay [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
+set ahb_scan_delay [expr {0.4 * [get_property [get_clocks hclk] period]}]
+set_input_delay {*}$ahb_outside -max $ahb_scan_delay [get_ports {scan_in[35]}]
+set_input_delay {*}$ahb_outside -min 0 [get_ports {scan_in[35]}]
+set_input_delay {*}$ahb_outside -max $ahb_scan_delay -add_delay [get_ports scan_en]
+set_input_delay {*}$ahb_outside -min 0 -add_delay [get_ports scan_en]
+set_output_delay {*}$ahb_outside -max $ahb_scan_delay [get_ports {scan_out[35]}]
+set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[35]}]
+
+# core_rst_n may change at any time and feeds only the first stage of its synchronizer, so it gets a bound of one functional core period
+set_max_delay -ignore_clock_latency 1176 -from [get_ports core_rst_n]
+# no hold check on the asynchronous reset pin
+set_false_path -hold -from [get_ports core_rst_n]
+
+# AHB requests reach the core as synchronized toggles, and snapshots return as held data qualified by a synchronized acknowledge, so each direction gets a bound of one functional core period
+set_max_delay -ignore_clock_latency 1176 -from [get_clocks hclk] -to [get_clocks core_clk]
+# no hold check from hclk to core_clk, because the clocks are asynchronous
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+# bound from core_clk to hclk, as above
+set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks hclk]
+# no hold check from core_clk to hclk, because the clocks are asynchronous
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

@@ -1,0 +1,40 @@
+include = "signoff/bin_slice.limits.toml"
+design = "designs/bin_slice.json"
+
+[files]
+synth = "build/synth/bin_slice/bin_slice.v"
+def = "build/bin_slice/6_final.def"
+gds = "build/bin_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bin_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bin_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first global placement"
+
+[[timing.port]]
+name = ["rst_n", "slice_id", "bcast_valid", "bcast_prim", "bcast_box", "bcast_flags", "window_free", "out_valid", "out_data", "out_credit"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = ["scan_en", "scan_in", "scan_out"]
+input_pct = [0, 75]
+output_pct = [0, 75]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
