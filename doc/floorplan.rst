@@ -1,0 +1,465 @@
+Floorplan
+=========
+
+Kingfisher-BIN is laid out at two levels. The slice ``bin_slice`` is hardened
+once, with its four register file macros, and placed eight times in the top
+``kingfisher_bin`` as a block. Data enters every slice on its west edge and
+leaves on its east edge. The slices stand in two rows of four, with a spine
+between the rows that carries the broadcast and the release transport, a west
+column at the primitive input and an east column at the raster ports.
+
+Both floorplans are drawn by the layout scripts in ``flow/``. They find the
+macros, slices and ports by name patterns and compute every position from the
+outlines, so no instance is listed by hand. The values that shape them are
+kept in ``flow/settings/``, one file for each level. The ASAP7 site is
+0.054 x 0.27 um, and all figures are in um unless a unit is given.
+
+Slice outline
+-------------
+
+The slice is drawn for the south row, so its north edge faces the spine. The
+north row takes mirrored copies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 109.998 x 72.090
+   * - Core
+     - 107.838 x 69.930 (1,997 sites by 259 rows)
+   * - Margin between die and core
+     - 1.08 on every side
+   * - Utilization target
+     - 50% of the core, cells and macros together, within 5 points
+
+The outline comes from the area of the synthesized slice with its flops
+already swapped for scan flops, at half of the core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Count
+     - Area (um2)
+   * - Scan flops (``SDFHx1`` to ``SDFHx3``)
+     - 4,703
+     - 1,715
+   * - Logic, buffers and clock gates
+     - 8,563
+     - 887
+   * - Taps and end caps
+     - 1,429
+     - 42
+   * - Register file macros, 8.36 x 33.6 each
+     - 4
+     - 1,124
+   * - Total
+     -
+     - 3,767
+
+At 50% the core needs 7,535 um2. The width is set by the macro arrangement
+below: two macro pairs of 16.72 with a 9 um pin channel on each side take
+69.4, and the three logic strips beside and between them take the other
+38.4, for a core width of 107.838 (1,997 sites). The height follows from the
+area, 7,535 / 107.838 = 69.87, rounded up to 259 rows (69.930). The core of
+7,541 um2 starts at 50.0%, and the buffers of timing-driven placement take it
+to about 51%. The outline is fixed at RTL freeze, so that the final RTL drop,
+which adds about 8% of logic, reaches the 54% that the specification allows.
+
+Slice macros
+------------
+
+The four macros stand upright, 33.6 tall, on the south edge of the core, away
+from the spine. They form two back-to-back pairs. The unrotated macro has all
+210 signal pins on M4 along its west side, so the west macro of a pair is
+placed R0 and the east one MY, and each pin side faces its own channel and the
+logic beyond it, never another macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Unit
+     - Orientation
+     - Lower left
+     - Pins face
+   * - ``u_payload.u_high.u_macro``
+     - payload RAM
+     - R0
+     - 19.666, 1.104
+     - west strip (intake)
+   * - ``u_payload.u_low.u_macro``
+     - payload RAM
+     - MY
+     - 28.026, 1.104
+     - middle strip
+   * - ``u_release.u_high.u_macro``
+     - release FIFO
+     - R0
+     - 73.612, 1.104
+     - middle strip
+   * - ``u_release.u_low.u_macro``
+     - release FIFO
+     - MY
+     - 81.972, 1.104
+     - east strip (output)
+
+The payload pair is found under the payload unit (``*u_payload*``) and stands
+in the west half, centred at a quarter of the core width. The release FIFO
+pair (``*u_release*``) stands in the east half, centred at three quarters. The
+path from a payload read to a FIFO write therefore runs through the middle
+strip, between the two pin sides that face each other. The macros sit at
+y = 1.104, 0.024 above the core edge, because only a multiple of the 0.048 M4
+pitch puts their pins on the M4 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Keep-out
+     - Extent
+     - Rule
+   * - Halo
+     - 1.0 around every macro
+     - no rows, so no cells
+   * - Pin channel
+     - 9.0 in front of each pin side, from the core edge to 1.0 above the macro
+     - at most 30% cells
+
+Each macro has 210 signal pins on one 33.6 side, one on every third M4 track.
+A 9 um channel holds 187 M5 and 250 M3 tracks across it, so every pin can
+leave on its own track before it turns north. The low density in the channels
+keeps the pin access clear of cells.
+
+The logic fills three strips of 9.6, 19.2 and 9.6 beside and between the pin
+channels, and the band of 35.3 north of the macros across the whole width.
+The placer puts the intake in the west strip, the occupancy bitmap in the
+west of the north band, the range array, compare and picker in its middle and
+east, the window control in the middle strip, and the release FIFO logic and
+the output stage in the middle and east strips.
+
+Slice pins
+----------
+
+The pins lie in the northern part of the west and east edges, next to the
+spine, so that the wires of the top reach them without crossing a slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position
+   * - West
+     - ``bcast_valid``, ``bcast_prim``, ``bcast_box``, ``bcast_flags``,
+       ``slice_id``, ``rst_n``, ``window_free``, ``scan_in``
+     - M4
+     - y from 47.0 to 70.0
+   * - East
+     - ``out_valid``, ``out_data``, ``out_credit``, ``scan_out``
+     - M4
+     - y from 47.0 to 70.0
+   * - North
+     - ``core_clk``, ``scan_en``
+     - M5
+     - x from 52.0 to 58.0
+
+The side pins use M4 alone. M4 and M6 have pitches of 0.048 and 0.064 with
+tracks a quarter pitch from the origin, and no vertical position of a mirrored
+slice puts the pins of both layers on the top's tracks. At two tracks apart
+the 165 west pins take 15.8 of the 23 um band. The clock and the scan enable
+enter at the middle of the north edge, where the top's clock trunk runs along
+the spine. The scan chains run with the data, in on the west edge and out on
+the east edge.
+
+Slice routing and power
+-----------------------
+
+Signals route on M2 to M6, clocks on M4 to M6. The power grid ends on M6,
+whose straps are the supply pins of the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch of a VDD and VSS pair
+   * - M1, M2
+     - rails on the row boundaries
+     - 0.018
+     - 0.54 (one rail per 0.27 row)
+   * - M5
+     - vertical straps, offset 1.5
+     - 0.12, spacing 0.072
+     - 5.4
+   * - M6
+     - horizontal straps, offset 1.5, supply pins
+     - 0.288, spacing 0.096
+     - 5.4
+
+The rails join the M5 straps through a stack from M2, and M5 joins M6. The M5
+straps pass over the macros, and a macro grid joins them to the macros' M4
+supply stripes. Taps (``TAPCELL_ASAP7_75t_R``) stand in a checkerboard at a
+distance of 20, and at both ends of every row piece. Row pieces narrower than
+14 are removed, because they could not hold a tap.
+
+Top outline
+-----------
+
+The top is derived from the slice outline and four widths of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Width or height
+     - Reason
+   * - West column
+     - 20
+     - primitive pins, and the register file under the AHB pins
+   * - Four slice columns
+     - 4 x 109.998
+     - slice outline
+   * - Three channels between slice columns
+     - 11.97 each
+     - at most 12 by the specification
+   * - East column
+     - 25
+     - eight east output stages and the raster pins
+   * - Core width
+     - 520.992 (9,648 sites)
+     -
+   * - Two slice rows
+     - 2 x 72.090
+     - slice outline
+   * - Spine
+     - 45.06
+     - broadcast and release transport
+   * - Core height
+     - 189.270 (701 rows)
+     -
+   * - Die, with a margin of 1.08
+     - 523.152 x 191.430
+     - 2.73:1
+
+The specification asks for a rectangle of about 2.6:1. The parts give
+2.73:1, and only a wider spine could bring the ratio down, which the routing
+does not need.
+
+The spine carries about 1,010 east-west nets at the cut west of the last slice
+column: the 155-bit broadcast, the 141-bit returns of the six western slices
+with their credits, and the window releases. Across 45 it holds 937 M4 and 703
+M6 tracks, less about 12% of M6 for the power straps, so the nets fill about
+two thirds of the two layers and leave M2, M3, M5 and M7 for local wiring. The
+channels between slices carry only the wires from the spine to the slice pins
+and the scan and reset wires from the south pins. They keep no rows, and a
+placement blockage covers them.
+
+The register file (``u_regfile``) is held by a placement region to the part of
+the west column north of the spine, under the AHB pins. The other units are
+placed freely. The intake, the box unit and the event counters settle at the
+west end of the spine, next to the primitive pins, and the issue logic along
+the spine, where the broadcast starts. The east output stages (5,736 cells,
+2,087 um2) fill the east column near the spine and the east end of the spine.
+They are not held to the column, because a region that held them there
+overflowed the trial global route. The 1,128 record bits from the spine then
+fanned out along the whole height of the 25 um column.
+
+Slice placement in the top
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Row
+     - Orientation
+     - Lower left
+   * - ``u_slice0`` to ``u_slice3``
+     - south
+     - R0
+     - x 21.072, 143.040, 265.008 and 386.976, y 1.104
+   * - ``u_slice4`` to ``u_slice7``
+     - north
+     - MX
+     - the same x, y 118.254
+
+Slice N stands in column N mod 4, in the south row for N < 4 and in the north
+row otherwise. The north row is mirrored about the x axis, so every slice has
+its pins and its clock on the spine side. The placement snaps each slice onto
+the tracks of its pins (0.048 in x, and in y the mirrored M4 pins), rounding
+up, so every position is asked for one pitch lower. The channels then come
+out at 11.97 and the spine at 45.06.
+
+The abstract of the slice closes M1 to M6 over its core. The 1.08 margin
+outside the core holds only pins and is left open, so that the global router
+of the top can reach the pins at the slice edge.
+
+Top pins
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+     - Position
+   * - West
+     - ``prim_valid``, ``prim_data``, ``prim_credit``
+     - M4, M6
+     - 60 centred on the spine
+   * - East
+     - ``rast0_*`` to ``rast7_*``
+     - M4, M6
+     - in port order from south to north, one eighth of the edge each
+   * - North
+     - AHB-Lite ports, ``hclk``, ``hresetn``
+     - M5, M7
+     - above the west column, x from 1.08 to 21.08
+   * - South
+     - ``core_clk``, ``scan_en``
+     - M5, M7
+     - the middle channel, between slice columns 1 and 2
+   * - South
+     - ``core_rst_n``
+     - M5, M7
+     - below the west column
+   * - South
+     - ``scan_in`` and ``scan_out`` of chains 4s to 4s+3
+     - M5, M7
+     - the gap west of the column of slice s (the west column for column 0)
+   * - South
+     - ``scan_in[35:32]``, ``scan_out[35:32]``
+     - M5, M7
+     - below the east column
+
+South pins lie only below the columns and channels, never below a slice, so
+their wires run north in a gap without crossing a slice.
+
+Top routing and power
+---------------------
+
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power only,
+and the supply pins are on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width
+     - Pitch of a VDD and VSS pair
+     - Where
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54
+     - rows of the columns and the spine
+   * - M5
+     - vertical straps
+     - 0.12
+     - 5.4
+     - outside the slices
+   * - M6
+     - horizontal straps
+     - 0.288
+     - 5.4
+     - outside the slices
+   * - M7
+     - vertical straps
+     - 0.544, spacing 0.256
+     - 10.8
+     - whole die
+   * - M8
+     - horizontal straps
+     - 1.6, spacing 2.4
+     - 21.6
+     - whole die
+   * - M9
+     - vertical straps, supply pins
+     - 1.6, spacing 2.4
+     - 21.6
+     - whole die
+
+The M7 straps cross the M6 supply pins of every slice and join them by V6
+vias. The default via arrays from M6 to M7 and from M8 to M9 break the cut
+spacing rules, so those vias stand at a cut pitch of 0.078 and 0.114. The
+vias from M7 to M8 take 0.078 as well. Static IR drop has not been analysed
+yet.
+
+Scan flops
+----------
+
+After the power grid every ``DFFHQNx1``, ``DFFHQNx2`` and ``DFFHQNx3`` is
+replaced by the ``SDFHx1``, ``SDFHx2`` or ``SDFHx3`` of the same threshold
+voltage, at the same place and under the same name. Both cells have only an
+inverted output, so ``QN`` keeps its nets and its polarity. ``SE`` is joined to
+``scan_en``, and until the chains are stitched after placement ``SI`` is joined
+to the flop's own ``QN``. A flop that has no scan equivalent stops the stage.
+
+Flow stages
+-----------
+
+Each stage reads the database of the one before and writes its own database,
+a DEF and a report under ``build/LEVEL/``. A stage runs again only when the
+content of one of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Target
+     - Writes
+   * - Floorplan: outline, tracks, macros or slices, keep-outs, taps, pins
+     - ``flow/floorplan.tcl``
+     - ``floorplan-LEVEL``
+     - ``1_floorplan``
+   * - Power grid
+     - ``flow/pdn.tcl``
+     - ``pdn-LEVEL``
+     - ``2_pdn``
+   * - Scan flop swap
+     - ``flow/scan_swap.tcl``
+     - ``scan-LEVEL``
+     - ``3_scan``
+   * - Timing-driven global placement, repair of slew, load and setup,
+       legalization, timing and checks
+     - ``flow/place.tcl``
+     - ``place-LEVEL``
+     - ``4_place``, its netlist and ``LEVEL.png``
+   * - Abstract of the placed slice: LEF, and Liberty at the slow, typical
+       and fast corners
+     - ``flow/abstract.tcl``
+     - ``abstract-bin_slice``
+     - ``bin_slice.lef``, ``bin_slice_ss.lib``, ``bin_slice_tt.lib``,
+       ``bin_slice_ff.lib``
+   * - Floorplan and scan check of the placed design
+     - ``flow/check_floorplan.tcl``
+     - ``check-floorplan-LEVEL``
+     -
+
+The placement stage times the design at the slow corner (SS, 0.63 V, 100 C)
+with the functional constraints, placement parasitics and ideal clocks, and
+reports the worst setup slack, the total negative slack and a trial global
+route. It fails on any warning of the constraints reader (a constraint that
+matches nothing), on an unconstrained endpoint, an unclocked register or a
+loop, on a macro that lies outside the die, off the manufacturing grid, unfixed
+or over another, and on a supply net whose shapes or pins are not all
+connected. The top is placed with the slice's slow Liberty view. Each timing
+view is written in a session of its own, from a copy of the constraints
+without ``set_driving_cell``, so that no view takes another corner's delays or
+the input driver's delay.
+
+The floorplan check holds the placed design to the targets above: the slice
+utilization, the macro orientation, pairing and pin channels, the halos, the
+pin edges and the raster port order, the channel and spine widths, the
+register file region, the top
+routing and supply layers against the locked limits of the level, every flop a
+scan flop with ``SE`` on ``scan_en``, and the scan chains. Until the chains are
+stitched it checks that every ``SI`` is looped to its own ``QN`` and reports
+the chains as not checked. It exits with 1 on any miss.

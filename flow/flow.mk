@@ -1,0 +1,85 @@
+include tools/pnr.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_BUILD ?= build
+OPENROAD ?= openroad
+FLOW_LEVELS = bin_slice kingfisher_bin
+
+NETLIST_bin_slice ?= $(FLOW_BUILD)/synth/bin_slice/bin_slice.v
+NETLIST_kingfisher_bin ?= $(FLOW_BUILD)/synth/kingfisher_bin/kingfisher_bin.v
+SDC_bin_slice ?= constraints/bin_slice.func.sdc
+SDC_kingfisher_bin ?= constraints/kingfisher_bin.func.sdc
+
+slice_views = $(FLOW_BUILD)/bin_slice
+VIEWS_bin_slice =
+VIEWS_kingfisher_bin = $(slice_views)/bin_slice.lef $(slice_views)/bin_slice_ss.lib
+
+flow_env = LEVEL=$(1) RESULTS=$(FLOW_BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
+  SLICE_VIEWS=$(slice_views) PLATFORM_DIR=$(PLATFORM_DIR)
+
+# a stage reruns only when the content of its inputs changes
+# $(call flow_inputs,LEVEL,STAGE,SCRIPT,INPUTS)
+define flow_inputs
+$(FLOW_BUILD)/$(1)/$(2).sum: $(3) flow/settings/platform.tcl flow/settings/$(1).tcl $(4) FORCE
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@md5sum $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call flow_stage,LEVEL,STAGE,SCRIPT,INPUTS)
+define flow_stage
+$(call flow_inputs,$(1),$(2),$(3),$(4))
+
+$(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
+	@echo "$(2) $(1)"
+	@env $$(call flow_env,$(1)) $$(call pnr,$(FLOW_BUILD)/$(1)/logs/$(2).log,$(3)) > /dev/null \
+	  || { tail -n 5 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
+endef
+
+define flow_level
+$(call flow_stage,$(1),1_floorplan,flow/floorplan.tcl,$(NETLIST_$(1)) $(VIEWS_$(1)))
+$(call flow_stage,$(1),2_pdn,flow/pdn.tcl,$(FLOW_BUILD)/$(1)/1_floorplan.odb)
+$(call flow_stage,$(1),3_scan,flow/scan_swap.tcl,$(FLOW_BUILD)/$(1)/2_pdn.odb)
+$(call flow_stage,$(1),4_place,flow/place.tcl,$(FLOW_BUILD)/$(1)/3_scan.odb $(SDC_$(1)) $(VIEWS_$(1)))
+
+$(FLOW_BUILD)/$(1)/$(1).png: $(FLOW_BUILD)/$(1)/4_place.odb flow/picture.tcl
+	@echo "picture $(1)"
+	@env $$(call flow_env,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	  > $(FLOW_BUILD)/$(1)/logs/picture.log 2>&1
+
+floorplan-$(1): $(FLOW_BUILD)/$(1)/1_floorplan.odb
+pdn-$(1): $(FLOW_BUILD)/$(1)/2_pdn.odb
+scan-$(1): $(FLOW_BUILD)/$(1)/3_scan.odb
+place-$(1): $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_BUILD)/$(1)/$(1).png
+
+check-floorplan-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
+	env $$(call flow_env,$(1)) CHECK_DEF=$$(or $$(CHECK_DEF),$(FLOW_BUILD)/$(1)/4_place.def) \
+	  $$(call pnr,$(FLOW_BUILD)/$(1)/logs/check_floorplan.log,flow/check_floorplan.tcl)
+
+clean-flow-$(1):
+	rm -rf $(FLOW_BUILD)/$(1)
+
+.PHONY: floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) check-floorplan-$(1) clean-flow-$(1)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# abstract of the placed slice: one session a corner, so that no view takes
+# another corner's delays
+$(eval $(call flow_inputs,bin_slice,5_abstract,flow/abstract.tcl,$(FLOW_BUILD)/bin_slice/4_place.odb $(SDC_bin_slice)))
+$(slice_views)/bin_slice.lef $(slice_views)/bin_slice_ss.lib $(slice_views)/bin_slice_tt.lib \
+    $(slice_views)/bin_slice_ff.lib &: \
+    $(FLOW_BUILD)/bin_slice/5_abstract.sum
+	@echo "5_abstract bin_slice"
+	@for corner in ss tt ff; do \
+	  env $(call flow_env,bin_slice) CORNER=$$corner \
+	    $(call pnr,$(FLOW_BUILD)/bin_slice/logs/5_abstract_$$corner.log,flow/abstract.tcl) > /dev/null \
+	    || { tail -n 5 $(FLOW_BUILD)/bin_slice/logs/5_abstract_$$corner.log; exit 1; }; \
+	done
+
+abstract-bin_slice: $(slice_views)/bin_slice.lef $(slice_views)/bin_slice_ss.lib $(slice_views)/bin_slice_tt.lib \
+  $(slice_views)/bin_slice_ff.lib
+
+.PHONY: abstract-bin_slice FORCE
+.DELETE_ON_ERROR:
+FORCE:

@@ -1,0 +1,46 @@
+# floorplan
+# The outline follows from the slice: four slices and three channels across,
+# between the west and east columns, and two rows about the spine.
+set slice_pattern {u_slice*}
+set west_column 20.0
+set east_column 25.0
+set slice_channel 12.0
+set spine 45.0
+set register_file_pattern {u_regfile.*}
+set core_margin 1.08
+set macro_halo 1.0
+set tap_distance 20
+
+# pins
+set west_ports {prim_valid prim_data* prim_credit}
+set west_pin_span 60.0
+set north_ports {hclk hresetn hsel haddr* htrans* hwrite hsize* hwdata* hready hreadyout hresp hrdata*}
+set clock_ports {core_clk scan_en}
+set reset_ports {core_rst_n}
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# power grid
+# M8 and M9 carry power only. The slices take their supply from the M7 straps
+# at their M6 pins.
+set supply_pin_layers M9
+set straps {
+  M5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
+  M6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.5}
+  M7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+  M8 {width 1.6 spacing 2.4 pitch 21.6 offset 4.0}
+  M9 {width 1.6 spacing 2.4 pitch 21.6 offset 4.0}
+}
+set strap_connections {M2 M5 M5 M6 M6 M7 M7 M8 M8 M9}
+set cut_pitch {M6 0.078 M7 0.078 M8 0.114}
+set macro_connections {bin_slice M6 M7}
+
+# scan
+set scan_enable_port scan_en
+set scan_chains 36
+set scan_stitched 0
+
+# placement
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
