@@ -1,7 +1,7 @@
 package kfb_pkg;
 
   // window sizing
-  parameter int WINDOW_DEPTH = 56;
+  parameter int WINDOW_DEPTH = 64;
   parameter int ENTRY_BITS = 6;
 
   // west port credits and east stage credits
