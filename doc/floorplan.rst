@@ -26,47 +26,37 @@ north row takes mirrored copies.
    * - Item
      - Value
    * - Die
-     - 109.998 x 72.090
+     - 109.998 x 75.600
    * - Core
-     - 107.838 x 69.930 (1,997 sites by 259 rows)
+     - 107.838 x 73.440 (1,997 sites by 272 rows)
    * - Margin between die and core
      - 1.08 on every side
    * - Utilization target
      - 50% of the core, cells and macros together, within 5 points
 
-The outline comes from the area of the synthesized slice with its flops
-already swapped for scan flops, at half of the core:
+The outline comes from the area of the placed slice at ``WINDOW_DEPTH`` 64,
+with its flops swapped for scan flops and the buffers of placement repair in:
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Count
      - Area (um2)
-   * - Scan flops (``SDFHx1`` to ``SDFHx3``)
-     - 4,703
-     - 1,715
-   * - Logic, buffers and clock gates
-     - 8,563
-     - 887
-   * - Taps and end caps
-     - 1,429
-     - 42
+   * - Standard cells, 5,025 scan flops among them
+     - 2,909
    * - Register file macros, 8.36 x 33.6 each
-     - 4
      - 1,124
    * - Total
-     -
-     - 3,767
+     - 4,033
 
-At 50% the core needs 7,535 um2. The width is set by the macro arrangement
-below: two macro pairs of 16.72 with a 9 um pin channel on each side take
-69.4, and the three logic strips beside and between them take the other
-38.4, for a core width of 107.838 (1,997 sites). The height follows from the
-area, 7,535 / 107.838 = 69.87, rounded up to 259 rows (69.930). The core of
-7,541 um2 starts at 50.0%, and the buffers of timing-driven placement take it
-to about 51%. The outline is fixed at RTL freeze, so that the final RTL drop,
-which adds about 8% of logic, reaches the 54% that the specification allows.
+The width is set by the macro arrangement below: two macro pairs of 16.72
+with a 9 um pin channel on each side take 69.4, and the three logic strips
+beside and between them take the other 38.4, for a core width of 107.838
+(1,997 sites). The height is chosen so that the final RTL drop, which adds
+about 8% of logic, reaches the 54% that the specification allows:
+(1.08 x 2,909 + 1,124) / 0.54 = 7,899 um2, or 73.25 at this width, rounded up
+to 272 rows (73.440). The base slice then sits at 51% after placement. The
+outline is fixed at RTL freeze.
 
 Slice macros
 ------------
@@ -233,21 +223,20 @@ The top is derived from the slice outline and four widths of its own:
      - 520.992 (9,648 sites)
      -
    * - Two slice rows
-     - 2 x 72.090
+     - 2 x 75.600
      - slice outline
    * - Spine
      - 45.06
      - broadcast and release transport
    * - Core height
-     - 189.270 (701 rows)
+     - 196.290 (727 rows)
      -
    * - Die, with a margin of 1.08
-     - 523.152 x 191.430
-     - 2.73:1
+     - 523.152 x 198.450
+     - 2.64:1
 
-The specification asks for a rectangle of about 2.6:1. The parts give
-2.73:1, and only a wider spine could bring the ratio down, which the routing
-does not need.
+The specification asks for a rectangle of about 2.6:1, and the parts give
+2.64:1.
 
 The spine carries about 1,010 east-west nets at the cut west of the last slice
 column: the 155-bit broadcast, the 141-bit returns of the six western slices

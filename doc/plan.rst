@@ -37,6 +37,181 @@ Targets
    * - Static IR drop
      - 3% per rail, 0.8% in the slice and 2.2% at the top
 
+Units of the top
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Reset control
+     - ``reset_control``
+     - ``core_rst_n`` synchronizer, the registered reset of the top's core
+       logic and of each slice
+   * - West intake
+     - ``west_intake``
+     - port register, 12-entry queue, credit return and credit grant after
+       reset
+   * - Box unit
+     - ``box_unit``
+     - vertex minimum and maximum, the in-band scissor, clamp, snap and empty
+       test
+   * - Issue and broadcast
+     - ``issue_broadcast``
+     - slices touched, a window model of every slice, the split close, and the
+       broadcast registers in the spine
+   * - East stage
+     - ``east_stage``
+     - output register and a four-entry buffer for one raster port, and the
+       credit back to its slice
+   * - Event counters
+     - ``event_counters``
+     - counters in the core domain, the core side of the two requests and the
+       held snapshot
+   * - Register file
+     - ``ahb_regfile``
+     - AHB-Lite slave on ``hclk`` and the counter registers
+
+Units of the slice
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Intake filter
+     - ``intake_filter``
+     - slice input register, ownership test and local ranges, entry index
+   * - Window control
+     - ``window_control``
+     - the two windows' states, the close rules, the state count and
+       ``window_free``
+   * - Range array
+     - ``range_array``
+     - column and row range of every entry of both windows, in flops
+   * - Occupancy bitmap
+     - ``occupancy_bitmap``
+     - 512 bits for each window, 32 rows of 16 tiles
+   * - Tile scanner
+     - ``tile_scanner``
+     - next touched tile of the draining window in raster order, one a cycle
+   * - Tile compare
+     - ``tile_compare``
+     - hit vector of the next tile against every entry, one tile ahead
+   * - Tile picker
+     - ``tile_picker``
+     - oldest hit, its clear and the move to the next tile in one cycle
+   * - Payload RAM
+     - ``payload_ram``
+     - two ``sram_2p_128x64`` addressed by window and entry
+   * - Release FIFO
+     - ``release_fifo``
+     - two ``sram_2p_128x64`` of 128-bit words and an 8-entry queue of tile
+       coordinates, with a bypass when empty
+   * - Slice output
+     - ``slice_output``
+     - output register and east credits
+
+``lowest_set`` finds the lowest set bit of a vector in logarithmic depth and
+serves the picker and the scanner.
+
+Window depth
+------------
+
+``WINDOW_DEPTH`` was chosen at the first synthesis, from the slice's cell count
+at each end of its legal range:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WINDOW_DEPTH``
+     - Slice cells
+   * - 40
+     - 11,247
+   * - 56
+     - 12,949
+   * - 64
+     - 13,846
+
+Every depth falls short of the estimate of 21,000 cells, so the depth is 64,
+the nearest. The window turns over in 64 primitives, and the records of one
+window number at most 64 times the tiles of the slice. The top holds
+21,246 cells against its estimate of 16,000, because each of the eight east
+stages holds five 140-bit records.
+
+Insertion path
+--------------
+
+Cycle 0 is the cycle after the edge at which the west port register takes the
+primitive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register loaded at its end, and the work before it
+   * - 0
+     - west port register
+   * - 1
+     - queue head, with the three vertex comparisons of each axis
+   * - 2
+     - box register: minimum and maximum, scissor clamp, snap, empty test
+   * - 3
+     - issue register: slices touched, window model, issue or split
+   * - 4
+     - broadcast registers in the spine, one copy for each column of slices
+   * - 5
+     - slice input register, with the ownership test and local ranges
+   * - 6
+     - insertion register: window rules and entry index
+   * - 7
+     - range array, bitmap and payload RAM written at the edge ending cycle 7
+
+``prim_credit`` pulses in cycle 8, a fixed five cycles after the issue
+decision. The bound is cycle 9, so two registers can still be added, one of
+them for the final RTL drop.
+
+Release path
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - pick register, which presents the payload RAM read
+   * - 1
+     - payload RAM data, or the window record in its place
+   * - 2
+     - release FIFO write, or the bypass register when the FIFO is empty
+   * - 3
+     - release FIFO head
+   * - 4
+     - slice output register (``out_valid``)
+   * - 5
+     - east output register (``rastN_valid``)
+
+A pair leaves the east edge five cycles after its pick when nothing stalls,
+against the bound of 10. The gap between the last pair of one window and the
+record of the next closed window is one cycle.
+
+East credit loop
+----------------
+
+A record in the slice output register in cycle t enters the east output
+register at the end of cycle t. It transfers in cycle t+1 with the ready held
+high, and the registered ``out_credit`` pulses in cycle t+2. The slice
+registers the pulse, reads the release FIFO and loads its output register, so
+the freed credit is spent again in cycle t+5. Five credits therefore sustain a
+record every cycle, and the east stage holds exactly five records: its output
+register and a buffer of four. Any register added on the loop adds a credit
+and a buffer entry.
+
 Partition interface
 -------------------
 
@@ -123,3 +298,48 @@ records (its output register and a buffer of four) and pulses ``out_credit``
 in the cycle after each transfer on the raster port. A credit pulse seen at the
 slice's port in cycle k allows ``out_valid`` again in cycle k+3 at the
 latest, so the loop is 5 cycles and each port sustains a record a cycle.
+
+Clocks and resets
+-----------------
+
+Every core flop is on ``core_clk``, and only the register file's AHB side is on
+``hclk``. ``core_rst_n`` passes a two-flop ``sync_cell`` and then a register in
+the top. Each slice gets its own registered ``rst_n`` and registers it again in
+one copy for each of its units, so the reset reaches no more than one unit
+from one flop. ``hresetn`` is released synchronously to ``hclk`` and resets the
+AHB side directly, so the first transfer after it is taken.
+
+Snapshot and clear requests cross to the core domain as four-phase levels that
+idle at zero. The core side acts only on a rising synchronized request. Its
+request synchronizer and edge detector have no reset, so they follow the
+request through a core reset and never see a false edge. The held snapshot in
+the core domain is loaded only by a snapshot request and is never reset, and
+the AHB side copies it when the synchronized acknowledge rises. After an
+``hresetn`` the AHB side waits seven ``hclk`` cycles before it raises a new
+request, so an acknowledge of an abandoned request still in the synchronizer
+is not taken for the new one.
+
+Every flop resets synchronously, because ASAP7's scan flops have no
+asynchronous reset. The exceptions are the synchronizer stages, the core-side
+edge detectors, the held snapshot, the reset registers themselves, and wide
+data registers whose valid bit is reset. Every clock gate's enable includes
+its domain's reset, except the gate of the held snapshot.
+
+Test
+----
+
+Scan is full scan with muxed scan flops. Synthesis maps every flop to a
+``DFFHQN`` cell, and the layout flow swaps each for the ``SDFH`` cell of the
+same drive after the floorplan. Each slice has four chains and the top four of
+its own, one of them on ``hclk``, for 36 chains in all. The chains are
+stitched by location after the first global placement. Clock gates are
+``ICGx1`` cells behind ``clock_gate`` with their test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The floorplans of both levels, their outlines and power grids are derived in
+``doc/floorplan.rst``. The slice is drawn for the south row with its pins on
+its west and east edges at the spine side, and the north row takes copies
+mirrored about the x axis.
+

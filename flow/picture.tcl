@@ -17,3 +17,8 @@ read_def $results/4_place.def
 save_image -resolution 0.07 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $results/$level.png
+
+# small copy for the README
+save_image -resolution 0.5 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $results/${level}_small.png

@@ -1,7 +1,7 @@
 # floorplan
-# die 109.998 x 72.090 um: 1997 sites by 259 rows inside a 1.08 um margin
+# die 109.998 x 75.600 um: 1997 sites by 272 rows inside a 1.08 um margin
 set core_sites 1997
-set core_rows 259
+set core_rows 272
 set core_margin 1.08
 set target_utilization 0.50
 set utilization_tolerance 0.05
@@ -37,9 +37,31 @@ set macro_connections {fakeregfile_128x64 M4 M5}
 # scan
 set scan_enable_port scan_en
 set scan_chains 4
-set scan_stitched 0
+set scan_stitched 1
+set scan_map scan_chains.map
+# Each chain takes a band of equal flop count, from south to north, and snakes
+# through it in columns of this width from the west pins to the east pins.
+set scan_column_width 4.0
 
 # placement
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.60
+
+# clock tree
+# The register files' clock pins join the tree at the leaf net of the nearest
+# register, because the tree builder would give them a macro tree of their own.
+set sram_clock_pins {wclk rclk}
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 60
+
+# timing repair
+set setup_margin 10
+set hold_margin 5
+
+# routing
+set global_route_adjustment 0.20
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

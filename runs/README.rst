@@ -1,0 +1,113 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is setup slack at SS (0.63 V, 100 C)
+with the 5% derates and 35 ps of uncertainty, from placement parasitics with
+ideal clocks until a clock tree exists. Hold is not timed before the clock
+tree. Overflow is the global route's after placement. Area is the standard cell
+area, without macros or slices, and the utilization counts macros in. A record
+of each run that decided something is in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - ``bin_slice``
+     - synthesis, ``WINDOW_DEPTH`` 56
+     - -406.5
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 2,249
+     - ``r01_first_synthesis.rst``
+   * - synth-1
+     - ``kingfisher_bin``
+     - synthesis
+     - -5.3
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 3,869
+     - ``r01_first_synthesis.rst``
+   * - synth-2
+     - ``bin_slice``
+     - synthesis, ``WINDOW_DEPTH`` 64, reset registered
+     - +33.8
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 2,409
+     - ``r01_first_synthesis.rst``
+   * - synth-2
+     - ``kingfisher_bin``
+     - synthesis
+     - +3.9
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 3,865
+     - ``r01_first_synthesis.rst``
+   * - place-1
+     - ``kingfisher_bin``
+     - placement, failed its checks
+     - +85.2
+     - 0
+     - not timed
+     - not run
+     - n/a
+     - n/a
+     - ``r02_top_placement_checks.rst``
+   * - place-2
+     - ``bin_slice``
+     - placement, 259 rows
+     - +180.9
+     - 0
+     - not timed
+     - 0
+     - n/a
+     - 2,909 (53.5%)
+     - ``r03_slice_outline.rst``
+   * - place-2
+     - ``kingfisher_bin``
+     - placement
+     - +47.7
+     - 0
+     - not timed
+     - 0
+     - n/a
+     - 4,010
+     - ``r03_slice_outline.rst``
+   * - place-3
+     - ``bin_slice``
+     - placement, 272 rows
+     - +147.8
+     - 0
+     - not timed
+     - 0
+     - n/a
+     - 2,915 (51.0%)
+     - ``r03_slice_outline.rst``
+   * - place-3
+     - ``kingfisher_bin``
+     - placement
+     - +111.5
+     - 0
+     - not timed
+     - 0
+     - n/a
+     - 5,945 (70.9%)
+     - ``r03_slice_outline.rst``
