@@ -1,0 +1,294 @@
+Kingfisher-BIN verification
+===========================
+
+The top level ``kingfisher_bin`` is verified by one self-checking testbench,
+``kingfisher_bin_tb`` in ``tb/kingfisher_bin_tb.sv``. It was written from the
+interface specification (Kingfisher-BIN interface) and reaches the design only
+through its ports. Every record that leaves a raster port is compared, bit for
+bit and in order, with the stream that the reference model computes for the
+same primitives. The bench runs in Verilator (``--binary --timing``) and in the
+four-state simulator, and takes no parameter override, DPI or file output.
+
+Testbench
+---------
+
+The bench instantiates the design as ``dut`` and holds these parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - Function
+   * - Clocks and resets
+     - ``core_clk`` runs at the period given by ``+period_ns`` (1.176 ns by
+       default). ``hclk`` runs at 2.5 ns from an offset of 0.413 ns, so the
+       two clocks drift against each other. ``core_rst_n`` is asserted and
+       released between ``core_clk`` edges. ``hresetn`` is released just
+       after an ``hclk`` edge.
+   * - Setup-unit model
+     - Holds at most ``CREDIT_POOL`` (12) credits, starts at zero and is
+       zeroed while ``core_rst_n`` is low. At each ``core_clk`` edge it adds a
+       credit for a sampled ``prim_credit`` pulse and then, if it holds a
+       credit and the run's idle pattern allows, drives the next primitive
+       for the following cycle. Idle cycles carry random data with
+       ``prim_valid`` low.
+   * - Raster engine models
+     - One per port. Each drives ``rastN_ready`` from the run's pattern
+       (always high, random with a density per port, or long stalls on one
+       port), checks that valid and data hold until the transfer, and
+       compares each transferred record with the next expected record.
+   * - AHB-Lite master
+     - Single word reads and writes with separate address and data phases,
+       and one CONTROL write followed by a STATUS read in its data phase.
+       Every phase checks that ``hreadyout`` is 1 and ``hresp`` is OKAY.
+   * - Scoreboard
+     - The expected streams and counters from the reference model, the
+       bench's own counts of accepted primitives and transferred pairs, and
+       the throughput figures.
+
+The bench ends at the first failed check with a ``BENCH FAIL`` line that
+gives the reason, the run, the case and the ``core_clk`` cycle. ``BENCH PASS``
+is printed as the last line only when every check of the run has passed. Each
+phase has a watchdog of 200,000 cycles plus 40 per primitive and 8 per
+expected record, and a drain fails when no primitive is accepted and no
+record transfers for 10,000 cycles.
+
+Random choices come from one xorshift stream per port and one for the
+sender, seeded from ``+seed``, so Verilator and the four-state simulator see
+the same traffic.
+
+Case files
+----------
+
+The reference model (``model/make_cases.py``) writes each case into
+``tests/cases/``. Every file starts with one comment line, then the number of
+elements, then one element per line, and is read with ``$readmemh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Element
+     - Contents
+   * - ``NAME.prim.hex``
+     - 128 bits
+     - the primitives in stream order
+   * - ``NAME.portN.hex``
+     - 140 bits
+     - the records expected on ``rastN_data``, in order
+   * - ``NAME.counters.hex``
+     - 32 bits
+     - ACCEPTED, PAIRS0 to PAIRS7, CLOSE_FULL, CLOSE_FLUSH and CLOSE_STATE,
+       counted from a core reset through the whole case
+
+The bench holds up to 32,768 elements a file and fails on a larger count or
+a missing file. ``+cases=DIR`` reads the files from another folder.
+
+Checks
+------
+
+These checks are made in every run.
+
+* Each transferred record equals the next expected record of its port.
+  A record beyond the expected count fails at once, and a record still
+  missing when traffic stops fails the drain.
+* Every record is well formed: a pair is for a tile of the port's own slice,
+  a window record is zero outside its state number, and kind 3 never
+  appears.
+* ``rastN_valid`` and ``rastN_data`` hold until the transfer.
+* ``rastN_valid`` and ``prim_credit`` are never unknown once the first reset
+  has acted, and are low from the fifth ``core_clk`` edge after
+  ``core_rst_n`` falls for as long as it stays low.
+* The first 12 ``prim_credit`` pulses after a core reset come one a cycle,
+  the setup unit never holds more than 12 credits, and it holds exactly 12
+  once a case has drained.
+* After each case a snapshot of the counters equals the reference model's
+  counters.
+* Every AHB-Lite transfer completes without a wait state and with an OKAY
+  response, and no read returns unknown bits.
+
+Runs
+----
+
+Signoff runs each line of the table with ``+period_ns`` added last. ``make sim``
+runs them in the four-state simulator and ``make sim-verilator`` in Verilator,
+with logs under ``build/sim/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Plusargs
+     - Case
+     - Traffic and run-specific checks
+   * - ``+test=workload``
+     - ``accept``, then ``release``
+     - Ready always high and the sender always offering. A core reset alone
+       separates the phases, and during it the snapshot registers must keep
+       their values and no request may start. Prints ``accept_pct`` and
+       ``release_pct``.
+   * - ``+test=random +seed=1``
+     - ``mixed_a``
+     - Random ready density per port (25 to 100%), random idle cycles at the
+       sender, stalls of 100 to 800 cycles on one port, and snapshots in
+       traffic that must lie between the bench's own counts at the write
+       and at completion.
+   * - ``+test=random +seed=2``
+     - ``mixed_b``
+     - As above with another seed.
+   * - ``+test=edges``
+     - ``edges``
+     - Random ready and stalls, 10% idle cycles at the sender.
+   * - ``+test=scissor``
+     - ``scissor``
+     - The sender sends back to back, so scissor records change between
+       primitives in consecutive cycles. Random ready.
+   * - ``+test=state_close``
+     - ``state_close``
+     - Ready always high. Prints ``state_close_pct``.
+   * - ``+test=core_reset``
+     - ``core_reset_before``, then ``core_reset_after``
+     - Port 3 is stalled until its output register holds a record. With the
+       sender mid-stream a snapshot is requested and ``core_rst_n`` falls
+       while it crosses. During the reset STATUS bit 2 must rise, the
+       snapshot must complete whole (all zero, or within the bench's counts
+       at the write and at the reset), the registers must not change without
+       a request, and a new snapshot must complete and read zero. After at
+       least 24 cycles the reset is released, ``core_reset_after`` starts
+       in the first cycle that a granted credit allows, and its streams must
+       be exact, so no record from before the reset may appear. Records of
+       ``core_reset_before`` must be an in-order prefix of its streams.
+   * - ``+test=ahb_reset``
+     - ``ahb_traffic``
+     - Register reset values first (ID 0x4B464231, STATUS and CONTROL 0,
+       counters 0). In traffic, ``hresetn`` falls while a snapshot is seen
+       busy. Afterwards the registers read their reset values, and the next
+       snapshot's ACCEPTED is not lower than before. ``hresetn`` then falls
+       again with no request in progress, and a CONTROL write in the first
+       cycle after its release must show busy in the STATUS read that
+       follows, with ACCEPTED between the bench's counts at the write and at
+       completion. The streams are checked throughout.
+   * - ``+test=counters``
+     - ``counters``
+     - Random ready, with one port held low for 3,000 cycles after a tenth of
+       the primitives, so its slice's windows fill and issue stalls. After
+       the drain STALL must be above zero. A clear and snapshot in one write
+       must hold the counts before the clear, and the next snapshot must read
+       zero in every counter. Writes to unmapped offsets have no effect,
+       unmapped offsets read zero, and a byte read acts on the aligned word.
+
+Throughput figures
+------------------
+
+The figures are printed as ``FIGURE NAME VALUE`` with two decimals. A port's
+pair rate is its pair records (kind 0) per 100 cycles from its first pair to
+its last, both included, and window records are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - The run fails below
+   * - ``accept_pct``
+     - primitives accepted per 100 cycles from the first acceptance to the
+       last in the ``accept`` phase
+     - 99
+   * - ``release_pct``
+     - the lowest pair rate over the eight ports in the ``release`` phase
+     - 95
+   * - ``state_close_pct``
+     - the lowest pair rate over the eight ports in ``state_close``
+     - 90
+
+Because the setup-unit model holds exactly the pool, an insertion later than
+cycle 9 lowers ``accept_pct``. A scanner that loses a cycle for each tile
+lowers ``release_pct`` to about 63 and fails the run.
+
+Design review coverage
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Finding
+     - Subject
+     - Covered by
+   * - 1
+     - state change between windows
+     - Every run compares window records with their state numbers. ``edges``
+       holds two windows whose pairs alone would match one window, and
+       ``state_close`` closes a window every ten primitives.
+   * - 2
+     - per-tile epochs of the final RTL drop
+     - Not covered. The drop's cases and state tokens are not in this
+       testbench.
+   * - 3
+     - scissor ordered with the stream
+     - ``scissor``
+   * - 4
+     - east buffer shorter than the ready loop
+     - ``release_pct`` on all eight ports in ``workload``, and the random
+       ready patterns of ``random``, ``edges`` and ``counters``
+   * - 5
+     - throughput figures that cannot fail
+     - ``workload`` and ``state_close`` count pairs only, in phases with one
+       pair per tile run and windows that close on full
+   * - 6
+     - credit pool stranded by a core reset
+     - ``core_reset``
+   * - 7
+     - gated flops missing the synchronous reset
+     - ``core_reset`` (port 3 stalled with a record), and the unknown checks
+       of ``rastN_valid`` in the four-state simulator
+   * - 8
+     - first AHB-Lite transfer after ``hresetn`` lost
+     - ``ahb_reset``
+   * - 9
+     - single-domain reset in a crossing
+     - ``ahb_reset`` (``hresetn`` during a snapshot) and ``core_reset``
+       (``core_rst_n`` during a snapshot, reads during the reset)
+
+Findings 10 to 13 concern the floorplan and are covered by layout runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case of the second review
+     - Covered by
+   * - registered ready losing or repeating records
+     - the hold check and the exact compare under random ready and long
+       stalls in ``random``, ``edges`` and ``counters``
+   * - scissor past the screen
+     - ``scissor``, whose scissor records and boxes reach past every screen
+       edge and to the extreme vertex values
+   * - state change release rate
+     - ``state_close_pct`` in ``state_close``
+   * - false clear or snapshot request on a single-domain reset
+     - ``workload`` and ``core_reset`` (no request and no register change
+       across a core reset), ``ahb_reset`` (counters not cleared across
+       ``hresetn``)
+   * - torn snapshot on core reset
+     - ``core_reset``
+
+Not checked
+-----------
+
+The bench sees only the ports, so these are left to other checks or remain
+open:
+
+* the latency bounds (insertion by cycle 9, pick to port in 10 cycles),
+  which need internal signals; the insertion bound is seen only through
+  ``accept_pct``,
+* the final RTL drop and its state tokens,
+* scan, since ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is not
+  read,
+* the exact value of STALL, which depends on timing; it is only required to
+  be above zero after a long stall and zero after a clear,
+* a CONTROL write while an operation is in progress, and a clear abandoned
+  by ``hresetn``,
+* counter wrap at 32 bits,
+* ``rastN_data`` while ``rastN_valid`` is low.
