@@ -27,7 +27,7 @@ Clocks and parameters
      - 400 MHz (2.5 ns), asynchronous to ``core_clk``
      - the AHB-Lite slave
    * - ``WINDOW_DEPTH``
-     - 56 (legal 40 to 64)
+     - 64 (legal 40 to 64)
      - entries in one window of one slice
    * - ``CREDIT_POOL``
      - 12

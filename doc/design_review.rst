@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan. Each finding below was
+shown by a failing case. The plan was corrected for every finding, and each
+row names the testbench run (``+test=NAME`` of ``tb/kingfisher_bin_tb.sv``) or
+layout run that covers it. A second reading of the plan produced the cases in
+the second table. Runs of the layout are recorded in ``runs/``.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two windows of one slice, split by a state change, send the same
+       records as one window would, so the raster engine draws the second
+       primitive in the first state.
+     - high
+     - Every drained window starts with a window record that carries the
+       state number of its first primitive.
+     - ``edges`` (tiles (0,0) and (4,0) across a state change), every run
+       compares window records exactly
+   * - 2
+     - A per-tile epoch for the drop needs 2,048 flops a slice and aliases
+       after 16 state changes.
+     - high
+     - Epochs are local to a window and start at 0; a token precedes any
+       record whose epoch differs from the previous one in its run.
+     - The final RTL drop; not built yet. The base leaves record kind 2
+       free and a register slot on both paths.
+   * - 3
+     - A scissor written over AHB lands between primitives at a random
+       point, so primitives next to a draw boundary take the wrong scissor.
+     - medium
+     - The scissor travels in the stream as a scissor record and the box
+       unit applies it in order.
+     - ``scissor`` (scissor records between primitives sent in consecutive
+       cycles)
+   * - 4
+     - A two-entry skid at the east edge with a registered ready passes
+       three records in five cycles.
+     - medium
+     - The slice sends against credits for an east stage of 5 records,
+       the length of the credit loop.
+     - ``workload`` (release_pct on every port), ``random`` runs with random
+       ready patterns
+   * - 5
+     - Throughput figures that use only large primitives or count tokens
+       cannot fail where the design is tight.
+     - medium
+     - release_pct counts only pairs in a phase of one-pair tile runs;
+       accept_pct runs a phase in which windows close on full and turn over.
+     - ``workload`` fails below the goals
+   * - 6
+     - A core reset alone strands every credit, and a sender that restarts
+       with a full pool loses its first primitive.
+     - high
+     - The sender's count resets with the core domain and the binner grants
+       the pool after its reset ends.
+     - ``core_reset`` (primitive sent in the first cycle a granted credit
+       allows)
+   * - 7
+     - A flop behind a closed clock gate misses the synchronous reset, so a
+       stalled port keeps its valid through reset.
+     - high
+     - Every clock gate's enable includes its domain's reset.
+     - ``core_reset`` (port 3 stalled holding a record)
+   * - 8
+     - A two-flop synchronizer on ``hresetn`` drops the first transfer after
+       reset.
+     - high
+     - ``hresetn`` is released synchronously to ``hclk`` and used directly.
+     - ``ahb_reset`` (write in the first cycle after the reset, then read)
+   * - 9
+     - A reset of one domain tears a crossing or hangs an AHB read.
+     - medium
+     - Handshakes end with a defined result and no access waits on the core.
+     - ``ahb_reset``, ``core_reset`` (AHB reads during a core reset)
+   * - 10
+     - A 100 x 70 um slice cannot start near 50% utilization.
+     - high
+     - The outline comes from the first synthesis's counts (first estimate
+       110 x 72 um).
+     - Runs synth-1 to place-3: the outline is derived from the placed
+       area so that the drop reaches 54% (``runs/r03_slice_outline.rst``);
+       the base places at 51.0%
+   * - 11
+     - Four macros along one edge do not fit, and side by side the outer
+       pins face a neighbour's obstruction.
+     - medium
+     - The macros stand upright in back-to-back pairs with pin channels
+       facing logic.
+     - Floorplan check of the placed slice (R0 and MY pairs back to back,
+       pins outward, channels clear); run place-3 routes globally with no
+       overflow, the tightest spot at the west pins, not at a macro
+   * - 12
+     - A 30 um spine lacks tracks for about 1,010 east-west nets.
+     - high
+     - The spine is about 45 um.
+     - Run place-3 of the top: no global route overflow, M4 20% and M6 18%
+       used; the route over the detailed router is not run yet
+   * - 13
+     - The east column is overfull at 15 um.
+     - medium
+     - The east column is about 25 um.
+     - Run place-3 of the top: no overflow, but the placer puts the east
+       stages of ports 0 and 4 in the spine's east end; the column's
+       density is not measured yet
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 30 36
+
+   * - No.
+     - Failing case
+     - Outcome
+     - Covered by
+   * - 1
+     - A registered ready in front of the output register loses or repeats a
+       record when ready falls.
+     - Fixed in the specification: ``rastN_ready`` controls the output
+       register and the buffer read directly; only the credit to the slice
+       is registered.
+     - ``random`` runs (random ready per port, each record exactly once)
+   * - 2
+     - A scissor past the screen wraps the tile columns and loses visible
+       primitives.
+     - Fixed in the specification: each scissor record is intersected with
+       the screen at full signed width before it is stored.
+     - ``scissor`` (scissor x = -100 to 5000, triangle x = -50 to 100)
+   * - 3
+     - A state change waits for a window before it closes the open one, so
+       the port idles between windows.
+     - Fixed in the specification: the close is broadcast at once and the
+       primitive follows later.
+     - ``state_close`` (pair rate with a state change every ten primitives)
+   * - 4
+     - A toggle request repeats or appears when one domain resets alone.
+     - Fixed in the specification: four-phase levels that idle at 0, and a
+       core-side synchronizer that follows the request through reset.
+     - ``ahb_reset``, ``core_reset``
+   * - 5
+     - A core reset tears a snapshot while the AHB side captures it.
+     - Fixed in the specification: the held snapshot is not reset and loads
+       only on a new request.
+     - ``core_reset`` (snapshot across a core reset)
