@@ -219,17 +219,33 @@ def case_mixed(rng, depth):
 
 
 def case_core_reset_before(rng, depth):
-    # a narrow scissor stays in force wherever the reset lands
-    prims = [model.scissor_record(512, 256, 2559, 3071)]
-    return prims + mixed(rng, 800, scissors=False)
+    # The testbench resets after a quarter of the records. Two whole-screen primitives well ahead of that
+    # point fill every bitmap row of both windows, and the second leaves each slice's open window holding
+    # entries until after the reset, so state that a reset misses shows afterwards. A narrow scissor is in
+    # force at the reset.
+    prims = mixed(rng, 120, scissors=False)[:-1]
+    prims.append(box_prim(rng, -100, -100, SCREEN + 100, SCREEN + 100, flush=True))
+    prims.append(box_prim(rng, -100, -100, SCREEN + 100, SCREEN + 100))
+    prims.append(model.scissor_record(512, 256, 2559, 3071))
+
+    # no close until well past the reset, so the open windows still hold entries when it falls
+    prims += [random_prim(rng, False, False) for _ in range(300)]
+    return prims + mixed(rng, 378, scissors=False)
 
 
 def case_core_reset_after(rng, depth):
     # the first record covers the screen, so a scissor or state count left from before the reset shows
     prims = [box_prim(rng, -100, -100, SCREEN + 100, SCREEN + 100)]
+
+    # Boxes of 4 x 2 tiles give every slice one entry each. The first run stops one entry short of full
+    # and flushes, so a window count left over from before the reset closes on full too early and shows
+    # in the close counters. The second run closes windows on full.
+    prims += [tile_run_prim(rng, 4 * rng.randrange(16), 2 * rng.randrange(32), 4, 2) for _ in range(depth - 2)]
+    prims.append(empty_prim(flush=True))
+    prims += [tile_run_prim(rng, 4 * rng.randrange(16), 2 * rng.randrange(32), 4, 2) for _ in range(2 * depth + 3)]
     prims += mixed(rng, 11, scissors=False)[:-1]
     prims.append(model.scissor_record(64, 64, 3007, 3007))
-    return prims + mixed(rng, 788)
+    return prims + mixed(rng, 788 - 3 * depth)
 
 
 def case_ahb_traffic(rng, depth):
