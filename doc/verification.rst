@@ -292,3 +292,31 @@ open:
   by ``hresetn``,
 * counter wrap at 32 bits,
 * ``rastN_data`` while ``rastN_valid`` is low.
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic and
+runs every bench run on each. In the first draw the bench caught 46 of 50.
+Two survivors showed real gaps and got a better case: the core reset used to
+land when every open window was empty and few bitmap rows held bits, so a
+window count or a bitmap row kept through the reset never showed. The
+``core_reset_before`` case now fills every bitmap row of both windows and
+keeps the open windows filled past the reset, and ``core_reset_after`` fills
+each slice's window to one short of full before a flush.
+
+Two survivors change only timing that the ports cannot see, and stay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port shows it
+   * - The clock of one range array entry's clock gate inverted
+     - The entry loads half a cycle early. It is read only when its window
+       drains, many cycles later, so the records are the same. Timing
+       analysis of the layout, not the bench, judges such a clock.
+   * - One bit of the settle counter after ``hresetn`` stuck in its hold path
+     - Once settled, the counter falls back and counts up again, so a
+       request waits up to two more ``hclk`` cycles. The specification
+       leaves that wait open, and every request still completes.
