@@ -20,18 +20,52 @@ BENCH := tb/kingfisher_bin_tb.sv
 -include tools/sim.mk
 -include tools/synth.mk
 -include tools/equiv.mk
--include tools/pnr.mk
 -include flow/flow.mk
 
-.PHONY: help cases cases-check
+.PHONY: help cases cases-check ci ci-function ci-design-slice ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
 
 help:
 	@echo "make ci            the checks that CI runs"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make cases-check   compare tests/cases with the reference model"
+	@echo "make synth         synthesize both levels"
+	@echo "make place-LEVEL   floorplan, power grid, scan flops and placement of bin_slice or kingfisher_bin"
+	@echo "make equiv         prove the slice's netlist equal to its RTL"
 
 cases:
 	python3 model/make_cases.py
 
 cases-check:
 	python3 model/make_cases.py --check
+
+# continuous integration
+CI_OUT := $(BUILD)/ci
+CI_STEPS := cases-check ci-design-slice ci-function place-bin_slice check-floorplan-bin_slice \
+  ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
+
+ci:
+	@passed=0; failed=0; failures=; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "ci: failed:$$failures"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-function:
+	signoff run signoff/kingfisher_bin.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+ci-design-slice:
+	signoff run signoff/bin_slice.toml --only lock,design --out $(CI_OUT)/design_slice
+
+ci-equiv: place-bin_slice
+	$(MAKE) --no-print-directory equiv-bin_slice EQUIV_NETLIST_bin_slice=$(BUILD)/bin_slice/4_place.v
+
+ci-early-bin_slice: place-bin_slice
+	signoff run signoff/bin_slice.toml --early $(BUILD)/bin_slice/4_place.def --out $(CI_OUT)/early_bin_slice
+
+ci-early-kingfisher_bin: synth-kingfisher_bin
+	signoff run signoff/kingfisher_bin.toml --early $(BUILD)/synth/kingfisher_bin/kingfisher_bin.v \
+	  --out $(CI_OUT)/early_kingfisher_bin
