@@ -103,7 +103,8 @@ they are stitched. Chains 4s to 4s+3 belong to slice s, chains 32 to 34 to the
 top's ``core_clk`` flops and chain 35 to its ``hclk`` flops.
 
 Both resets are active low. ``core_rst_n`` may change at any time and is
-synchronized inside. ``hresetn`` is released synchronously to ``hclk``, as
+synchronized inside, and once low it stays low for at least four
+``core_clk`` cycles. ``hresetn`` is released synchronously to ``hclk``, as
 AHB-Lite requires of the system.
 
 Primitive format

@@ -298,14 +298,18 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic and
 runs every bench run on each. In the first draw the bench caught 46 of 50.
-Two survivors showed real gaps and got a better case: the core reset used to
-land when every open window was empty and few bitmap rows held bits, so a
-window count or a bitmap row kept through the reset never showed. The
-``core_reset_before`` case now fills every bitmap row of both windows and
-keeps the open windows filled past the reset, and ``core_reset_after`` fills
-each slice's window to one short of full before a flush.
+One survivor showed a real gap: a bitmap row's clock gate without the reset
+in its enable kept its bits through a core reset, and the old
+``core_reset_before`` case let the reset land when few bitmap rows held bits.
+That case now fills every bitmap row of both windows with two whole-screen
+primitives ahead of the reset, and keeps the open windows filled past it, and
+``core_reset_after`` fills each slice's window to one short of full before a
+flush. The mutant now fails on a record from a stale tile. A hand-made copy of
+the design whose window model keeps its open-window counts through a core
+reset fails too, on ``CLOSE_FULL``.
 
-Two survivors change only timing that the ports cannot see, and stay:
+Three survivors change nothing that the ports can show under the
+specification, and stay:
 
 .. list-table::
    :header-rows: 1
@@ -316,6 +320,11 @@ Two survivors change only timing that the ports cannot see, and stay:
      - The entry loads half a cycle early. It is read only when its window
        drains, many cycles later, so the records are the same. Timing
        analysis of the layout, not the bench, judges such a clock.
+   * - The core reset lost from the increment of slice 7's open-window count
+       in the top's window model
+     - Only the first cycle of a core reset can still carry an insert, and
+       the next cycle of reset clears the count. The specification holds
+       ``core_rst_n`` low for at least four cycles.
    * - One bit of the settle counter after ``hresetn`` stuck in its hold path
      - Once settled, the counter falls back and counts up again, so a
        request waits up to two more ``hclk`` cycles. The specification
