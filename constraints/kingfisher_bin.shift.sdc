@@ -71,9 +71,6 @@ set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[35]}]
 # core_rst_n gets a zero input delay only so that the bound below has a start point
 set_input_delay {*}$core_outside -max 0 [get_ports core_rst_n]
 
-# the slices' chains are not stitched yet, so their scan outputs are tied low and have no arc to time
-set_case_analysis 0 [get_pins u_slice*/scan_out*]
-
 # core_rst_n may change at any time and feeds only the first stage of its synchronizer, so it gets a bound of one functional core period
 set_max_delay -ignore_clock_latency 1176 -from [get_ports core_rst_n]
 # no hold check on the asynchronous reset pin

@@ -246,11 +246,6 @@ Each exception has its reason written directly above it in the SDC.
      - top, both modes
      - The delay only gives the bound above a start point, so the
        synchronizer's first stage is not an unconstrained endpoint.
-   * - ``set_case_analysis 0`` on the slices' ``scan_out`` pins
-     - top, both modes
-     - Until the chains are stitched the slices tie their scan outputs low,
-       and a tied pin has no arc to time. The line goes when the chains are
-       stitched.
    * - ``set_max_delay -ignore_clock_latency 1176`` between ``hclk`` and
        ``core_clk``, each direction
      - top, both modes

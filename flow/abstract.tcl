@@ -3,8 +3,10 @@ set level $::env(LEVEL)
 source flow/settings/$level.tcl
 set results $::env(RESULTS)
 set corner $::env(CORNER)
+set source $::env(ABSTRACT_SOURCE)
+set routed [expr {$source eq "6_final"}]
 
-read_db $results/4_place.odb
+read_db $results/$source.odb
 foreach lib [liberty_files $corner] {
   read_liberty $lib
 }
@@ -22,10 +24,19 @@ foreach line [split $text \n] {
   }
 }
 close $copy
+if {$routed} {
+  set ::clock_tree_built 1
+}
 read_sdc $views_sdc
 
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/abstract_$corner.spef
+  read_spef $results/abstract_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
 
 # The abstract closes every layer over the whole slice, pins included, which

@@ -177,7 +177,7 @@ if {$level eq "bin_slice"} {
       set channel_cells 0.0
       foreach inst $cells {
         set box [$inst getBBox]
-        if {[overlaps $channel $box]} {
+        if {![[$inst getMaster] isFiller] && [overlaps $channel $box]} {
           set channel_cells [expr {$channel_cells + [um [$box dx]] * [um [$box dy]]}]
         }
       }
@@ -330,20 +330,28 @@ check [expr {[llength $loose] == 0}] "every SE on $scan_enable_port [lrange $loo
 if {$scan_stitched} {
   set heads {}
   set next {}
+  set inverting {}
   foreach inst $scan_flops {
     lassign [source_of [[$inst findITerm SI] getNet]] kind name inversions
+    if {$inversions % 2 != 0} {
+      lappend inverting [$inst getName]
+    }
     if {$kind eq "port"} {
       dict set heads $name $inst
     } elseif {$kind eq "pin" && [string match */QN $name]} {
       dict set next [string range $name 0 end-3] $inst
     }
   }
+  check [expr {[llength $inverting] == 0}] "no inverter between a flop's QN and the next SI [lrange $inverting 0 3]"
   set chains 0
   set visited 0
+  set order {}
   dict for {port inst} $heads {
     set length 1
+    dict lappend order $port [$inst getName]
     while {[dict exists $next [$inst getName]] && $length <= [llength $scan_flops]} {
       set inst [dict get $next [$inst getName]]
+      dict lappend order $port [$inst getName]
       incr length
     }
     set tail "[$inst getName]/QN"
@@ -370,6 +378,27 @@ if {$scan_stitched} {
   }
   check [expr {$chains == $scan_chains && $visited == [llength $scan_flops]}] \
     "$chains of $scan_chains chains from scan_in to scan_out through $visited of [llength $scan_flops] flops"
+
+  # The chain map predicts the shifted bits, so it must follow the chains as
+  # they are wired.
+  if {[info exists scan_map] && [file exists $::env(RESULTS)/$scan_map]} {
+    set mapped {}
+    set file [open $::env(RESULTS)/$scan_map]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^(\d+) (\d+) (\S+) ([01])$} $line -> chain position flop inverted]} {
+        dict lappend mapped "scan_in\[$chain\]" $flop
+      }
+    }
+    close $file
+    set differing {}
+    dict for {port flops} $order {
+      if {![dict exists $mapped $port] || [dict get $mapped $port] ne $flops} {
+        lappend differing $port
+      }
+    }
+    check [expr {[dict size $mapped] == $scan_chains && [llength $differing] == 0}] \
+      "[dict size $mapped] chains in $scan_map as wired [lrange $differing 0 3]"
+  }
 } else {
   set looped 0
   foreach inst $scan_flops {

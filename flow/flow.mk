@@ -9,13 +9,15 @@ NETLIST_bin_slice ?= $(FLOW_BUILD)/synth/bin_slice/bin_slice.v
 NETLIST_kingfisher_bin ?= $(FLOW_BUILD)/synth/kingfisher_bin/kingfisher_bin.v
 SDC_bin_slice ?= constraints/bin_slice.func.sdc
 SDC_kingfisher_bin ?= constraints/kingfisher_bin.func.sdc
+SHIFT_SDC_bin_slice ?= constraints/bin_slice.shift.sdc
+SHIFT_SDC_kingfisher_bin ?= constraints/kingfisher_bin.shift.sdc
 
 slice_views = $(FLOW_BUILD)/bin_slice
 VIEWS_bin_slice =
 VIEWS_kingfisher_bin = $(slice_views)/bin_slice.lef $(slice_views)/bin_slice_ss.lib
 
 flow_env = LEVEL=$(1) RESULTS=$(FLOW_BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
-  SLICE_VIEWS=$(slice_views) PLATFORM_DIR=$(PLATFORM_DIR)
+  SHIFT_SDC=$(SHIFT_SDC_$(1)) SLICE_VIEWS=$(slice_views) PLATFORM_DIR=$(PLATFORM_DIR)
 
 # a stage reruns only when the content of its inputs changes
 # $(call flow_inputs,LEVEL,STAGE,SCRIPT,INPUTS)
@@ -36,6 +38,10 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
 	  || { tail -n 5 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
+# the floorplan check reads the slice once its chains are stitched
+CHECK_STAGE_bin_slice = 5_1_stitch
+CHECK_STAGE_kingfisher_bin = 4_place
+
 define flow_level
 $(call flow_stage,$(1),1_floorplan,flow/floorplan.tcl,$(NETLIST_$(1)) $(VIEWS_$(1)))
 $(call flow_stage,$(1),2_pdn,flow/pdn.tcl,$(FLOW_BUILD)/$(1)/1_floorplan.odb)
@@ -52,8 +58,8 @@ pdn-$(1): $(FLOW_BUILD)/$(1)/2_pdn.odb
 scan-$(1): $(FLOW_BUILD)/$(1)/3_scan.odb
 place-$(1): $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_BUILD)/$(1)/$(1).png
 
-check-floorplan-$(1): $(FLOW_BUILD)/$(1)/4_place.odb
-	env $$(call flow_env,$(1)) CHECK_DEF=$$(or $$(CHECK_DEF),$(FLOW_BUILD)/$(1)/4_place.def) \
+check-floorplan-$(1): $(FLOW_BUILD)/$(1)/$(CHECK_STAGE_$(1)).odb
+	env $$(call flow_env,$(1)) CHECK_DEF=$$(or $$(CHECK_DEF),$(FLOW_BUILD)/$(1)/$(CHECK_STAGE_$(1)).def) \
 	  $$(call pnr,$(FLOW_BUILD)/$(1)/logs/check_floorplan.log,flow/check_floorplan.tcl)
 
 clean-flow-$(1):
@@ -64,15 +70,65 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
-# abstract of the placed slice: one session a corner, so that no view takes
-# another corner's delays
-$(eval $(call flow_inputs,bin_slice,5_abstract,flow/abstract.tcl,$(FLOW_BUILD)/bin_slice/4_place.odb $(SDC_bin_slice)))
+# slice from placement to GDS
+slice_build = $(FLOW_BUILD)/bin_slice
+slice_sdc = $(SDC_bin_slice) $(SHIFT_SDC_bin_slice)
+FLOW_ROUTE_THREADS ?= 8
+$(eval $(call flow_stage,bin_slice,5_1_stitch,flow/stitch.tcl,$(slice_build)/4_place.odb))
+$(eval $(call flow_stage,bin_slice,5_2_cts,flow/cts.tcl,$(slice_build)/5_1_stitch.odb $(slice_sdc) $(PNR_HOOKS)))
+$(eval $(call flow_stage,bin_slice,5_3_grt,flow/global_route.tcl,$(slice_build)/5_2_cts.odb $(slice_sdc) $(PNR_HOOKS)))
+$(eval $(call flow_stage,bin_slice,5_4_route,flow/route.tcl,$(slice_build)/5_3_grt.odb $(SDC_bin_slice)))
+$(eval $(call flow_stage,bin_slice,6_final,flow/finish.tcl,$(slice_build)/5_4_route.odb $(slice_sdc) $(PNR_HOOKS) \
+  flow/merge_gds.py))
+$(slice_build)/5_4_route.odb: private PNR_THREADS = $(FLOW_ROUTE_THREADS)
+
+stitch-bin_slice: $(slice_build)/5_1_stitch.odb
+cts-bin_slice: $(slice_build)/5_2_cts.odb
+grt-bin_slice: $(slice_build)/5_3_grt.odb
+route-bin_slice: $(slice_build)/5_4_route.odb
+final-bin_slice: $(slice_build)/6_final.odb
+
+.PHONY: stitch-bin_slice cts-bin_slice grt-bin_slice route-bin_slice final-bin_slice
+
+# top from placement to GDS, with the slice's views and GDS
+top_build = $(FLOW_BUILD)/kingfisher_bin
+top_sdc = $(SDC_kingfisher_bin) $(SHIFT_SDC_kingfisher_bin)
+top_views = $(VIEWS_kingfisher_bin) $(slice_views)/bin_slice_ff.lib
+$(eval $(call flow_stage,kingfisher_bin,5_1_stitch,flow/stitch.tcl,$(top_build)/4_place.odb))
+$(eval $(call flow_stage,kingfisher_bin,5_2_cts,flow/cts.tcl,$(top_build)/5_1_stitch.odb $(top_sdc) $(top_views) \
+  $(PNR_HOOKS)))
+$(eval $(call flow_stage,kingfisher_bin,5_3_grt,flow/global_route.tcl,$(top_build)/5_2_cts.odb $(top_sdc) $(top_views) \
+  $(PNR_HOOKS)))
+$(eval $(call flow_stage,kingfisher_bin,5_4_route,flow/route.tcl,$(top_build)/5_3_grt.odb $(SDC_kingfisher_bin) \
+  $(top_views)))
+$(eval $(call flow_stage,kingfisher_bin,6_final,flow/finish.tcl,$(top_build)/5_4_route.odb $(top_sdc) $(top_views) \
+  $(PNR_HOOKS) flow/merge_gds.py $(slice_views)/6_final.gds))
+$(top_build)/5_4_route.odb: private PNR_THREADS = $(FLOW_ROUTE_THREADS)
+
+$(top_build)/kingfisher_bin_final.png: $(top_build)/6_final.odb flow/picture.tcl
+	@echo "picture kingfisher_bin 6_final"
+	@env $(call flow_env,kingfisher_bin) PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(top_build)/logs/picture_final.log 2>&1
+
+stitch-kingfisher_bin: $(top_build)/5_1_stitch.odb
+cts-kingfisher_bin: $(top_build)/5_2_cts.odb
+grt-kingfisher_bin: $(top_build)/5_3_grt.odb
+route-kingfisher_bin: $(top_build)/5_4_route.odb
+final-kingfisher_bin: $(top_build)/6_final.odb $(top_build)/kingfisher_bin_final.png
+
+.PHONY: stitch-kingfisher_bin cts-kingfisher_bin grt-kingfisher_bin route-kingfisher_bin final-kingfisher_bin
+
+# abstract of the slice, from the routed database unless ABSTRACT_SOURCE names
+# an earlier stage: one session a corner, so that no view takes another
+# corner's delays
+ABSTRACT_SOURCE ?= 6_final
+$(eval $(call flow_inputs,bin_slice,5_abstract,flow/abstract.tcl,$(slice_build)/$(ABSTRACT_SOURCE).odb $(SDC_bin_slice)))
 $(slice_views)/bin_slice.lef $(slice_views)/bin_slice_ss.lib $(slice_views)/bin_slice_tt.lib \
     $(slice_views)/bin_slice_ff.lib &: \
     $(FLOW_BUILD)/bin_slice/5_abstract.sum
 	@echo "5_abstract bin_slice"
 	@for corner in ss tt ff; do \
-	  env $(call flow_env,bin_slice) CORNER=$$corner \
+	  env $(call flow_env,bin_slice) CORNER=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 	    $(call pnr,$(FLOW_BUILD)/bin_slice/logs/5_abstract_$$corner.log,flow/abstract.tcl) > /dev/null \
 	    || { tail -n 5 $(FLOW_BUILD)/bin_slice/logs/5_abstract_$$corner.log; exit 1; }; \
 	done

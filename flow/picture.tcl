@@ -10,15 +10,17 @@ read_lef $sram_lef
 if {$level eq "kingfisher_bin"} {
   read_lef $::env(SLICE_VIEWS)/bin_slice.lef
 }
-read_def $results/4_place.def
+set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "4_place"}]
+set name [expr {$stage eq "4_place" ? $level : "${level}_final"}]
+read_def $results/$stage.def
 
 # cells and macros without the supply rails
 # Cells are not drawn below a few pixels a row, so the resolution stays fine.
 save_image -resolution 0.07 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $results/$level.png
+  $results/$name.png
 
 # small copy for the README
 save_image -resolution 0.5 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $results/${level}_small.png
+  $results/${name}_small.png

@@ -8,6 +8,11 @@ tree. Overflow is the global route's after placement. Area is the standard cell
 area, without macros or slices, and the utilization counts macros in. A record
 of each run that decided something is in this folder.
 
+For a routed run, slack and hold (at FF) are sign-off's on extracted
+parasitics, or the flow's own extraction where sign-off was not run (route-1),
+overflow is that of the global route after its timing repair, and DRC counts
+the detailed router's violations. Area then leaves out taps and fill.
+
 .. list-table::
    :header-rows: 1
 
@@ -111,3 +116,43 @@ of each run that decided something is in this folder.
      - n/a
      - 5,945 (70.9%)
      - ``r03_slice_outline.rst``
+   * - route-1
+     - ``bin_slice``
+     - placement to GDS, hold margin 5 ps
+     - +102.2
+     - 0
+     - -1.9
+     - 1
+     - 0
+     - 3,012 (53%)
+     - ``r04_slice_route.rst``
+   * - route-2
+     - ``bin_slice``
+     - placement to GDS, hold margin 12 ps
+     - +92.4
+     - 0
+     - +6.8
+     - 2
+     - 0
+     - 3,039 (53%)
+     - ``r04_slice_route.rst``
+   * - route-3
+     - ``bin_slice``
+     - placement to GDS, port buffers
+     - +86.9
+     - 0
+     - +2.0
+     - 2
+     - 0
+     - 3,087 (54%)
+     - ``r04_slice_route.rst``
+   * - route-4
+     - ``bin_slice``
+     - placement to GDS, register file hold, ``scan_en`` slew
+     - +92.4
+     - 0
+     - +7.2
+     - 4
+     - 0
+     - 3,096 (54%)
+     - ``r04_slice_route.rst``

@@ -60,8 +60,12 @@ set clock_max_slew 60
 
 # timing repair
 set setup_margin 10
-set hold_margin 5
+set hold_margin 12
+# Repair gives the register file clock pins 8 ps more hold uncertainty than
+# the constraints do, so that their inputs keep hold in flat timing of the
+# top, which reads a block's hold a few ps worse than the block alone.
+set sram_hold_uncertainty 16
+set slew_margin 10
 
 # routing
 set global_route_adjustment 0.20
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -39,8 +39,37 @@ set macro_connections {bin_slice M6 M7}
 set scan_enable_port scan_en
 set scan_chains 36
 set scan_stitched 0
+# The slices' chains pass straight from the pins through the slices. The top
+# stitches only its own flops, three chains on core_clk and one on hclk.
+set scan_chain_ports {32 33 34 35}
+set scan_chain_clocks {core_clk core_clk core_clk hclk}
+set scan_map scan_chains.map
+set scan_column_width 4.0
+set synchronizer_first_stage {*_sync.first_stage*}
 
 # placement
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+
+# clock tree
+# The slices' core_clk pins are sinks of the tree, balanced against the
+# insertion delay of their timing views. The top has no register file macro.
+set sram_clock_pins {}
+set clock_wire_layer M5
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_max_slew 60
+
+# timing repair
+set setup_margin 10
+set hold_margin 12
+set sram_hold_uncertainty 8
+set slew_margin 10
+# Repair for crosstalk on the nets into and over the slices took 12,000
+# buffers at the global route and overflowed the west column.
+set crosstalk_repair 0
+
+# routing
+set global_route_adjustment 0.20

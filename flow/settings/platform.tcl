@@ -48,3 +48,15 @@ set m2_track_offsets {0.045 0.081 0.117 0.153 0.189 0.225 0.270}
 set tap_master TAPCELL_ASAP7_75t_R
 set row_min_width 14.0
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* ICG*}
+
+# fill and layout views
+# Every threshold voltage needs fillers of its own implant.
+set fill_cells {}
+set cell_gds {}
+foreach flavour {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+  lappend cell_gds $platform/gds/asap7sc7p5t_28_${flavour}_220121a.gds
+}
+set layer_map $platform/KLayout/asap7.lyt
+# the register file has no layout in the kit
+set gds_allow_empty {fakeregfile.*}
