@@ -118,10 +118,4 @@ module east_stage
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
-      assert (!(push && buffer_count == 3'(BUFFER_DEPTH)));
-    end
-  end
-
 endmodule

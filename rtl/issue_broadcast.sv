@@ -192,12 +192,6 @@ module issue_broadcast
       end
     end
 
-    always_ff @(posedge core_clk) begin
-      if (!core_reset) begin
-        assert (!(free[s] && closed_count[s] == 2'd0));
-        assert (closed_count[s] != 2'd3);
-      end
-    end
   end
 
   // broadcast

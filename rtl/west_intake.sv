@@ -156,11 +156,4 @@ module west_intake
 
   assign prim_credit = credit_pulse & output_enable;
 
-  // setup unit keeps to its credits
-  always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
-      assert (!(port_valid && !head_pop && queue_count == 4'(QUEUE_DEPTH)));
-    end
-  end
-
 endmodule

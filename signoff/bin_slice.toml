@@ -38,3 +38,8 @@ output_pct = [0, 75]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["bcast_prim[116]", "bcast_prim[117]", "bcast_prim[118]"]
+reason = "the binner's own flags (state change, flush, scissor) reach the slice decoded on bcast_flags and are not forwarded, while the port carries the whole primitive as the partition interface fixes it"
