@@ -156,3 +156,13 @@ the detailed router's violations. Area then leaves out taps and fill.
      - 0
      - 3,096 (54%)
      - ``r04_slice_route.rst``
+   * - signoff-2
+     - ``bin_slice``
+     - whole sign-off, SIGNOFF PASS
+     - +92.4
+     - 0
+     - +7.2
+     - n/a
+     - 0
+     - 3,096 (53.8%)
+     - ``r06_slice_signoff.rst``
