@@ -22,7 +22,7 @@ BENCH := tb/kingfisher_bin_tb.sv
 -include tools/equiv.mk
 -include flow/flow.mk
 
-.PHONY: help cases cases-check ci ci-function ci-design-slice ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
+.PHONY: flat-timing help cases cases-check ci ci-function ci-design-slice ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
 
 help:
 	@echo "make ci            the checks that CI runs"
@@ -69,3 +69,14 @@ ci-early-bin_slice: place-bin_slice
 ci-early-kingfisher_bin: synth-kingfisher_bin
 	signoff run signoff/kingfisher_bin.toml --early $(BUILD)/synth/kingfisher_bin/kingfisher_bin.v \
 	  --out $(CI_OUT)/early_kingfisher_bin
+
+# flat timing of both routed levels, each slice with its own parasitics
+FLAT_OUT := $(BUILD)/flat
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for corner in ss ff; do \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner OUT=$(FLAT_OUT)/$$corner.txt \
+	    $(call pnr,$(FLAT_OUT)/$$corner.log,checks/flat_timing.tcl) > /dev/null 2>&1 || status=1; \
+	  cat $(FLAT_OUT)/$$corner.txt 2>/dev/null || { echo "no report at $$corner"; status=1; }; \
+	done; exit $$status
