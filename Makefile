@@ -21,6 +21,7 @@ BENCH := tb/kingfisher_bin_tb.sv
 -include tools/synth.mk
 -include tools/equiv.mk
 -include flow/flow.mk
+-include checks/checks.mk
 
 .PHONY: flat-timing help cases cases-check ci ci-function ci-design-slice ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
 
@@ -31,6 +32,8 @@ help:
 	@echo "make synth         synthesize both levels"
 	@echo "make place-LEVEL   floorplan, power grid, scan flops and placement of bin_slice or kingfisher_bin"
 	@echo "make equiv         prove the slice's netlist equal to its RTL"
+	@echo "make checks        the project's own checks of targets that sign-off does not measure"
+	@echo "make flat-timing   flat timing of both routed levels at SS and FF"
 
 cases:
 	python3 model/make_cases.py

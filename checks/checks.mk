@@ -1,0 +1,112 @@
+CHECKS_BUILD ?= build/checks
+CHECK_LEVELS = bin_slice kingfisher_bin
+
+include tools/checks_sim.mk
+
+# a check passes when the run ends with NAME PASS on its last line
+# $(call check_verdict,LOG,NAME)
+check_verdict = grep -h '^FIGURE' $(1); tail -n 1 $(1) | grep -q '^$(2) PASS' && tail -n 1 $(1) \
+  || { grep -v '^FIGURE' $(1) | tail -n 8; echo "$(2) FAIL, see $(1)"; exit 1; }
+
+# four-state runs of the top's rtl
+CHECK_RTL_DIR ?= rtl
+CHECK_MODELS = sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_L.sv
+check_rtl = $(CHECK_RTL_DIR)/kfb_pkg.sv $(filter-out %/kfb_pkg.sv,$(sort $(wildcard $(CHECK_RTL_DIR)/*.sv)))
+
+rtl_run_name.unknown = UNKNOWN
+rtl_run_name.latency = LATENCY
+
+check-unknown check-latency: check-%:
+	@rm -rf $(CHECKS_BUILD)/$* && mkdir -p $(CHECKS_BUILD)/$*
+	@printf '%s\n' $(check_rtl) $(CHECK_MODELS) checks/$*_tb.sv > $(CHECKS_BUILD)/$*/files.f
+	@echo "$* check on $(CHECK_RTL_DIR)"
+	@$(call check_sim,$(CHECKS_BUILD)/$*/run.log,$(CHECKS_BUILD)/$*/files.f,$*_tb) \
+	  || { tail -n 8 $(CHECKS_BUILD)/$*/run.log; echo "$(rtl_run_name.$*) FAIL, see $(CHECKS_BUILD)/$*/run.log"; exit 1; }
+	@$(call check_verdict,$(CHECKS_BUILD)/$*/run.log,$(rtl_run_name.$*))
+
+# scan shift through the routed netlist, with the slice's own netlist under the top
+SCAN_NETLIST_bin_slice ?= build/bin_slice/6_final.v
+SCAN_MAP_bin_slice ?= build/bin_slice/scan_chains.map
+SCAN_BLOCKS_bin_slice =
+SCAN_DEFINES_bin_slice = DESIGN=bin_slice
+
+SCAN_NETLIST_kingfisher_bin ?= build/kingfisher_bin/6_final.v build/bin_slice/6_final.v
+SCAN_MAP_kingfisher_bin ?= build/kingfisher_bin/scan_chains.map
+SCAN_BLOCKS_kingfisher_bin ?= u_slice0 0 $(SCAN_MAP_bin_slice) u_slice1 4 $(SCAN_MAP_bin_slice) \
+  u_slice2 8 $(SCAN_MAP_bin_slice) u_slice3 12 $(SCAN_MAP_bin_slice) u_slice4 16 $(SCAN_MAP_bin_slice) \
+  u_slice5 20 $(SCAN_MAP_bin_slice) u_slice6 24 $(SCAN_MAP_bin_slice) u_slice7 28 $(SCAN_MAP_bin_slice)
+SCAN_DEFINES_kingfisher_bin = DESIGN=kingfisher_bin SECOND_CLOCK=hclk
+
+CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v) $(CELL_MODEL_DIR)/empty.v
+
+define check_scan
+check-scan-$(1):
+	@rm -rf $(CHECKS_BUILD)/scan/$(1) && mkdir -p $(CHECKS_BUILD)/scan/$(1)
+	@echo "scan check of $$(SCAN_NETLIST_$(1)) with $$(SCAN_MAP_$(1))"
+	@tclsh checks/cell_models.tcl $(CHECKS_BUILD)/scan/$(1)/cells.v -netlist $$(SCAN_NETLIST_$(1)) \
+	  -models $(CELL_MODELS) -given $(CHECK_MODELS)
+	@tclsh checks/scan_chains.tcl $(CHECKS_BUILD)/scan/$(1)/chains.svh $$(SCAN_MAP_$(1)) $$(SCAN_BLOCKS_$(1))
+	@printf '%s\n' $$(SCAN_NETLIST_$(1)) $(CHECKS_BUILD)/scan/$(1)/cells.v $(CHECK_MODELS) checks/scan_tb.sv \
+	  > $(CHECKS_BUILD)/scan/$(1)/files.f
+	@$$(call check_sim,$(CHECKS_BUILD)/scan/$(1)/run.log,$(CHECKS_BUILD)/scan/$(1)/files.f,scan_tb,$$(call \
+	  check_sim_netlist,$(CHECKS_BUILD)/scan/$(1),$(SCAN_DEFINES_$(1)))) \
+	  || { tail -n 8 $(CHECKS_BUILD)/scan/$(1)/run.log; echo "SCAN FAIL, see $(CHECKS_BUILD)/scan/$(1)/run.log"; exit 1; }
+	@$$(call check_verdict,$(CHECKS_BUILD)/scan/$(1)/run.log,SCAN)
+
+.PHONY: check-scan-$(1)
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call check_scan,$(level))))
+
+# targets read from the layouts and the sign-off reports
+LAYOUT_DEF_bin_slice ?= build/bin_slice/6_final.def
+LAYOUT_DEF_kingfisher_bin ?= build/kingfisher_bin/6_final.def
+SIGNOFF_REPORT_bin_slice ?= build/signoff/bin_slice/report.json
+SIGNOFF_REPORT_kingfisher_bin ?= build/signoff/kingfisher_bin/report.json
+BLOCK_LEF ?= build/bin_slice/bin_slice.lef
+LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS = $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(LEF_DIR)/fakeregfile_128x64.lef
+
+SLVT_LIMIT_PCT = 35
+CHANNEL_LIMIT_UM = 12
+IR_LIMIT_PCT = 3
+IR_SHARE_bin_slice = 0.8
+IR_SHARE_kingfisher_bin = 2.2
+
+layout_log = $(CHECKS_BUILD)/layout/$(1).log
+
+check-slvt check-utilization check-outline check-ir-split: check-%:
+	@mkdir -p $(CHECKS_BUILD)/layout
+	@$(layout_command.$*) > $(call layout_log,$*) 2>&1 \
+	  || { cat $(call layout_log,$*); echo "$(layout_name.$*) FAIL"; exit 1; }
+	@cat $(call layout_log,$*)
+
+layout_name.slvt = SLVT
+layout_command.slvt = tclsh checks/slvt_share.tcl $(SLVT_LIMIT_PCT) $(LAYOUT_DEF_kingfisher_bin) \
+  $(LAYOUT_DEF_bin_slice) bin_slice
+layout_name.utilization = UTILIZATION
+layout_command.utilization = tclsh checks/slice_utilization.tcl $(LAYOUT_DEF_bin_slice) $(CELL_LEFS)
+layout_name.outline = OUTLINE
+layout_command.outline = tclsh checks/top_outline.tcl $(CHANNEL_LIMIT_UM) $(LAYOUT_DEF_kingfisher_bin) bin_slice \
+  $(BLOCK_LEF)
+layout_name.ir-split = IR
+layout_command.ir-split = tclsh checks/ir_split.tcl $(IR_LIMIT_PCT) $(IR_SHARE_bin_slice) $(IR_SHARE_kingfisher_bin) \
+  $(SIGNOFF_REPORT_bin_slice) $(SIGNOFF_REPORT_kingfisher_bin)
+
+# every check, each run to its end
+CHECK_STEPS = check-unknown check-latency $(CHECK_LEVELS:%=check-scan-%) check-slvt check-utilization check-outline \
+  check-ir-split
+
+checks:
+	@passed=0; failed=0; failures=; \
+	for step in $(CHECK_STEPS); do \
+	  echo "checks: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "checks: failed:$$failures"; fi; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: checks check-unknown check-latency check-slvt check-utilization check-outline check-ir-split
