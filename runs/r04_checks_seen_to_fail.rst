@@ -39,6 +39,33 @@ and seen to fail, then run again on the good input and seen to pass.
    * - Equivalence of the slice's netlist
      - one AND2 changed to an OR2 in the synthesized netlist
      - not equivalent, exit 1, in 37 s
+   * - ``check-unknown``
+     - a copy of the RTL whose east stage leaves ``held_valid`` without reset
+     - ``rastN_valid`` unknown at 11.76 ns
+   * - ``check-latency``
+     - copies of the RTL with three more registers on the insertion path, and
+       with one more on the release path
+     - 10 cycles to insertion, and 11 from pick to the east edge, both over
+       their bounds (one more insertion register gives 8 and passes, as the
+       plan allows)
+   * - ``check-scan-bin_slice``
+     - a chain map with one polarity flipped; a netlist with two scan flops
+       swapped; a netlist with one scan input left open
+     - a wrong bit at that flop, wrong bits at both places, unknown bits
+   * - ``check-slvt``
+     - a slice DEF with 40% of its RVT cells renamed to SLVT
+     - 38.02% in the slice, over 35%
+   * - ``check-outline``
+     - a top DEF with ``u_slice2`` moved 2 um east
+     - a channel of 13.97 um, over 12
+   * - ``check-ir-split``
+     - a slice report with the VDD drop raised to 0.957%; a top report
+       without the IR check
+     - over the slice's share; no figure, so a failure
+   * - ``flat-timing``
+     - the first routed top, which misses hold at FF by 2.2 ps inside an east
+       stage
+     - a failure at FF
 
 Three guards of the testbench were not seen to fail on their own: the STATUS
 value of 4 during a core reset, the guard that no snapshot is busy before an
