@@ -22,10 +22,14 @@ proc routed_faults {drc_file} {
 }
 
 # Repair also buffers nets into and over hardened blocks against crosstalk,
-# which no limit asks for. A level whose settings turn that off keeps the
-# choice in its database for the later stages.
-proc apply_crosstalk_repair {} {
+# which no limit asks for, and may take out the buffer that placement left
+# behind an input port. A level's settings can turn off the first and keep the
+# second, and both choices stay in the database for the later stages.
+proc apply_repair_settings {} {
   if {[info exists ::crosstalk_repair] && !$::crosstalk_repair} {
     set_signoff_parts -noise_cures 0
+  }
+  if {[info exists ::keep_port_buffers] && $::keep_port_buffers} {
+    set_opt_config -keep_port_buffers 1
   }
 }
