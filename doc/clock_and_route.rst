@@ -45,6 +45,13 @@ cells and layout files in ``flow/settings/platform.tcl``.
 Every stage but the detailed route runs on four threads. The detailed route
 takes eight (``FLOW_ROUTE_THREADS``).
 
+The top ``kingfisher_bin`` runs through the same scripts with the values in
+``flow/settings/kingfisher_bin.tcl``, from its own placement to
+``6_final`` under ``build/kingfisher_bin/``. Its targets are named after the
+level (``stitch-kingfisher_bin`` to ``final-kingfisher_bin``), and its stages
+read the slice's abstract and ``6_final.gds``, so the slice is finished first.
+What the top does differently is described under Top level below.
+
 Scan chains
 -----------
 
@@ -373,3 +380,252 @@ them, and fails three that the layout does not decide:
 The static drop uses 0.757% of the 0.8% that the specification gives the
 slice, nearly all of it under the register files at 2.5 mW each.
 
+
+Top level
+---------
+
+Scan chains of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The slices' chains run from ``scan_in[4s+3:4s]`` through slice s to
+``scan_out[4s+3:4s]`` as the RTL connects them, so the top stitches only its
+own 9,787 flops, into chains 32 to 35. Each flop is assigned to the clock port
+that its clock pin traces back to through clock gates and buffers, and no
+chain mixes the two clocks. The flops of each clock are cut into bands of
+equal count from south to north and snake through 4 um columns from west to
+east, as in the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Wire from flop to flop (um)
+     - ``scan_out`` inverted
+   * - 32
+     - ``core_clk``
+     - 3,113
+     - 5,932
+     - yes
+   * - 33
+     - ``core_clk``
+     - 3,113
+     - 6,000
+     - yes
+   * - 34
+     - ``core_clk``
+     - 3,114
+     - 5,905
+     - no
+   * - 35
+     - ``hclk``
+     - 447
+     - 787
+     - yes
+
+A chain must not end on the first stage of a synchronizer (a ``sync_cell``
+instance, ``*_sync.first_stage*``), because ``scan_out`` would then observe a
+stage that can be metastable. Where a band ends on one, the last other flop of
+the band is moved to the end. All eight ports lie below the east column, so
+each ``scan_in`` wire crosses to the west end of its band and is buffered by
+repair. The map is ``build/kingfisher_bin/scan_chains.map``, in the format of
+the slice's. The floorplan check of the top reads the stitched database. It
+traces all 36 chains, the 32 of the slices from port to port through the
+slice pins, and holds the map to the top's four.
+
+Once the slice's chains are stitched, its timing views carry arcs from
+``core_clk`` to every ``scan_out`` pin, so the top's constraints time the
+slices' scan outputs like any other output of a slice.
+
+Clock trees of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+``core_clk`` enters in the middle channel on the south edge and reaches the
+top's 9,340 flops on that clock, 61 clock gates and the ``core_clk`` pins of
+the eight slices. The tree builder takes each slice pin as a sink with the
+insertion delay of the slice's Liberty view (about 180 ps at SS, the
+``max_clock_tree_path`` arc), so a slice pin is clocked that much earlier than
+the top's flops. ``hclk`` enters at the north edge above the west column and
+reaches the register file's 447 flops and its clock gate. The buffers, the
+wire estimate and the limits are those of the slice.
+
+.. list-table:: Trees as built, placement parasitics at SS
+   :header-rows: 1
+
+   * - Figure
+     - ``core_clk``
+     - ``hclk``
+   * - Sinks
+     - 9,348
+     - 447
+   * - Buffers
+     - 767
+     - 28
+   * - Levels
+     - 3 to 9
+     - 5 to 6
+   * - Latency, clock gates and slice pins included (ps)
+     - 207.5 to 403.6
+     - 212.5 to 243.9
+   * - Largest slew at a register (ps)
+     - 59.9
+     - 56.7
+   * - Clock wire (um)
+     - 22,427
+     - 1,058
+
+The latency range of ``core_clk`` spans the slice pins and the clock gates,
+which take the clock early. On the extracted layout at SS (late arrivals) the
+clock reaches the slice pins after 176 to 183 ps and the top's own flops after
+360 to 380 ps, so with the slice's own tree of about 180 ps the slices'
+flops are clocked within about 20 ps of the top's.
+
+Timing repair at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The setup margin and the slew and load margin of the ``scan_en`` tree are the
+slice's (10 ps and 10%). The top has no register file macro, so no clock pin
+gets extra hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``hold_margin``
+     - 20 ps
+     - With 12 ps, legalizing the hold buffers of the global route stage
+       took up to 14 ps from chain links at FF, and the extracted layout
+       missed hold by 2.2 ps.
+   * - ``crosstalk_repair``
+     - 0
+     - Repair otherwise buffers the nets into and over the slices against
+       crosstalk, which no limit asks for. At the global route stage that put
+       12,419 buffers on 11,438 nets, overflowed the west column and left the
+       clock gates of the east output stages 101 ps short of setup.
+   * - ``keep_port_buffers``
+     - 1
+     - Setup repair otherwise takes out the buffers that placement left
+       behind input ports, and three AHB inputs then met logic directly.
+
+``SI`` of a scan flop keeps its hold check in the functional mode, and
+neighbouring flops of a chain often hang on different leaves of the tree, so
+6,715 of the 7,377 hold buffers stand on chain links.
+
+Routing and power at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7 and clocks on M4 to M7, around the slices and over
+them on M7. M8 and M9 carry power only. The grid from the power stage already
+joins the slices' M6 supply pins from the M7 straps, so routing adds nothing
+to it. The global router takes 20% off every layer as in the slice. The
+overflow that it reports is all against that adjusted capacity, at the west
+end of the spine below the register file region, where the spine logic is
+packed against the region's south edge and the wires from the AHB pins and
+the register file cross it. Every edge there still has free tracks, and the
+detailed route closes with no violation.
+
+``6_final.gds`` is streamed from the DEF as for the slice. The slice's
+``6_final.gds`` is read into it whole, so that its standard cells fill the
+cells of the same name and each instance takes its transform from the DEF,
+the north row mirrored. The slice's vias are renamed with the prefix
+``bin_slice_`` first, because the top's DEF may use the same via names.
+
+Results of the top
+~~~~~~~~~~~~~~~~~~
+
+Figures are the flow's own, as for the slice. The paths into and out of the
+slices are timed by the slice's abstract and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup SS (ps)
+     - Hold SS (ps)
+     - Setup FF (ps)
+     - Hold FF (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area (um2)
+   * - ``4_place``
+     - +71.3
+     - not timed
+     - not timed
+     - not timed
+     - 2 tracks
+     - n/a
+     - 33,462
+     - 6,002
+   * - ``5_2_cts``
+     - +29.0
+     - +44.6
+     - +227.6
+     - +20.0
+     - n/a
+     - n/a
+     - 38,221
+     - 5,957
+   * - ``5_3_grt``
+     - +11.0
+     - +20.7
+     - +250.4
+     - +17.9
+     - 1,381 tracks
+     - n/a
+     - 38,542
+     - 6,016
+   * - ``6_final``
+     - +41.4
+     - +6.3
+     - +291.4
+     - +8.1
+     - n/a
+     - 0
+     - 38,542
+     - 6,016
+
+Cells count neither the 4,967 taps nor the fill, and the slices stand apart
+(66,527 um2). The tree has 795 buffers, the ports 1,352 and hold repair added
+7,377. Setup repair took out about 5,600 of the buffers of placement and
+sized most cells down, so the cell area is what it was after placement. The
+overflow at placement comes from the trial route without layer adjustment,
+and that of the global route lies on 1,089 gcell edges, none of them short of
+tracks. The detailed route on eight threads took 240 s.
+
+Sign-off of the layout checks (slack, electrical, clocks, sdc, constrained,
+exceptions, placement, macros, grid and routing) on the top's ``6_final.def``
+passes all ten. It times the slices by their Liberty views, not flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Worst setup slack, functional, SS
+     - +40.8 ps (``rast7_ready`` to its east stage's buffer count)
+   * - Worst hold slack, both modes
+     - +5.7 ps at SS and +7.8 ps at FF (a chain link in east stage 4)
+   * - Worst setup slack, shift, SS
+     - +402.8 ps (the ``core_rst_n`` bound)
+   * - Clock skew between registers
+     - 27.3 ps
+   * - Spread of the port registers about the mean, SS
+     - 18.0 ps (``core_clk``), 20.1 ps (``hclk``)
+   * - Largest clock pin slew, TT
+     - 49.2 ps
+   * - Worst slew, SS
+     - 222 ps (limit 320 ps)
+   * - Utilization
+     - 71.1%
+   * - Wire length
+     - 580,274 um, none on M1, M8 or M9
+   * - Router violations, opens, shorts
+     - 0
+
+Flat timing of both routed levels (``make flat-timing``) meets too, with
++55.2 ps of setup and +6.3 ps of hold at SS and +285.1 ps of setup and
++8.1 ps of hold at FF, on the same paths.

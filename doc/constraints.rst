@@ -272,5 +272,7 @@ passed on all three, and on the top again once the first timing view of the
 placed slice existed. That view, from placement parasitics with ideal clocks,
 asks 112 to 114 ps of setup at the broadcast pins, within the 391 ps that the
 budget leaves the slice. It was written before ``rst_n`` was registered inside
-the slice, and its figures are estimates. No run with a clock tree or
-extracted parasitics has been made.
+the slice, and its figures are estimates. On the routed layouts, with the
+trees propagated and extracted parasitics, sdc, constrained and exceptions
+pass at both levels in both modes, the top timed by the routed slice's
+views.

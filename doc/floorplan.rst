@@ -421,12 +421,13 @@ content of one of its inputs changes.
      - ``flow/place.tcl``
      - ``place-LEVEL``
      - ``4_place``, its netlist and ``LEVEL.png``
-   * - Scan chains, clock tree, routing and GDS of the slice, as given in
+   * - Scan chains, clock tree, routing and GDS of either level, as given in
        Scan chains, clock tree and routing
      - ``flow/stitch.tcl``, ``flow/cts.tcl``, ``flow/global_route.tcl``,
        ``flow/route.tcl``, ``flow/finish.tcl``
-     - ``stitch-bin_slice`` to ``final-bin_slice``
-     - ``5_1_stitch`` to ``6_final``
+     - ``stitch-LEVEL`` to ``final-LEVEL``
+     - ``5_1_stitch`` to ``6_final``, and for the top
+       ``kingfisher_bin_final.png``
    * - Abstract of the slice, from the routed database unless
        ``ABSTRACT_SOURCE`` names an earlier stage: LEF, and Liberty at the
        slow, typical and fast corners
@@ -434,8 +435,8 @@ content of one of its inputs changes.
      - ``abstract-bin_slice``
      - ``bin_slice.lef``, ``bin_slice_ss.lib``, ``bin_slice_tt.lib``,
        ``bin_slice_ff.lib``
-   * - Floorplan and scan check of the placed design, for the slice once its
-       chains are stitched
+   * - Floorplan and scan check of the placed design, once its chains are
+       stitched
      - ``flow/check_floorplan.tcl``
      - ``check-floorplan-LEVEL``
      -
@@ -458,9 +459,10 @@ pin edges and the raster port order, the channel and spine widths, the
 register file region, the top
 routing and supply layers against the locked limits of the level, every flop a
 scan flop with ``SE`` on ``scan_en``, and the scan chains. Until the chains are
-stitched (the top) it checks that every ``SI`` is looped to its own ``QN`` and
-reports the chains as not checked. Once they are (the slice), it traces each
-chain from ``scan_in`` to ``scan_out``, fails on an inverter between a ``QN``
-and the next ``SI``, and holds the chain map to the chains as wired. Fill cells
+stitched it checks that every ``SI`` is looped to its own ``QN`` and reports
+the chains as not checked. Once they are, it traces each chain from
+``scan_in`` to ``scan_out``, through the slice pins for the slices' chains at
+the top, fails on an inverter between a ``QN`` and the next ``SI``, and holds
+the chain map to the chains that pass through flops of the level. Fill cells
 do not count in the pin channels, so a routed DEF can be checked too. It exits
 with 1 on any miss.

@@ -396,7 +396,7 @@ if {$scan_stitched} {
         lappend differing $port
       }
     }
-    check [expr {[dict size $mapped] == $scan_chains && [llength $differing] == 0}] \
+    check [expr {[dict size $mapped] == [dict size $order] && [llength $differing] == 0}] \
       "[dict size $mapped] chains in $scan_map as wired [lrange $differing 0 3]"
   }
 } else {

@@ -6,7 +6,7 @@ set results $::env(RESULTS)
 set report_file $results/reports/5_2_cts.rpt
 
 read_db $results/5_1_stitch.odb
-apply_crosstalk_repair
+apply_repair_settings
 define_corners ss ff
 foreach corner {ss ff} {
   foreach lib [liberty_files $corner] {

@@ -38,9 +38,9 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
 	  || { tail -n 5 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
-# the floorplan check reads the slice once its chains are stitched
+# the floorplan check reads each level once its chains are stitched
 CHECK_STAGE_bin_slice = 5_1_stitch
-CHECK_STAGE_kingfisher_bin = 4_place
+CHECK_STAGE_kingfisher_bin = 5_1_stitch
 
 define flow_level
 $(call flow_stage,$(1),1_floorplan,flow/floorplan.tcl,$(NETLIST_$(1)) $(VIEWS_$(1)))

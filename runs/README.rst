@@ -9,9 +9,11 @@ area, without macros or slices, and the utilization counts macros in. A record
 of each run that decided something is in this folder.
 
 For a routed run, slack and hold (at FF) are sign-off's on extracted
-parasitics, or the flow's own extraction where sign-off was not run (route-1),
-overflow is that of the global route after its timing repair, and DRC counts
-the detailed router's violations. Area then leaves out taps and fill.
+parasitics, or the flow's own extraction where sign-off was not run (route-1,
+top-route-1 and top-route-3), overflow is that of the global route after its
+timing repair, and DRC counts the detailed router's violations. Area then
+leaves out taps and fill. A run that stopped at the global route gives the
+figures of that stage.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +168,53 @@ the detailed router's violations. Area then leaves out taps and fill.
      - 0
      - 3,096 (53.8%)
      - ``r06_slice_signoff.rst``
+   * - top-route-1
+     - ``kingfisher_bin``
+     - global route, crosstalk repair on
+     - -101.4
+     - -711.0
+     - +3.3
+     - 2,941
+     - n/a
+     - n/a
+     - ``r05_top_route.rst``
+   * - top-route-1
+     - ``kingfisher_bin``
+     - placement to GDS, no crosstalk repair
+     - +56.2
+     - 0
+     - +5.1
+     - 1,468
+     - 0
+     - 5,774 (71%)
+     - ``r05_top_route.rst``
+   * - top-route-2
+     - ``kingfisher_bin``
+     - placement to GDS, new netlist
+     - +77.6
+     - 0
+     - +5.0
+     - 1,308
+     - 0
+     - 5,777 (70.8%)
+     - ``r05_top_route.rst``
+   * - top-route-3
+     - ``kingfisher_bin``
+     - placement to GDS, port buffers kept
+     - +72.9
+     - 0
+     - -2.2
+     - 1,327
+     - 0
+     - n/a
+     - ``r05_top_route.rst``
+   * - top-route-4
+     - ``kingfisher_bin``
+     - placement to GDS, hold margin 20 ps
+     - +40.8
+     - 0
+     - +7.8
+     - 1,381
+     - 0
+     - 6,016 (71.1%)
+     - ``r05_top_route.rst``

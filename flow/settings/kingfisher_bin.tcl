@@ -38,7 +38,7 @@ set macro_connections {bin_slice M6 M7}
 # scan
 set scan_enable_port scan_en
 set scan_chains 36
-set scan_stitched 0
+set scan_stitched 1
 # The slices' chains pass straight from the pins through the slices. The top
 # stitches only its own flops, three chains on core_clk and one on hclk.
 set scan_chain_ports {32 33 34 35}
@@ -64,12 +64,17 @@ set clock_max_slew 60
 
 # timing repair
 set setup_margin 10
-set hold_margin 12
+# Legalizing the hold buffers of the global route stage took up to 14 ps of
+# hold at FF from chain links with 12 ps here, so the top keeps more in hand.
+set hold_margin 20
 set sram_hold_uncertainty 8
 set slew_margin 10
 # Repair for crosstalk on the nets into and over the slices took 12,000
 # buffers at the global route and overflowed the west column.
 set crosstalk_repair 0
+# Setup repair took out the placement buffers behind three AHB inputs, which
+# then met logic with no buffer between.
+set keep_port_buffers 1
 
 # routing
 set global_route_adjustment 0.20
