@@ -53,3 +53,42 @@ output_ns = [0.0, 1.100]
 name = ["scan_en", "scan_in", "scan_out"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset pin is asynchronous, and reaches only the first stages of its two-flop synchronizers in the reset control and at the west and east output enables"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_reset"]
+modes = ["func"]
+reason = "the core domain's reset level is shown in STATUS through a two-flop synchronizer on hclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regfile.snapshot_request", "u_regfile.clear_request", "u_counters.snapshot_acknowledge", "u_counters.clear_acknowledge"]
+reason = "snapshot and clear requests and their acknowledges are four-phase levels, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot_counts"]
+to = ["u_regfile.counter_value"]
+reason = "the held snapshot is stable from before its acknowledge rises until the request falls, and the hclk side loads it only when the synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.snapshot_with_clear"]
+to = ["u_counters.snapshot_clear"]
+reason = "the clear flag is set with the snapshot request and held until the request falls, and the core side loads it only when the synchronized request rises"
+
+[[allow]]
+what = "constant_output"
+names = ["hreadyout", "hresp"]
+reason = "the register file answers every transfer at once and always with OKAY, so ready is tied high and the response low"
+
+[[allow]]
+what = "unread_input"
+names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "only word accesses are defined and any size acts on the aligned word, SEQ and NONSEQ transfers are taken alike, and CONTROL uses only bits 1 and 0 of the write data"
