@@ -218,3 +218,13 @@ figures of that stage.
      - 0
      - 6,016 (71.1%)
      - ``r05_top_route.rst``
+   * - signoff-top-1
+     - ``kingfisher_bin``
+     - whole sign-off, SIGNOFF FAIL (lvs, drc, ir, record open)
+     - +40.8
+     - 0
+     - +5.7
+     - n/a
+     - 39 deck markers, 56 shorts
+     - 6,016 (71.1%)
+     - ``r07_top_signoff.rst``
