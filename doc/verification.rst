@@ -281,11 +281,12 @@ The bench sees only the ports, so these are left to other checks or remain
 open:
 
 * the latency bounds (insertion by cycle 9, pick to port in 10 cycles),
-  which need internal signals; the insertion bound is seen only through
+  which need internal signals and are measured by ``make check-latency``
+  (``checks/README.rst``); the bench sees the insertion bound only through
   ``accept_pct``,
 * the final RTL drop and its state tokens,
 * scan, since ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is not
-  read,
+  read; ``make check-scan-LEVEL`` shifts every chain of a routed netlist,
 * the exact value of STALL, which depends on timing; it is only required to
   be above zero after a long stall and zero after a clear,
 * a CONTROL write while an operation is in progress, and a clear abandoned
