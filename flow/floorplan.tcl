@@ -106,10 +106,35 @@ if {$level eq "bin_slice"} {
   # The macro pins land on M4 tracks only from a multiple of the M4 pitch.
   set pin_pitch [um [[[ord::get_db_tech] findLayer M4] getPitchY]]
   set macro_y [expr {ceil($core_ly / $pin_pitch - 1e-6) * $pin_pitch}]
+  # The register file pins are 24 nm squares at the macro edge. A pair centre
+  # on a site and 12 nm past an M5 track puts a track through the pins of both
+  # macros, so that each pin takes its via in place. Off that, the via beside
+  # the macro edge broke end-of-line spacing to the macro's own supply pins.
+  set m5 [[ord::get_db_tech] findLayer M5]
+  set m5_pitch [um [$m5 getPitchX]]
+  set m5_offset [lindex $tracks [expr {[lsearch $tracks M5] + 1}]]
+  proc pair_centre {centre} {
+    global site_width m5_pitch m5_offset
+    set best {}
+    set nearest [expr {round($centre / $site_width)}]
+    for {set n [expr {$nearest - 8}]} {$n <= $nearest + 8} {incr n} {
+      set candidate [expr {$n * $site_width}]
+      set phase [expr {fmod($candidate - $m5_offset - $m5_pitch / 4, $m5_pitch)}]
+      if {abs($phase) < 1e-6 || abs($phase - $m5_pitch) < 1e-6} {
+        if {$best eq "" || abs($candidate - $centre) < abs($best - $centre)} {
+          set best $candidate
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "no site near $centre lies 12 nm past an M5 track"
+    }
+    return $best
+  }
   set channels {}
   foreach pair [list $payload $fifo] centre [list [expr {$core_lx + $core_width / 4}] [expr {$core_lx + 3 * $core_width / 4}]] {
     lassign $pair west east
-    set centre [expr {round($centre / $site_width) * $site_width}]
+    set centre [pair_centre $centre]
     place_macro -macro_name [$west getName] -location [list [expr {$centre - $macro_width}] $macro_y] -orientation R0 -exact
     place_macro -macro_name [$east getName] -location [list $centre $macro_y] -orientation MY -exact
     foreach inst [list $west $east] {

@@ -36,7 +36,16 @@ foreach {lower upper} $strap_connections {
 # them. The slices take theirs on M6 pins from the M7 straps of the top.
 foreach {master lower upper} $macro_connections {
   define_pdn_grid -name $master -voltage_domains CORE -macro -cells $master -halo $macro_halo
+  if {[info exists macro_straps]} {
+    foreach {layer strap} $macro_straps {
+      add_pdn_stripe -grid $master -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+        -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+    }
+  }
   connect_layers $master $lower $upper
+  if {[info exists macro_straps]} {
+    connect_layers $master $upper [lindex $strap_connections end]
+  }
 }
 
 pdngen

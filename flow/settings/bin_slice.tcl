@@ -1,7 +1,7 @@
 # floorplan
-# die 109.998 x 75.600 um: 1997 sites by 272 rows inside a 1.08 um margin
-set core_sites 1997
-set core_rows 272
+# die 112.158 x 79.380 um: 2037 sites by 286 rows inside a 1.08 um margin
+set core_sites 2037
+set core_rows 286
 set core_margin 1.08
 set target_utilization 0.50
 set utilization_tolerance 0.05
@@ -33,6 +33,12 @@ set straps {
 set strap_connections {M2 M5 M5 M6}
 set cut_pitch {}
 set macro_connections {fakeregfile_128x64 M4 M5}
+# The drop analysis draws a register file's current at the middle of each of
+# its M4 supply pins. A strap pair over the middle, and one either side,
+# carries it up to M6 over short M4 runs.
+set macro_straps {
+  M5 {width 0.12 spacing 0.072 pitch 2.7 offset 1.324}
+}
 
 # scan
 set scan_enable_port scan_en
