@@ -12,7 +12,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
+set pin_options {}
+if {$supply_pin_layers ne ""} {
+  set pin_options [list -pins $supply_pin_layers]
+}
+define_pdn_grid -name core -voltage_domains CORE {*}$pin_options
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 foreach {layer strap} $straps {
@@ -50,6 +54,94 @@ foreach {master lower upper} $macro_connections {
 
 pdngen
 
+# bumps
+# The top is fed at bump pads on its M9 straps. They stand on a staggered
+# lattice with a step of a sixth of the slice pitch in x and of the distance
+# between the rows in y, and a VDD bump on each slice centre, so both rails
+# have bumps on every slice's centre column. The supply pins are the parts of
+# each rail's M9 straps under its pads.
+if {[info exists bump_pad]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[string match $slice_pattern [$inst getName]]} {
+      lappend slices $inst
+    }
+  }
+  set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
+  proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  }
+  lassign [centre [lindex $slices 0]] origin_x origin_y
+  set step_x [expr {([lindex [centre [lindex $slices 1]] 0] - $origin_x) / 6}]
+  set step_y [expr {([lindex [centre [lindex $slices 4]] 1] - $origin_y) / 6}]
+  set half [expr {$bump_pad / 2.0 * $dbu}]
+  set die [$block getDieArea]
+  set bump_layer_object [[ord::get_db_tech] findLayer $bump_layer]
+  set report [open $results/reports/2_pdn_bumps.rpt w]
+  puts $report [format "bump step %.3f x %.3f um, pad %.1f um, VDD at %.3f %.3f" \
+    [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] $bump_pad [expr {$origin_x / $dbu}] [expr {$origin_y / $dbu}]]
+  foreach name {VDD VSS} parity {0 1} {
+    set net [$block findNet $name]
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      set bterm [odb::dbBTerm_create $net $name]
+      $bterm setSigType [$net getSigType]
+      $bterm setIoType INOUT
+    }
+    set straps {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $bump_layer_object} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set bumps 0
+    set first_i [expr {-int(ceil(($origin_x - [$die xMin]) / $step_x))}]
+    set last_i [expr {int(ceil(([$die xMax] - $origin_x) / $step_x))}]
+    set first_j [expr {-int(ceil(($origin_y - [$die yMin]) / $step_y))}]
+    set last_j [expr {int(ceil(([$die yMax] - $origin_y) / $step_y))}]
+    for {set i $first_i} {$i <= $last_i} {incr i} {
+      for {set j $first_j} {$j <= $last_j} {incr j} {
+        if {(($i + $j) & 1) != $parity} {
+          continue
+        }
+        set x [expr {$origin_x + $i * $step_x}]
+        set y [expr {$origin_y + $j * $step_y}]
+        set pad [list [expr {round($x - $half)}] [expr {round($y - $half)}] [expr {round($x + $half)}] [expr {round($y + $half)}]]
+        lassign $pad pad_x0 pad_y0 pad_x1 pad_y1
+        if {$pad_x0 < [$die xMin] || $pad_y0 < [$die yMin] || $pad_x1 > [$die xMax] || $pad_y1 > [$die yMax]} {
+          continue
+        }
+        set pieces 0
+        foreach strap $straps {
+          lassign $strap x0 y0 x1 y1
+          set x0 [expr {max($x0, $pad_x0)}]
+          set y0 [expr {max($y0, $pad_y0)}]
+          set x1 [expr {min($x1, $pad_x1)}]
+          set y1 [expr {min($y1, $pad_y1)}]
+          if {$x0 < $x1 && $y0 < $y1} {
+            set pin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $pin $bump_layer_object $x0 $y0 $x1 $y1
+            $pin setPlacementStatus FIRM
+            incr pieces
+          }
+        }
+        if {$pieces == 0} {
+          error "the $name bump at [expr {$x / $dbu}] [expr {$y / $dbu}] meets no $bump_layer strap"
+        }
+        puts $report [format "%s bump at %8.3f %8.3f on %d straps" $name [expr {$x / $dbu}] [expr {$y / $dbu}] $pieces]
+        incr bumps
+      }
+    }
+    puts $report "$name: $bumps bumps"
+  }
+  close $report
+}
+
 set report [open $results/reports/2_pdn.rpt w]
 set block [ord::get_db_block]
 foreach name {VDD VSS} {
@@ -64,3 +156,51 @@ close $report
 
 write_db $results/2_pdn.odb
 write_def $results/2_pdn.def
+
+# drop estimate
+# Each slice draws the power of its own sign-off run at its centre, as the
+# sign-off's drop analysis of the top does. The top's own cells are not placed
+# yet and are left out. The solver reads sheet and via resistances from the
+# technology, which has none, so they come from the platform's wire model at
+# each layer's minimum width. M8 and M9 have none there either and take 0.01
+# kohm/um, as in the sign-off.
+if {[info exists slice_power]} {
+  set resistance [dict create M8 0.01 M9 0.01]
+  set file [open $platform/setRC.tcl]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^set_layer_rc\s+-(?:layer|via)\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer value]} {
+      dict set resistance $layer $value
+    }
+  }
+  close $file
+  dict for {name value} $resistance {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {[$layer getType] eq "ROUTING"} {
+      $layer setResistance [expr {$value * [$layer getWidth] * 1000.0 / $dbu}]
+    } else {
+      $layer setResistance [expr {$value * 1000}]
+    }
+  }
+  set_pdnsim_net_voltage -net VDD -voltage $supply_voltage
+  set_pdnsim_net_voltage -net VSS -voltage 0
+  foreach inst $slices {
+    set_pdnsim_inst_power -inst [$inst getName] -power $slice_power
+  }
+  set report [open $results/reports/2_pdn_ir.rpt w]
+  foreach name {VDD VSS} {
+    analyze_power_grid -net $name -voltage_file $results/reports/2_pdn_$name.csv
+    set file [open $results/reports/2_pdn_$name.csv]
+    gets $file
+    set worst 0.0
+    while {[gets $file line] >= 0} {
+      set volts [lindex [split $line ,] end]
+      set drop [expr {$name eq "VDD" ? $supply_voltage - $volts : $volts}]
+      set worst [expr {max($worst, $drop)}]
+    }
+    close $file
+    puts $report [format "%s: worst drop %.2f mV, %.2f%% of %.2f V, slices only" $name [expr {$worst * 1000}] \
+      [expr {$worst / $supply_voltage * 100}] $supply_voltage]
+  }
+  close $report
+}
+

@@ -21,15 +21,22 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
 # power grid
-# M8 and M9 carry power only. The slices take their supply from the M7 straps
-# at their M6 pins.
-set supply_pin_layers M9
+# M8 and M9 carry power only, so their straps are dense: at a 21.6 um pitch
+# the drop to the slices was 3.1%, at 5.4 um 0.6%. The slices take their
+# supply from the M7 straps at their M6 pins. The supply pins are the bump
+# pads on M9.
+set supply_pin_layers {}
+set bump_layer M9
+set bump_pad 16.0
+# drop estimate after the grid: each slice at the power of its sign-off run
+set slice_power 0.0327
+set supply_voltage 0.7
 set straps {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.5}
   M7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
-  M8 {width 1.6 spacing 2.4 pitch 21.6 offset 4.0}
-  M9 {width 1.6 spacing 2.4 pitch 21.6 offset 4.0}
+  M8 {width 1.6 spacing 1.0 pitch 5.4 offset 4.0}
+  M9 {width 1.6 spacing 1.0 pitch 5.4 offset 4.0}
 }
 set strap_connections {M2 M5 M5 M6 M6 M7 M7 M8 M8 M9}
 set cut_pitch {M6 0.078 M7 0.078 M8 0.114}
