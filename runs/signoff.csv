@@ -2,15 +2,15 @@ name,figure,value
 bin_slice,bench_accept_pct,100
 bin_slice,bench_release_pct,99.63
 bin_slice,bench_state_close_pct,97.56
-bin_slice,cell_area_um2,3095.65
-bin_slice,core_area_um2,7919.62
-bin_slice,die_area_um2,8315.85
+bin_slice,cell_area_um2,3059.42
+bin_slice,core_area_um2,8494.05
+bin_slice,die_area_um2,8903.1
 bin_slice,excepted_endpoints,0
 bin_slice,exceptions,2
-bin_slice,hold_slack_ns,0.007246
+bin_slice,hold_slack_ns,0.01024
 bin_slice,period_ns,1.176
-bin_slice,power_mw,32.7274
-bin_slice,setup_slack_ns,0.092406
+bin_slice,power_mw,32.6418
+bin_slice,setup_slack_ns,0.093102
 bin_slice,synth_cells,13986
 bin_slice,timed_endpoints,21440
-bin_slice,wire_length_um,104747
+bin_slice,wire_length_um,104506
