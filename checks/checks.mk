@@ -88,7 +88,7 @@ layout_command.slvt = tclsh checks/slvt_share.tcl $(SLVT_LIMIT_PCT) $(LAYOUT_DEF
 layout_name.utilization = UTILIZATION
 layout_command.utilization = tclsh checks/slice_utilization.tcl $(LAYOUT_DEF_bin_slice) $(CELL_LEFS)
 layout_name.outline = OUTLINE
-layout_command.outline = tclsh checks/top_outline.tcl $(CHANNEL_LIMIT_UM) $(LAYOUT_DEF_kingfisher_bin) bin_slice \
+layout_command.outline = tclsh checks/top_outline.tcl $(CHANNEL_LIMIT_UM) $(LAYOUT_DEF_kingfisher_bin) bin_slice $(CELL_LEFS) \
   $(BLOCK_LEF)
 layout_name.ir-split = IR
 layout_command.ir-split = tclsh checks/ir_split.tcl $(IR_LIMIT_PCT) $(IR_SHARE_bin_slice) $(IR_SHARE_kingfisher_bin) \
