@@ -23,7 +23,7 @@ BENCH := tb/kingfisher_bin_tb.sv
 -include flow/flow.mk
 -include checks/checks.mk
 
-.PHONY: flat-timing help cases cases-check ci ci-function ci-design-slice ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
+.PHONY: flat-timing signoff help cases cases-check ci ci-function ci-design-slice ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
 
 help:
 	@echo "make ci            the checks that CI runs"
@@ -34,6 +34,7 @@ help:
 	@echo "make equiv         prove the slice's netlist equal to its RTL"
 	@echo "make checks        the project's own checks of targets that sign-off does not measure"
 	@echo "make flat-timing   flat timing of both routed levels at SS and FF"
+	@echo "make signoff       every level to GDS, the sign-off at every level and the project's own checks"
 
 cases:
 	python3 model/make_cases.py
@@ -58,7 +59,7 @@ ci:
 	test $$failed -eq 0
 
 ci-function:
-	signoff run signoff/kingfisher_bin.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/kingfisher_bin.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
 
 ci-design-slice:
 	signoff run signoff/bin_slice.toml --only lock,design --out $(CI_OUT)/design_slice
@@ -83,3 +84,20 @@ flat-timing:
 	    $(call pnr,$(FLAT_OUT)/$$corner.log,checks/flat_timing.tcl) > /dev/null 2>&1 || status=1; \
 	  cat $(FLAT_OUT)/$$corner.txt 2>/dev/null || { echo "no report at $$corner"; status=1; }; \
 	done; exit $$status
+
+# sign-off of every level, the slice first, since the top reads its report
+SIGNOFF_LEVELS := bin_slice kingfisher_bin
+SIGNOFF_CHECKS := checks check-floorplan-bin_slice check-floorplan-kingfisher_bin flat-timing
+
+signoff: final-bin_slice abstract-bin_slice final-kingfisher_bin
+	@status=0; failures=; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml | tee $(BUILD)/signoff_$$level.log; \
+	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || { status=1; failures="$$failures $$level"; }; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; failures="$$failures $$check"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: not signed off:$$failures"; else echo "signoff: every level passed"; fi; \
+	exit $$status
+
