@@ -90,9 +90,11 @@ Findings on the plan
      - high
      - The outline comes from the first synthesis's counts (first estimate
        110 x 72 um).
-     - Runs synth-1 to place-3: the outline is derived from the placed
-       area so that the drop reaches 54% (``runs/r03_slice_outline.rst``);
-       the base places at 51.0%
+     - Runs synth-1 to place-3 derived the first outline from the placed
+       area (``runs/r03_slice_outline.rst``). At RTL freeze it was set from
+       the routed area of run signoff-2, and the base routes at 49.8% with
+       the drop expected near 52.6% (route-7,
+       ``runs/r08_outline_at_freeze.rst``)
    * - 11
      - Four macros along one edge do not fit, and side by side the outer
        pins face a neighbour's obstruction.
@@ -101,20 +103,26 @@ Findings on the plan
        facing logic.
      - Floorplan check of the placed slice (R0 and MY pairs back to back,
        pins outward, channels clear); run place-3 routes globally with no
-       overflow, the tightest spot at the west pins, not at a macro
+       overflow, the tightest spot at the west pins, not at a macro. Run
+       route-5 found the macro pins' access sensitive to the M5 track phase
+       (323 router markers at one pair); with the pair centres on the track
+       phase, route-7 has no marker
    * - 12
      - A 30 um spine lacks tracks for about 1,010 east-west nets.
      - high
      - The spine is about 45 um.
      - Run place-3 of the top: no global route overflow, M4 20% and M6 18%
-       used; the route over the detailed router is not run yet
+       used. Routed in top-route-5 with no router marker. Its global route
+       after timing repair leaves overflow only in the west column beside
+       the pin band of ``u_slice4``, none in the spine
    * - 13
      - The east column is overfull at 15 um.
      - medium
      - The east column is about 25 um.
      - Run place-3 of the top: no overflow, but the placer puts the east
-       stages of ports 0 and 4 in the spine's east end; the column's
-       density is not measured yet
+       stages of ports 0 and 4 in the spine's east end. In the routed
+       top-route-5 the cells fill 26.2% of the east column
+       (``make check-outline``)
 
 Second reading
 --------------

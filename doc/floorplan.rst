@@ -26,16 +26,17 @@ north row takes mirrored copies.
    * - Item
      - Value
    * - Die
-     - 109.998 x 75.600
+     - 112.158 x 79.380
    * - Core
-     - 107.838 x 73.440 (1,997 sites by 272 rows)
+     - 109.998 x 77.220 (2,037 sites by 286 rows)
    * - Margin between die and core
      - 1.08 on every side
    * - Utilization target
      - 50% of the core, cells and macros together, within 5 points
 
-The outline comes from the area of the placed slice at ``WINDOW_DEPTH`` 64,
-with its flops swapped for scan flops and the buffers of placement repair in:
+The outline was fixed at RTL freeze from the routed base slice at
+``WINDOW_DEPTH`` 64 (run signoff-2), with its scan flops, the clock tree and
+the buffers of timing repair in:
 
 .. list-table::
    :header-rows: 1
@@ -43,20 +44,21 @@ with its flops swapped for scan flops and the buffers of placement repair in:
    * - Part
      - Area (um2)
    * - Standard cells, 5,025 scan flops among them
-     - 2,909
+     - 3,096
    * - Register file macros, 8.36 x 33.6 each
      - 1,124
    * - Total
-     - 4,033
+     - 4,220
 
-The width is set by the macro arrangement below: two macro pairs of 16.72
-with a 9 um pin channel on each side take 69.4, and the three logic strips
-beside and between them take the other 38.4, for a core width of 107.838
-(1,997 sites). The height is chosen so that the final RTL drop, which adds
-about 8% of logic, reaches the 54% that the specification allows:
-(1.08 x 2,909 + 1,124) / 0.54 = 7,899 um2, or 73.25 at this width, rounded up
-to 272 rows (73.440). The base slice then sits at 51% after placement. The
-outline is fixed at RTL freeze.
+The final RTL drop adds about 8% of logic, and the specification allows it
+54% of the core: (1.08 x 3,096 + 1,124) / 0.54 = 8,273 um2. The core of 8,494
+um2 leaves 2.7% more for the repair buffers of the drop, which puts the drop
+at about 52.6%. The width grew by 40 sites over the first outline (1,997 sites
+by 272 rows), so that the top stays near 2.6:1, and the height took the rest.
+The width is set by the macro arrangement below: two macro pairs of 16.72 with
+a 9 um pin channel on each side take 69.4, and the three logic strips beside
+and between them take the other 40.6. The base slice routes at 49.8% (run
+route-7). The outline stays as it is for the drop.
 
 Slice macros
 ------------
@@ -78,22 +80,22 @@ logic beyond it, never another macro.
    * - ``u_payload.u_high.u_macro``
      - payload RAM
      - R0
-     - 19.666, 1.104
+     - 20.368, 1.104
      - west strip (intake)
    * - ``u_payload.u_low.u_macro``
      - payload RAM
      - MY
-     - 28.026, 1.104
+     - 28.728, 1.104
      - middle strip
    * - ``u_release.u_high.u_macro``
      - release FIFO
      - R0
-     - 73.612, 1.104
+     - 75.232, 1.104
      - middle strip
    * - ``u_release.u_low.u_macro``
      - release FIFO
      - MY
-     - 81.972, 1.104
+     - 83.592, 1.104
      - east strip (output)
 
 The payload pair is found under the payload unit (``*u_payload*``) and stands
@@ -102,7 +104,12 @@ pair (``*u_release*``) stands in the east half, centred at three quarters. The
 path from a payload read to a FIFO write therefore runs through the middle
 strip, between the two pin sides that face each other. The macros sit at
 y = 1.104, 0.024 above the core edge, because only a multiple of the 0.048 M4
-pitch puts their pins on the M4 tracks.
+pitch puts their pins on the M4 tracks. The pins are 0.024 squares at the
+macro edge, and each pair centre lies on a site 0.012 past an M5 track, so
+that an M5 track runs through the pins of both macros and every pin takes its
+via in place. At the first width of this outline the east pins of the payload
+pair lay 0.004 inside a track, the access vias came too close to the macro's
+own M4 supply stripes, and the router left 323 markers there (run route-5).
 
 .. list-table::
    :header-rows: 1
@@ -146,15 +153,15 @@ spine, so that the wires of the top reach them without crossing a slice.
      - ``bcast_valid``, ``bcast_prim``, ``bcast_box``, ``bcast_flags``,
        ``slice_id``, ``rst_n``, ``window_free``, ``scan_in``
      - M4
-     - y from 47.0 to 70.0
+     - y from 54.3 to 77.3
    * - East
      - ``out_valid``, ``out_data``, ``out_credit``, ``scan_out``
      - M4
-     - y from 47.0 to 70.0
+     - y from 54.3 to 77.3
    * - North
      - ``core_clk``, ``scan_en``
      - M5
-     - x from 52.0 to 58.0
+     - x from 53.1 to 59.1
 
 The side pins use M4 alone. M4 and M6 have pitches of 0.048 and 0.064 with
 tracks a quarter pitch from the origin, and no vertical position of a mirrored
@@ -190,9 +197,14 @@ whose straps are the supply pins of the slice.
      - 0.288, spacing 0.096
      - 5.4
 
-The rails join the M5 straps through a stack from M2, and M5 joins M6. The M5
-straps pass over the macros, and a macro grid joins them to the macros' M4
-supply stripes. Taps (``TAPCELL_ASAP7_75t_R``) stand in a checkerboard at a
+The rails join the M5 straps through a stack from M2, and M5 joins M6. Over
+each register file a macro grid of its own puts M5 pairs (0.12, spacing
+0.072) at a pitch of 2.7, one pair over the middle of the macro and one on
+either side, and joins them to the macro's M4 supply stripes and to M6. The
+drop analysis draws a macro's current at the middle of each M4 stripe. With
+only the slice's 5.4 pitch straps over the macros, that current ran along the
+M4 stripes to a strap up to 2.7 away, and the slice's drop was 0.85% against
+its 0.8% share. With the pair over the middle it is 0.32% (run route-7). Taps (``TAPCELL_ASAP7_75t_R``) stand in a checkerboard at a
 distance of 20, and at both ends of every row piece. Row pieces narrower than
 14 are removed, because they could not hold a tap.
 
@@ -211,7 +223,7 @@ The top is derived from the slice outline and four widths of its own:
      - 20
      - primitive pins, and the register file under the AHB pins
    * - Four slice columns
-     - 4 x 109.998
+     - 4 x 112.158
      - slice outline
    * - Three channels between slice columns
      - 11.97 each
@@ -220,23 +232,23 @@ The top is derived from the slice outline and four widths of its own:
      - 25
      - eight east output stages and the raster pins
    * - Core width
-     - 520.992 (9,648 sites)
+     - 529.632 (9,808 sites)
      -
    * - Two slice rows
-     - 2 x 75.600
+     - 2 x 79.380
      - slice outline
    * - Spine
-     - 45.06
+     - 45.024
      - broadcast and release transport
    * - Core height
-     - 196.290 (727 rows)
+     - 203.850 (755 rows)
      -
    * - Die, with a margin of 1.08
-     - 523.152 x 198.450
-     - 2.64:1
+     - 531.792 x 206.010
+     - 2.58:1
 
 The specification asks for a rectangle of about 2.6:1, and the parts give
-2.64:1.
+2.58:1.
 
 The spine carries about 1,010 east-west nets at the cut west of the last slice
 column: the 155-bit broadcast, the 141-bit returns of the six western slices
@@ -255,7 +267,9 @@ the spine, where the broadcast starts. The east output stages (5,736 cells,
 2,087 um2) fill the east column near the spine and the east end of the spine.
 They are not held to the column, because a region that held them there
 overflowed the trial global route. The 1,128 record bits from the spine then
-fanned out along the whole height of the 25 um column.
+fanned out along the whole height of the 25 um column. In the routed top (run
+top-route-5) the cells fill 26.2% of the east column, 15.1% of the west column
+and 18.0% of the spine, reported by ``make check-outline``.
 
 Slice placement in the top
 --------------------------
@@ -270,22 +284,30 @@ Slice placement in the top
    * - ``u_slice0`` to ``u_slice3``
      - south
      - R0
-     - x 21.072, 143.040, 265.008 and 386.976, y 1.104
+     - x 21.072, 145.200, 269.328 and 393.456, y 1.104
    * - ``u_slice4`` to ``u_slice7``
      - north
      - MX
-     - the same x, y 118.254
+     - the same x, y 125.508
 
 Slice N stands in column N mod 4, in the south row for N < 4 and in the north
 row otherwise. The north row is mirrored about the x axis, so every slice has
 its pins and its clock on the spine side. The placement snaps each slice onto
 the tracks of its pins (0.048 in x, and in y the mirrored M4 pins), rounding
 up, so every position is asked for one pitch lower. The channels then come
-out at 11.97 and the spine at 45.06.
+out at 11.97 and the spine at 45.024.
 
-The abstract of the slice closes M1 to M6 over its core. The 1.08 margin
-outside the core holds only pins and is left open, so that the global router
-of the top can reach the pins at the slice edge.
+The abstract of the slice closes M1 to M6 over its core. In the 1.08 margin
+outside the core it obstructs exactly the metal that the slice draws there:
+the wires and vias that join the pins to the core and the ends of rails and
+straps. A pin's own wiring on the pin's layer is written as part of the pin,
+so that the top's router reaches the pin with no obstruction beside it, and
+its wiring on other layers as obstruction, because the macro placer aligns a
+pin to the tracks by all of its shapes. The rest of the margin stays open for
+the top's global router, which found no capacity at the slice edges when the
+whole die was closed. With only the core closed, the top's wires crossed the
+slice's margin wiring in the merged GDS (56 shorts and 39 DRC markers, run
+signoff-top-1).
 
 Top pins
 --------
@@ -332,8 +354,7 @@ their wires run north in a gap without crossing a slice.
 Top routing and power
 ---------------------
 
-Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power only,
-and the supply pins are on M9.
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power only.
 
 .. list-table::
    :header-rows: 1
@@ -365,20 +386,40 @@ and the supply pins are on M9.
      - whole die
    * - M8
      - horizontal straps
-     - 1.6, spacing 2.4
-     - 21.6
+     - 1.6, spacing 1.0
+     - 5.4
      - whole die
    * - M9
-     - vertical straps, supply pins
-     - 1.6, spacing 2.4
-     - 21.6
+     - vertical straps
+     - 1.6, spacing 1.0
+     - 5.4
      - whole die
 
 The M7 straps cross the M6 supply pins of every slice and join them by V6
 vias. The default via arrays from M6 to M7 and from M8 to M9 break the cut
 spacing rules, so those vias stand at a cut pitch of 0.078 and 0.114. The
-vias from M7 to M8 take 0.078 as well. Static IR drop has not been analysed
-yet.
+vias from M7 to M8 take 0.078 as well.
+
+The top is fed from the GPU's bumps on M9. The bump pads are 16 x 16 and stand
+on a staggered lattice: the step is a sixth of the slice pitch in x (20.688)
+and a sixth of the distance between the slice rows' centres in y (20.734), a
+VDD bump stands on the centre of every slice, and the rails alternate along
+every row and column of the lattice. Each rail therefore has a bump every
+41.4 along a row or column, and both rails have bumps on the centre column of
+every slice. The supply pins of the top are the pieces of each rail's M9
+straps under its pads: 113 VDD and 112 VSS pads, each over two to four straps
+(listed in ``reports/2_pdn_bumps.rpt``). Chip integration places the bumps at
+these pads.
+
+The IR drop limit of 3% is shared as 0.8% in the slice and 2.2% in the top.
+The sign-off's drop analysis of the top draws each slice's current at the
+middle of each of its M6 supply pins, which lie on the slice's centre column,
+so the path from the bumps to that column decides the top's drop. With M8 and
+M9 at a 21.6 pitch the first sign-off, fed over 24 whole M9 straps, read 3.3%
+(run signoff-top-1). At a 5.4 pitch and with the bump lattice above,
+the power grid stage estimates 0.56% on VDD and 0.42% on VSS, with every slice
+at the 32.7 mW of its own sign-off and the top's own cells left out
+(``reports/2_pdn_ir.rpt``).
 
 Scan flops
 ----------

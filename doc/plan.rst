@@ -343,3 +343,27 @@ The floorplans of both levels, their outlines and power grids are derived in
 its west and east edges at the spine side, and the north row takes copies
 mirrored about the x axis.
 
+RTL freeze
+----------
+
+The RTL of the base is frozen as it stands since commit ``04233ca``, and the
+outlines below are fixed with it. From here on an RTL change needs a reason
+from a report, a review finding or a failing test, and the final RTL drop keeps
+both outlines, every pin position and both latency bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization of the base
+   * - ``bin_slice``
+     - 112.158 x 79.380
+     - 109.998 x 77.220, 2,037 sites by 286 rows
+     - 49.8% routed, cells and macros, about 52.6% expected with the drop
+   * - ``kingfisher_bin``
+     - 531.792 x 206.010, 2.58:1
+     - 529.632 x 203.850, 755 rows
+     - channels of 11.97 between slices, spine of 45.024
+

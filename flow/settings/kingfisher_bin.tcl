@@ -21,10 +21,10 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
 # power grid
-# M8 and M9 carry power only, so their straps are dense: at a 21.6 um pitch
-# the drop to the slices was 3.1%, at 5.4 um 0.6%. The slices take their
-# supply from the M7 straps at their M6 pins. The supply pins are the bump
-# pads on M9.
+# M8 and M9 carry power only, so their straps are dense. At a 21.6 um pitch
+# the drop at the slices' centres was 3.3%, and at 5.4 um it is estimated at
+# 0.56%. The slices take their supply from the M7 straps at their M6 pins.
+# The supply pins are the bump pads on M9.
 set supply_pin_layers {}
 set bump_layer M9
 set bump_pad 16.0
