@@ -10,10 +10,10 @@ of each run that decided something is in this folder.
 
 For a routed run, slack and hold (at FF) are sign-off's on extracted
 parasitics, or the flow's own extraction where sign-off was not run (route-1,
-top-route-1 and top-route-3), overflow is that of the global route after its
-timing repair, and DRC counts the detailed router's violations. Area then
-leaves out taps and fill. A run that stopped at the global route gives the
-figures of that stage.
+route-5, top-route-1 and top-route-3), overflow is that of the global route
+after its timing repair, and DRC counts the detailed router's violations. Area
+then leaves out taps and fill. A run that stopped at the global route gives
+the figures of that stage.
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +168,76 @@ figures of that stage.
      - 0
      - 3,096 (53.8%)
      - ``r06_slice_signoff.rst``
+   * - route-5
+     - ``bin_slice``
+     - placement to GDS, 286 rows of 2,037 sites
+     - +82.5
+     - 0
+     - +9.4
+     - n/a
+     - 323
+     - n/a
+     - ``r08_outline_at_freeze.rst``
+   * - route-6
+     - ``bin_slice``
+     - placement to GDS, register file pairs on the M5 track phase
+     - not kept
+     - 0
+     - not kept
+     - n/a
+     - 0
+     - n/a
+     - ``r08_outline_at_freeze.rst``
+   * - signoff-3
+     - ``bin_slice``
+     - whole sign-off of route-6, stopped after ``ir`` failed (0.887%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r08_outline_at_freeze.rst``
+   * - route-7
+     - ``bin_slice``
+     - placement to GDS, register file straps
+     - +93.1
+     - 0
+     - +10.2
+     - 7
+     - 0
+     - 3,059 (49.8%)
+     - ``r08_outline_at_freeze.rst``
+   * - signoff-4
+     - ``bin_slice``
+     - ``--only ir`` on route-7, drop 0.32%
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r08_outline_at_freeze.rst``
+   * - signoff-5
+     - ``bin_slice``
+     - whole sign-off of route-7, all passed but ``record``
+     - +93.1
+     - 0
+     - +10.2
+     - n/a
+     - 0
+     - 3,059 (49.8%)
+     - ``r08_outline_at_freeze.rst``
+   * - signoff-6
+     - ``bin_slice``
+     - whole sign-off of route-7 with ``--record``, SIGNOFF PASS
+     - +93.1
+     - 0
+     - +10.2
+     - n/a
+     - 0
+     - 3,059 (49.8%)
+     - ``r08_outline_at_freeze.rst``
    * - top-route-1
      - ``kingfisher_bin``
      - global route, crosstalk repair on
@@ -228,3 +298,34 @@ figures of that stage.
      - 39 deck markers, 56 shorts
      - 6,016 (71.1%)
      - ``r07_top_signoff.rst``
+   * - top-route-5
+     - ``kingfisher_bin``
+     - placement to GDS, margin abstract, bump lattice, 286-row slices
+     - +76.7
+     - 0
+     - +13.3
+     - 1,321
+     - 0
+     - 5,986 (71.7%)
+     - ``r09_top_bumps_and_abstract.rst``
+   * - signoff-top-2
+     - ``kingfisher_bin``
+     - whole sign-off of top-route-5, SIGNOFF FAIL on pending rows left over
+       and on the overlap with signoff-6 (``levels``, slices at 0 mW)
+     - +76.7
+     - 0
+     - +13.3
+     - n/a
+     - 0
+     - 5,986 (71.7%)
+     - ``r09_top_bumps_and_abstract.rst``
+   * - signoff-top-3
+     - ``kingfisher_bin``
+     - ``--only`` the checks of the recorded figures, with ``--record``
+     - +76.7
+     - 0
+     - +13.3
+     - n/a
+     - n/a
+     - 5,986 (71.7%)
+     - ``r09_top_bumps_and_abstract.rst``

@@ -14,3 +14,19 @@ bin_slice,setup_slack_ns,0.093102
 bin_slice,synth_cells,13986
 bin_slice,timed_endpoints,21440
 bin_slice,wire_length_um,104506
+kingfisher_bin,bench_accept_pct,100
+kingfisher_bin,bench_release_pct,99.63
+kingfisher_bin,bench_state_close_pct,97.56
+kingfisher_bin,cell_area_um2,5985.95
+kingfisher_bin,core_area_um2,107965
+kingfisher_bin,die_area_um2,109554
+kingfisher_bin,excepted_endpoints,1728
+kingfisher_bin,exceptions,14
+kingfisher_bin,hold_slack_ns,0.013307
+kingfisher_bin,max_delays_ns,1.176
+kingfisher_bin,period_ns,1.176
+kingfisher_bin,power_mw,273.577
+kingfisher_bin,setup_slack_ns,0.076721
+kingfisher_bin,synth_cells,21252
+kingfisher_bin,timed_endpoints,44210
+kingfisher_bin,wire_length_um,591119
