@@ -148,7 +148,8 @@ with logs under ``build/sim/``.
      - ``state_close``
      - Ready always high. Prints ``state_close_pct``.
    * - ``+test=core_reset``
-     - ``core_reset_before``, then ``core_reset_after``
+     - ``core_reset_before``, ``core_reset_after``, ``core_reset_full``,
+       then ``core_reset_sparse``
      - Port 3 is stalled until its output register holds a record. With the
        sender mid-stream a snapshot is requested and ``core_rst_n`` falls
        while it crosses. During the reset STATUS bit 2 must rise, the
@@ -159,6 +160,13 @@ with logs under ``build/sim/``.
        in the first cycle that a granted credit allows, and its streams must
        be exact, so no record from before the reset may appear. Records of
        ``core_reset_before`` must be an in-order prefix of its streams.
+       After the drain the counters are cleared and every ``rastN_ready`` is
+       held low while ``core_reset_full`` is sent, so both windows of every
+       slice close on full and acceptance stops on credits. A snapshot must
+       then read ``CLOSE_FULL`` 16 before a second core reset falls.
+       ``core_reset_sparse`` follows with ready high and one entry in each
+       window, and its streams must be exact, so a range array entry that
+       kept its contents through the reset adds a pair.
    * - ``+test=ahb_reset``
      - ``ahb_traffic``
      - Register reset values first (ID 0x4B464231, STATUS and CONTROL 0,
@@ -241,8 +249,9 @@ Design review coverage
      - ``core_reset``
    * - 7
      - gated flops missing the synchronous reset
-     - ``core_reset`` (port 3 stalled with a record), and the unknown checks
-       of ``rastN_valid`` in the four-state simulator
+     - ``core_reset`` (port 3 stalled with a record, and both windows of
+       every slice full at the reset), and the unknown checks of
+       ``rastN_valid`` in the four-state simulator
    * - 8
      - first AHB-Lite transfer after ``hresetn`` lost
      - ``ahb_reset``
@@ -308,6 +317,21 @@ primitives ahead of the reset, and keeps the open windows filled past it, and
 flush. The mutant now fails on a record from a stale tile. A hand-made copy of
 the design whose window model keeps its open-window counts through a core
 reset fails too, on ``CLOSE_FULL``.
+
+A later draw left alive a mutant of the range array that drops the core reset
+from the clock gate enable of entry 62 of window 1
+(``u_ranges.g_window[1].g_entry[62]``). That entry keeps its valid bit and
+tile range through a core reset, and they show only if the window drains with
+fewer than 63 entries before it is cleared. Neither earlier core reset case
+reached that state, since ``core_reset_after`` fills entry 62 again before its
+first flush. The ``core_reset`` run now ends with ``core_reset_full`` and
+``core_reset_sparse``, and the mutant fails there on ``rast2`` record 19 of
+``core_reset_sparse``. That record is the pair of tile (2,0) in window 1, whose
+``tile_end`` is clear because the stale entry adds a pair after it. The same
+fault fails alike on entries 1, 31, 62 and 63 of window 0 and on entries 1, 17
+and 63 of window 1. On entry 0 of either window it shows at no port, because
+the first insertion into a window after the reset rewrites entry 0 before that
+window can drain.
 
 Three survivors change nothing that the ports can show under the
 specification, and stay:

@@ -248,6 +248,24 @@ def case_core_reset_after(rng, depth):
     return prims + mixed(rng, 788 - 3 * depth)
 
 
+def case_core_reset_full(rng, depth):
+    # Every box spans at least 4 x 2 tiles, so it enters every slice, and lies in tiles 0 to 15 by 0 to 7.
+    # With the raster ports held low, both windows of each slice close on full and acceptance stops on
+    # credits well before the end.
+    prims = []
+    for _ in range(2 * depth + 40):
+        columns = rng.randint(4, 12)
+        rows = rng.randint(2, 6)
+        prims.append(tile_run_prim(rng, rng.randint(0, 16 - columns), rng.randint(0, 8 - rows), columns, rows))
+    prims.append(empty_prim(flush=True))
+    return prims
+
+
+def case_core_reset_sparse(rng, depth):
+    # one entry over tiles 0 to 15 by 0 to 7 in each window, so any entry left from before the reset adds pairs
+    return [box_prim(rng, 0, 0, 16 * TILE - 1, 8 * TILE - 1, flush=True) for _ in range(2)]
+
+
 def case_ahb_traffic(rng, depth):
     return mixed(rng, 1500)
 
@@ -399,6 +417,8 @@ CASE_LIST = [
     ("state_close", 107, case_state_close),
     ("core_reset_before", 108, case_core_reset_before),
     ("core_reset_after", 109, case_core_reset_after),
+    ("core_reset_full", 112, case_core_reset_full),
+    ("core_reset_sparse", 113, case_core_reset_sparse),
     ("ahb_traffic", 110, case_ahb_traffic),
     ("counters", 111, case_counters),
 ]
