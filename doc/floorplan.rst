@@ -407,9 +407,10 @@ VDD bump stands on the centre of every slice, and the rails alternate along
 every row and column of the lattice. Each rail therefore has a bump every
 41.4 along a row or column, and both rails have bumps on the centre column of
 every slice. The supply pins of the top are the pieces of each rail's M9
-straps under its pads: 113 VDD and 112 VSS pads, each over two to four straps
-(listed in ``reports/2_pdn_bumps.rpt``). Chip integration places the bumps at
-these pads.
+straps under its pads, where a pad covers a strap's whole width: 113 VDD and
+112 VSS pads, each over two or three straps (listed in
+``reports/2_pdn_bumps.rpt``). Chip integration places the bumps at these
+pads.
 
 The IR drop limit of 3% is shared as 0.8% in the slice and 2.2% in the top.
 The sign-off's drop analysis of the top draws each slice's current at the
@@ -417,7 +418,7 @@ middle of each of its M6 supply pins, which lie on the slice's centre column,
 so the path from the bumps to that column decides the top's drop. With M8 and
 M9 at a 21.6 pitch the first sign-off, fed over 24 whole M9 straps, read 3.3%
 (run signoff-top-1). At a 5.4 pitch and with the bump lattice above,
-the power grid stage estimates 0.56% on VDD and 0.42% on VSS, with every slice
+the power grid stage estimates 0.58% on VDD and 0.45% on VSS, with every slice
 at the 32.7 mW of its own sign-off and the top's own cells left out
 (``reports/2_pdn_ir.rpt``).
 

@@ -116,14 +116,17 @@ if {[info exists bump_pad]} {
         if {$pad_x0 < [$die xMin] || $pad_y0 < [$die yMin] || $pad_x1 > [$die xMax] || $pad_y1 > [$die yMax]} {
           continue
         }
+        # a strap counts only where the pad covers its whole width
         set pieces 0
         foreach strap $straps {
-          lassign $strap x0 y0 x1 y1
-          set x0 [expr {max($x0, $pad_x0)}]
-          set y0 [expr {max($y0, $pad_y0)}]
-          set x1 [expr {min($x1, $pad_x1)}]
-          set y1 [expr {min($y1, $pad_y1)}]
-          if {$x0 < $x1 && $y0 < $y1} {
+          lassign $strap strap_x0 strap_y0 strap_x1 strap_y1
+          set x0 [expr {max($strap_x0, $pad_x0)}]
+          set y0 [expr {max($strap_y0, $pad_y0)}]
+          set x1 [expr {min($strap_x1, $pad_x1)}]
+          set y1 [expr {min($strap_y1, $pad_y1)}]
+          set whole_width [expr {$strap_x1 - $strap_x0 < $strap_y1 - $strap_y0 ?
+            $x0 == $strap_x0 && $x1 == $strap_x1 : $y0 == $strap_y0 && $y1 == $strap_y1}]
+          if {$x0 < $x1 && $y0 < $y1 && $whole_width} {
             set pin [odb::dbBPin_create $bterm]
             odb::dbBox_create $pin $bump_layer_object $x0 $y0 $x1 $y1
             $pin setPlacementStatus FIRM

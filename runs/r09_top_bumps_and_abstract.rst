@@ -108,3 +108,12 @@ bench,design,size,placement,routing,power,slack,exceptions,constrained
 --record`` (signoff-top-3) wrote the top's 16 figures to ``runs/signoff.csv``,
 with each slice at the 32.64 mW of its own run (273.6 mW in all). The pending
 rows of lvs, drc, ir and record were removed, as nothing failed under them.
+
+Pad pieces
+----------
+
+The top's abstract for hand-off showed supply pins as narrow as 0.007 um,
+where a pad's edge just touched a strap of its rail. A pad now takes a strap
+only where it covers the strap's whole width, so each pad has two or three
+whole pieces. The power grid stage then estimates 0.58% on VDD and 0.45% on
+VSS.

@@ -23,7 +23,7 @@ set pin_layers_vertical {M5 M7}
 # power grid
 # M8 and M9 carry power only, so their straps are dense. At a 21.6 um pitch
 # the drop at the slices' centres was 3.3%, and at 5.4 um it is estimated at
-# 0.56%. The slices take their supply from the M7 straps at their M6 pins.
+# 0.58%. The slices take their supply from the M7 straps at their M6 pins.
 # The supply pins are the bump pads on M9.
 set supply_pin_layers {}
 set bump_layer M9
