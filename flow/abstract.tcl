@@ -10,6 +10,9 @@ read_db $results/$source.odb
 foreach lib [liberty_files $corner] {
   read_liberty $lib
 }
+if {$level eq "kingfisher_bin"} {
+  read_liberty $::env(SLICE_VIEWS)/bin_slice_$corner.lib
+}
 
 # The timing model takes the driving cell of every input into its arcs, so the
 # views are written from a copy of the constraints without set_driving_cell.
@@ -39,14 +42,14 @@ if {$routed} {
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
 
-# The abstract closes every layer over the whole slice, pins included, which
-# leaves the top's global router no capacity in the gcells at the slice edge.
+# The abstract closes every layer over the whole block, pins included, which
+# left the top's global router no capacity in the gcells at the slice edge.
 # So the closed area is the core, and in the margin outside it only the
-# metal that the slice draws there (pin connections, rail and strap ends).
+# metal that the block draws there (pin connections, rail and strap ends).
 # A pin's own connection in the margin on the pin's layer joins the pin, so
-# that the top reaches the pin with no obstruction beside it. Shapes on other
-# layers stay obstructions, because the macro placer aligns a pin to the
-# tracks by all of its shapes.
+# that the level above reaches the pin with no obstruction beside it. Shapes
+# on other layers stay obstructions, because the macro placer aligns a pin to
+# the tracks by all of its shapes.
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $results/$level.lef
   set block [ord::get_db_block]
@@ -187,7 +190,7 @@ if {$corner eq "ss"} {
   }
   puts "abstract: $pin_count margin shapes joined their pins, $obstruction_count obstructed"
   if {$pin_count == 0} {
-    error "no pin connection found in the slice margin"
+    error "no pin connection found in the margin"
   }
 
   set file [open $results/$level.lef w]

@@ -136,6 +136,40 @@ $(slice_views)/bin_slice.lef $(slice_views)/bin_slice_ss.lib $(slice_views)/bin_
 abstract-bin_slice: $(slice_views)/bin_slice.lef $(slice_views)/bin_slice_ss.lib $(slice_views)/bin_slice_tt.lib \
   $(slice_views)/bin_slice_ff.lib
 
-.PHONY: abstract-bin_slice FORCE
+# abstract of the top for chip integration, from its routed database
+$(eval $(call flow_inputs,kingfisher_bin,6_abstract,flow/abstract.tcl,$(top_build)/6_final.odb \
+  $(SDC_kingfisher_bin) $(top_views)))
+$(top_build)/kingfisher_bin.lef $(top_build)/kingfisher_bin_ss.lib $(top_build)/kingfisher_bin_tt.lib \
+    $(top_build)/kingfisher_bin_ff.lib &: \
+    $(FLOW_BUILD)/kingfisher_bin/6_abstract.sum
+	@echo "6_abstract kingfisher_bin"
+	@for corner in ss tt ff; do \
+	  env $(call flow_env,kingfisher_bin) CORNER=$$corner ABSTRACT_SOURCE=6_final \
+	    $(call pnr,$(FLOW_BUILD)/kingfisher_bin/logs/6_abstract_$$corner.log,flow/abstract.tcl) > /dev/null \
+	    || { tail -n 5 $(FLOW_BUILD)/kingfisher_bin/logs/6_abstract_$$corner.log; exit 1; }; \
+	done
+
+abstract-kingfisher_bin: $(top_build)/kingfisher_bin.lef $(top_build)/kingfisher_bin_ss.lib \
+  $(top_build)/kingfisher_bin_tt.lib $(top_build)/kingfisher_bin_ff.lib
+
+# hand-off views of both levels
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := ss tt ff
+
+handoff: abstract-bin_slice abstract-kingfisher_bin
+	@for level in bin_slice kingfisher_bin; do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(FLOW_BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(FLOW_BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(FLOW_BUILD)/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $(FLOW_BUILD)/$$level/$$level.lef $(HANDOFF)/$$level/$$level.lef; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(FLOW_BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
+	  done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@echo "handoff: views of both levels in $(HANDOFF)"
+
+.PHONY: abstract-bin_slice abstract-kingfisher_bin handoff FORCE
 .DELETE_ON_ERROR:
 FORCE:
