@@ -97,8 +97,34 @@ Results
 
 The global route overflow lies entirely in the west column between y = 120
 and 140 um, where the broadcast turns north into the pin band of
-``u_slice4`` beside the register file's region. The detailed router clears it,
-but it is the tightest spot of the top and is left as it is.
+``u_slice4``. The nets there are the broadcast copies that feed ``u_slice0``
+and ``u_slice4`` (``bcast_prim``) and the register file's counter flops
+(``u_regfile.counter_value``), which the register file's region holds against
+the spine. The detailed router clears it.
+
+Run top-route-6 tried two remedies as far as the global route, with the
+register file region's south edge moved 26 um north, above the pin band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Overflow after repair
+     - Setup at SS (global route)
+   * - none (top-route-5)
+     - 1,321 tracks on 1,110 edges, 23 short
+     - +66.5 ps (flow, routed)
+   * - region 26 um north
+     - 245 tracks on 243 edges, none short, now at the region's south edge
+     - +60.5 ps
+   * - and at most 40% cells in the column north of the spine
+     - not reached: detailed placement failed (DPL-0036)
+     -
+
+The first halves the tightest spot and stays the next change to the top's
+floorplan. It was not taken into this pass, because it needs another routed
+top and whole sign-off, and the remaining overflow lies at the region's edge,
+where the register file's cells are packed.
 
 Record
 ------
@@ -115,5 +141,6 @@ Pad pieces
 The top's abstract for hand-off showed supply pins as narrow as 0.007 um,
 where a pad's edge just touched a strap of its rail. A pad now takes a strap
 only where it covers the strap's whole width, so each pad has two or three
-whole pieces. The power grid stage then estimates 0.58% on VDD and 0.45% on
-VSS.
+whole pieces. The power grid stage then estimated 0.58% on VDD and 0.45% on
+VSS. The whole sign-off of that layout read 1.89% and 1.95%
+(``r10_signoff_every_level.rst``), and the estimate was removed.

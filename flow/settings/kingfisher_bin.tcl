@@ -21,16 +21,12 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
 # power grid
-# M8 and M9 carry power only, so their straps are dense. At a 21.6 um pitch
-# the drop at the slices' centres was 3.3%, and at 5.4 um it is estimated at
-# 0.58%. The slices take their supply from the M7 straps at their M6 pins.
-# The supply pins are the bump pads on M9.
+# M8 and M9 carry power only, so their straps are dense. The slices take
+# their supply from the M7 straps at their M6 pins. The supply pins are the
+# bump pads on M9.
 set supply_pin_layers {}
 set bump_layer M9
 set bump_pad 16.0
-# drop estimate after the grid: each slice at the power of its sign-off run
-set slice_power 0.0327
-set supply_voltage 0.7
 set straps {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.5}
