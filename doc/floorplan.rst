@@ -417,10 +417,12 @@ The sign-off's drop analysis of the top draws each slice's current at the
 middle of each of its M6 supply pins, which lie on the slice's centre column,
 so the path from the bumps to that column decides the top's drop. With M8 and
 M9 at a 21.6 pitch the first sign-off, fed over 24 whole M9 straps, read 3.3%
-(run signoff-top-1). At a 5.4 pitch and with the bump lattice above,
-the power grid stage estimates 0.58% on VDD and 0.45% on VSS, with every slice
-at the 32.7 mW of its own sign-off and the top's own cells left out
-(``reports/2_pdn_ir.rpt``).
+(run signoff-top-1). With the bump lattice and M8 and M9 at a 5.4 pitch it
+reads 1.89% on VDD and 1.95% on VSS (run signoff-top-4), and with the slice's
+0.32% the two levels give 2.22% and 2.28% of the 3%. Most of the top's share
+lies in the 3 um of each M6 supply pin between the slice's centre and the
+nearest M7 strap of its rail, which carries about 2.6 mA. An M7 strap pair
+over each slice's centre column would remove it.
 
 Scan flops
 ----------
@@ -477,6 +479,17 @@ content of one of its inputs changes.
      - ``abstract-bin_slice``
      - ``bin_slice.lef``, ``bin_slice_ss.lib``, ``bin_slice_tt.lib``,
        ``bin_slice_ff.lib``
+   * - Abstract of the routed top for chip integration: LEF, and Liberty
+       at the slow, typical and fast corners
+     - ``flow/abstract.tcl``
+     - ``abstract-kingfisher_bin``
+     - ``kingfisher_bin.lef``, ``kingfisher_bin_ss.lib``,
+       ``kingfisher_bin_tt.lib``, ``kingfisher_bin_ff.lib``
+   * - Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and
+       constraints
+     - ``flow/flow.mk``
+     - ``handoff``
+     - ``build/handoff/LEVEL/``
    * - Floorplan and scan check of the placed design, once its chains are
        stitched
      - ``flow/check_floorplan.tcl``

@@ -238,6 +238,16 @@ the figures of that stage.
      - 0
      - 3,059 (49.8%)
      - ``r08_outline_at_freeze.rst``
+   * - signoff-7
+     - ``bin_slice``
+     - ``make signoff`` at 6d8dc98, whole sign-off, SIGNOFF PASS
+     - +93.1
+     - 0
+     - +10.2
+     - n/a
+     - 0
+     - 3,059 (49.8%)
+     - ``r10_signoff_every_level.rst``
    * - top-route-1
      - ``kingfisher_bin``
      - global route, crosstalk repair on
@@ -329,3 +339,23 @@ the figures of that stage.
      - n/a
      - 5,986 (71.7%)
      - ``r09_top_bumps_and_abstract.rst``
+   * - top-route-6
+     - ``kingfisher_bin``
+     - global route, register file region 26 um north (not taken)
+     - +60.5
+     - 0
+     - n/a
+     - 245
+     - n/a
+     - n/a
+     - ``r09_top_bumps_and_abstract.rst``
+   * - signoff-top-4
+     - ``kingfisher_bin``
+     - ``make signoff`` at 6d8dc98, whole sign-off, SIGNOFF PASS
+     - +76.7
+     - 0
+     - +13.3
+     - n/a
+     - 0
+     - 5,986 (71.7%)
+     - ``r10_signoff_every_level.rst``
