@@ -57,8 +57,8 @@ file. ``scan_en`` is then left free, and timing repair also sees the shift
 paths.
 
 After clock tree synthesis both clocks are propagated, and every port delay
-counts from the mean clock arrival at the registers of its clock, as
-``at_mean_arrival`` of the sign-off helper gives it. Before the tree the
+counts from the mean clock arrival at the registers of its clock, as the
+sign-off command's procedure ``at_mean_arrival`` gives it. Before the tree the
 delays count from the ideal clock edge.
 
 Margins and derates
