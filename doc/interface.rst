@@ -225,8 +225,8 @@ Record format
      - 0
 
 The forwarded bits are ``prim_data[115:0]`` in bits 115:0 and
-``prim_data[127:119]`` in bits 124:116. Kind 2 is reserved for the state token
-of the final RTL drop and kind 3 is never sent.
+``prim_data[127:119]`` in bits 124:116. Kind 2 is the state token of the
+final RTL drop, which the base never sends, and kind 3 is never sent.
 
 West port and credits
 ---------------------
@@ -281,6 +281,78 @@ record every cycle.
 
 From the cycle in which the picker takes a pair to the cycle in which the pair
 is first valid on its port, at most 10 cycles pass when nothing stalls.
+
+Final RTL drop
+--------------
+
+The final RTL drop, revision ``drop``, lets a window span up to eight state
+changes, and marks each change inside a tile's records with a state token.
+Ports, pin positions, ``CREDIT_POOL``, ``EAST_CREDITS``, both latency bounds
+and every register are as in the base. Everything above holds for the drop
+except the close rule on ``state_change`` and the records of a drained window,
+which change as follows. The token format awaits the approval of the driver
+team, so both revisions are delivered.
+
+Each open window has a change count, 0 when the window opens. Each slice
+follows these rules for every record, in stream order:
+
+1. If ``state_change`` is set, the slice's state count increases by one. If the
+   open window holds at least one entry, it closes when its change count is
+   8, and otherwise its change count increases by one.
+2. If the record is inserted in this slice, it takes the next entry of the
+   open window, and the entry's epoch is the window's change count. The
+   window closes when it then holds ``WINDOW_DEPTH`` entries.
+3. If ``flush`` is set, the open window closes if it holds at least one
+   entry.
+
+A window therefore holds entries of at most nine consecutive states, with
+epochs 0 to 8, and spans at most eight state changes. The ninth state change
+after its first entry closes it before that record is inserted, so the record
+becomes entry 0 of the next window with epoch 0. A state change while the open
+window is empty changes only the state count. The state number of an entry is
+the window's state number plus its epoch, modulo 2^16. For example, a window
+whose first entry is inserted with the state count at 5 holds entries of
+states 5 to 13 with epochs 0 to 8, and the record that takes the state count
+to 14 closes it.
+
+A closed window drains as in the base, with one window record and then, for
+each touched tile in raster order, the tile's records in entry order, lowest
+entry first. A tile's records in one window are its tile run. Ahead of each
+pair record the run holds one state token when the pair's entry has an epoch
+different from the entry of the previous pair of the run, or, for the first
+pair of the run, an epoch other than 0. A run thus starts in the window's
+first state, which the window record gives, and each token gives the state of
+the pairs that follow it in the run. ``tile_end`` is set on the last pair of
+the run and never on a token.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``rastN_data``
+     - State token
+   * - 15:0
+     - state number of the pair that follows
+   * - 124:16
+     - 0
+   * - 125
+     - ``tile_end``, always 0
+   * - 127:126
+     - kind 2
+   * - 133:128
+     - tx of the run's tile
+   * - 139:134
+     - ty of the run's tile
+
+``PAIRSN`` counts pair records only, never tokens or window records, and
+``CLOSE_STATE`` counts the windows closed by a ninth state change. The top's
+window model follows the same close rule, with an entry count and a change
+count for each slice's open window. The split of a record with
+``state_change`` applies only when the record closes a slice's window under
+this rule.
+
+A token takes one cycle of its port, so a port carries one record (pair,
+token or window record) every cycle while ``rastN_ready`` is high. A pair that
+follows a token still leaves the east edge within 10 cycles of its own pick.
 
 Register file
 -------------

@@ -138,10 +138,16 @@ at each end of its legal range:
      - 13,846
 
 Every depth falls short of the estimate of 21,000 cells, so the depth is 64,
-the nearest. The window turns over in 64 primitives, and the records of one
+the largest legal depth and the nearest to the estimate. The window turns over in 64 primitives, and the records of one
 window number at most 64 times the tiles of the slice. The top holds
 21,246 cells against its estimate of 16,000, because each of the eight east
 stages holds five 140-bit records.
+
+Placed and routed, the slice holds 17,278 cells against the estimate of
+21,000, and the whole design 176,099 against about 184,000 (sign-off runs
+``signoff-7`` and ``signoff-top-4``). The shortfall is the function's own
+size at the largest legal depth, and the design is neither padded nor cut to
+meet the estimate.
 
 Insertion path
 --------------
@@ -334,6 +340,42 @@ same drive after the floorplan. Each slice has four chains and the top four of
 its own, one of them on ``hclk``, for 36 chains in all. The chains are
 stitched by location after the first global placement. Clock gates are
 ``ICGx1`` cells behind ``clock_gate`` with their test enable on ``scan_en``.
+
+Final RTL drop
+--------------
+
+The drop's rules are those of the interface specification. It is a patch in
+``eco/`` that the build applies to a copy of ``rtl/``, so the base's RTL stays
+frozen. It changes four units and adds no port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``window_control``
+     - a change count of the open window, the close on the ninth state change,
+       and the epoch of each inserted entry
+   * - ``range_array``
+     - a 4-bit epoch beside each entry's range, in both windows
+   * - ``tile_picker``
+     - the epoch compare and the token slot
+   * - ``issue_broadcast``
+     - a change count for each slice in the top's window model
+
+The picker selects the oldest hit's epoch from the one-hot pick, beside its
+find-oldest-and-clear, and compares it with the epoch of the run's previous
+pair, which is 0 at the run's start. When they differ, the pick cycle issues
+a token in place of the pair: the hit stays set, the run's epoch takes the new
+value, and the same entry is picked as a pair in the next cycle. A token
+travels the release path as the window record does, in place of the payload
+RAM data in cycle 1, with the window's state number plus the epoch. A token
+thus takes one release slot, and a pair behind a token has the same five
+cycles from its own pick to the east edge. The insertion path is unchanged,
+so ``CREDIT_POOL`` stays 12.
+
+Each window of each slice adds 64 epochs of 4 bits, 512 flops a slice, with
+the compare and the change counts. That is about 8% of the slice's logic.
 
 Floorplan
 ---------
