@@ -2,16 +2,47 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
 
+# revisions
+# The base builds from rtl/ into build/. Another revision builds from a copy
+# of rtl/ with its patches from eco/REVISION applied, into build/REVISION.
+REVISION ?= base
+REVISIONS := base drop
+ifeq ($(REVISION),base)
 BUILD := build
+RTL_DIR := rtl
+SIGNOFF_DIR := signoff
+SIGNOFF_SUFFIX :=
+else
+BUILD := build/$(REVISION)
+RTL_DIR := $(BUILD)/rtl
+SIGNOFF_DIR := signoff/$(REVISION)
+SIGNOFF_SUFFIX := -$(REVISION)
+endif
+SYNTH_BUILD := $(BUILD)/synth
+FLOW_BUILD := $(BUILD)
+CHECKS_BUILD := $(BUILD)/checks
+CHECK_RTL_DIR := $(RTL_DIR)
+EQUIV_BUILD := $(BUILD)/equiv
 
 # rtl by level
-COMMON_RTL := rtl/kfb_pkg.sv rtl/clock_gate.sv rtl/sync_cell.sv
-SLICE_UNITS := rtl/sram_2p_128x64.sv rtl/lowest_set.sv rtl/intake_filter.sv \
-  rtl/range_array.sv rtl/occupancy_bitmap.sv rtl/tile_scanner.sv rtl/tile_compare.sv \
-  rtl/tile_picker.sv rtl/window_control.sv rtl/payload_ram.sv rtl/release_fifo.sv \
-  rtl/slice_output.sv rtl/bin_slice.sv
-TOP_UNITS := rtl/west_intake.sv rtl/box_unit.sv rtl/issue_broadcast.sv rtl/east_stage.sv \
-  rtl/ahb_regfile.sv rtl/event_counters.sv rtl/reset_control.sv rtl/kingfisher_bin.sv
+COMMON_RTL := $(addprefix $(RTL_DIR)/,kfb_pkg.sv clock_gate.sv sync_cell.sv)
+SLICE_UNITS := $(addprefix $(RTL_DIR)/,sram_2p_128x64.sv lowest_set.sv intake_filter.sv \
+  range_array.sv occupancy_bitmap.sv tile_scanner.sv tile_compare.sv \
+  tile_picker.sv window_control.sv payload_ram.sv release_fifo.sv \
+  slice_output.sv bin_slice.sv)
+TOP_UNITS := $(addprefix $(RTL_DIR)/,west_intake.sv box_unit.sv issue_broadcast.sv east_stage.sv \
+  ahb_regfile.sv event_counters.sv reset_control.sv kingfisher_bin.sv)
+
+# the revision's copy of rtl/, patched
+ifneq ($(REVISION),base)
+ECO_PATCHES := $(sort $(wildcard eco/$(REVISION)/*.patch))
+$(RTL_DIR)/.applied: $(wildcard rtl/*.sv) $(ECO_PATCHES) eco/apply.sh
+	@echo "rtl of revision $(REVISION)"
+	@bash eco/apply.sh $(REVISION) $(RTL_DIR)
+	@touch $@
+$(COMMON_RTL) $(SLICE_UNITS) $(TOP_UNITS): $(RTL_DIR)/.applied
+	@test -f $@
+endif
 SLICE_RTL := $(COMMON_RTL) $(SLICE_UNITS)
 TOP_RTL := $(COMMON_RTL) $(SLICE_UNITS) $(TOP_UNITS)
 SIM_MODELS := sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_L.sv
@@ -38,9 +69,11 @@ help:
 
 cases:
 	python3 model/make_cases.py
+	python3 model/make_cases.py --revision drop
 
 cases-check:
 	python3 model/make_cases.py --check
+	python3 model/make_cases.py --revision drop --check
 
 # continuous integration
 CI_OUT := $(BUILD)/ci
@@ -80,24 +113,36 @@ FLAT_OUT := $(BUILD)/flat
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@status=0; for corner in ss ff; do \
-	  env PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner OUT=$(FLAT_OUT)/$$corner.txt \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) CORNER=$$corner OUT=$(FLAT_OUT)/$$corner.txt \
 	    $(call pnr,$(FLAT_OUT)/$$corner.log,checks/flat_timing.tcl) > /dev/null 2>&1 || status=1; \
 	  cat $(FLAT_OUT)/$$corner.txt 2>/dev/null || { echo "no report at $$corner"; status=1; }; \
 	done; exit $$status
 
-# sign-off of every level, the slice first, since the top reads its report
+# sign-off of every level of both revisions, the base first, and in each the
+# slice first, since the top reads its report
 SIGNOFF_LEVELS := bin_slice kingfisher_bin
 SIGNOFF_CHECKS := checks check-floorplan-bin_slice check-floorplan-kingfisher_bin flat-timing
+REVISION_CHECKS.base :=
+REVISION_CHECKS.drop := check-origins
 
-signoff: final-bin_slice abstract-bin_slice final-kingfisher_bin
+signoff:
 	@status=0; failures=; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml | tee $(BUILD)/signoff_$$level.log; \
-	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || { status=1; failures="$$failures $$level"; }; \
+	for revision in $(REVISIONS); do \
+	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || { status=1; failures="$$failures $$revision"; }; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { status=1; failures="$$failures $$check"; }; \
-	done; \
-	if [ $$status -ne 0 ]; then echo "signoff: not signed off:$$failures"; else echo "signoff: every level passed"; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: not signed off:$$failures"; else echo "signoff: every level of every revision passed"; fi; \
 	exit $$status
 
+signoff-revision: final-bin_slice abstract-bin_slice final-kingfisher_bin
+	@status=0; failures=; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run $(SIGNOFF_DIR)/$$level.toml | tee $(BUILD)/signoff_$$level.log; \
+	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || { status=1; failures="$$failures $$level"; }; \
+	done; \
+	for check in $(SIGNOFF_CHECKS) $(REVISION_CHECKS.$(REVISION)); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; failures="$$failures $$check"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff $(REVISION): not signed off:$$failures"; else echo "signoff $(REVISION): every level passed"; fi; \
+	exit $$status
+
+.PHONY: signoff-revision

@@ -25,13 +25,13 @@ check-unknown check-latency: check-%:
 	@$(call check_verdict,$(CHECKS_BUILD)/$*/run.log,$(rtl_run_name.$*))
 
 # scan shift through the routed netlist, with the slice's own netlist under the top
-SCAN_NETLIST_bin_slice ?= build/bin_slice/6_final.v
-SCAN_MAP_bin_slice ?= build/bin_slice/scan_chains.map
+SCAN_NETLIST_bin_slice ?= $(FLOW_BUILD)/bin_slice/6_final.v
+SCAN_MAP_bin_slice ?= $(FLOW_BUILD)/bin_slice/scan_chains.map
 SCAN_BLOCKS_bin_slice =
 SCAN_DEFINES_bin_slice = DESIGN=bin_slice
 
-SCAN_NETLIST_kingfisher_bin ?= build/kingfisher_bin/6_final.v build/bin_slice/6_final.v
-SCAN_MAP_kingfisher_bin ?= build/kingfisher_bin/scan_chains.map
+SCAN_NETLIST_kingfisher_bin ?= $(FLOW_BUILD)/kingfisher_bin/6_final.v $(FLOW_BUILD)/bin_slice/6_final.v
+SCAN_MAP_kingfisher_bin ?= $(FLOW_BUILD)/kingfisher_bin/scan_chains.map
 SCAN_BLOCKS_kingfisher_bin ?= u_slice0 0 $(SCAN_MAP_bin_slice) u_slice1 4 $(SCAN_MAP_bin_slice) \
   u_slice2 8 $(SCAN_MAP_bin_slice) u_slice3 12 $(SCAN_MAP_bin_slice) u_slice4 16 $(SCAN_MAP_bin_slice) \
   u_slice5 20 $(SCAN_MAP_bin_slice) u_slice6 24 $(SCAN_MAP_bin_slice) u_slice7 28 $(SCAN_MAP_bin_slice)
@@ -60,11 +60,11 @@ endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call check_scan,$(level))))
 
 # targets read from the layouts and the sign-off reports
-LAYOUT_DEF_bin_slice ?= build/bin_slice/6_final.def
-LAYOUT_DEF_kingfisher_bin ?= build/kingfisher_bin/6_final.def
-SIGNOFF_REPORT_bin_slice ?= build/signoff/bin_slice/report.json
-SIGNOFF_REPORT_kingfisher_bin ?= build/signoff/kingfisher_bin/report.json
-BLOCK_LEF ?= build/bin_slice/bin_slice.lef
+LAYOUT_DEF_bin_slice ?= $(FLOW_BUILD)/bin_slice/6_final.def
+LAYOUT_DEF_kingfisher_bin ?= $(FLOW_BUILD)/kingfisher_bin/6_final.def
+SIGNOFF_REPORT_bin_slice ?= build/signoff/bin_slice$(SIGNOFF_SUFFIX)/report.json
+SIGNOFF_REPORT_kingfisher_bin ?= build/signoff/kingfisher_bin$(SIGNOFF_SUFFIX)/report.json
+BLOCK_LEF ?= $(FLOW_BUILD)/bin_slice/bin_slice.lef
 LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(LEF_DIR)/fakeregfile_128x64.lef
 
@@ -81,6 +81,22 @@ check-slvt check-utilization check-outline check-ir-split: check-%:
 	@$(layout_command.$*) > $(call layout_log,$*) 2>&1 \
 	  || { cat $(call layout_log,$*); echo "$(layout_name.$*) FAIL"; exit 1; }
 	@cat $(call layout_log,$*)
+
+# the macros and slices of a revision stand where the base's do
+BASE_BUILD ?= build
+ORIGIN_MASTERS_bin_slice = fakeregfile_128x64
+ORIGIN_MASTERS_kingfisher_bin = bin_slice
+
+check-origins:
+	@mkdir -p $(CHECKS_BUILD)/layout
+	@for level in bin_slice kingfisher_bin; do \
+	  echo "origins of $$level"; \
+	  tclsh checks/macro_origins.tcl $(BASE_BUILD)/$$level/6_final.def $(FLOW_BUILD)/$$level/6_final.def \
+	    $$(if [ $$level = bin_slice ]; then echo $(ORIGIN_MASTERS_bin_slice); else echo $(ORIGIN_MASTERS_kingfisher_bin); fi) \
+	    > $(CHECKS_BUILD)/layout/origins_$$level.log 2>&1; status=$$?; \
+	  cat $(CHECKS_BUILD)/layout/origins_$$level.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
 
 layout_name.slvt = SLVT
 layout_command.slvt = tclsh checks/slvt_share.tcl $(SLVT_LIMIT_PCT) $(LAYOUT_DEF_kingfisher_bin) \
@@ -109,4 +125,4 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: checks check-unknown check-latency check-slvt check-utilization check-outline check-ir-split
+.PHONY: check-origins checks check-unknown check-latency check-slvt check-utilization check-outline check-ir-split

@@ -1,23 +1,24 @@
 source flow/settings/platform.tcl
 set corner $::env(CORNER)
 set out $::env(OUT)
+set build $::env(FLOW_BUILD)
 
 # both levels' routed netlists, the slice as netlist rather than as its timing view
 foreach lib [liberty_files $corner] {
   read_liberty $lib
 }
-read_verilog build/bin_slice/6_final.v
-read_verilog build/kingfisher_bin/6_final.v
+read_verilog $build/bin_slice/6_final.v
+read_verilog $build/kingfisher_bin/6_final.v
 link_design kingfisher_bin
 
 # parasitics of the top, and of every slice by instance
-read_spef build/kingfisher_bin/6_final.spef
+read_spef $build/kingfisher_bin/6_final.spef
 set slices [get_cells -filter "ref_name == bin_slice" *]
 if {[llength $slices] != 8} {
   error "expected 8 slices, found [llength $slices]"
 }
 foreach slice $slices {
-  read_spef -path [get_full_name $slice] build/bin_slice/6_final.spef
+  read_spef -path [get_full_name $slice] $build/bin_slice/6_final.spef
 }
 
 set ::clock_tree_built 1

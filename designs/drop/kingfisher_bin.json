@@ -1,0 +1,97 @@
+{
+  "top": "kingfisher_bin",
+  "files": [
+    "build/drop/rtl/kfb_pkg.sv",
+    "build/drop/rtl/clock_gate.sv",
+    "build/drop/rtl/sync_cell.sv",
+    "build/drop/rtl/sram_2p_128x64.sv",
+    "build/drop/rtl/lowest_set.sv",
+    "build/drop/rtl/intake_filter.sv",
+    "build/drop/rtl/range_array.sv",
+    "build/drop/rtl/occupancy_bitmap.sv",
+    "build/drop/rtl/tile_scanner.sv",
+    "build/drop/rtl/tile_compare.sv",
+    "build/drop/rtl/tile_picker.sv",
+    "build/drop/rtl/window_control.sv",
+    "build/drop/rtl/payload_ram.sv",
+    "build/drop/rtl/release_fifo.sv",
+    "build/drop/rtl/slice_output.sv",
+    "build/drop/rtl/bin_slice.sv",
+    "build/drop/rtl/west_intake.sv",
+    "build/drop/rtl/box_unit.sv",
+    "build/drop/rtl/issue_broadcast.sv",
+    "build/drop/rtl/east_stage.sv",
+    "build/drop/rtl/ahb_regfile.sv",
+    "build/drop/rtl/event_counters.sv",
+    "build/drop/rtl/reset_control.sv",
+    "build/drop/rtl/kingfisher_bin.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "kingfisher_bin_tb",
+    "files": [
+      "tb/kingfisher_bin_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/drop"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +revision=drop +cases=tests/cases/drop",
+      "+test=random +seed=1 +revision=drop +cases=tests/cases/drop",
+      "+test=random +seed=2 +revision=drop +cases=tests/cases/drop",
+      "+test=edges +revision=drop +cases=tests/cases/drop",
+      "+test=scissor +revision=drop +cases=tests/cases/drop",
+      "+test=state_close +revision=drop +cases=tests/cases/drop",
+      "+test=core_reset +revision=drop +cases=tests/cases/drop",
+      "+test=ahb_reset +revision=drop +cases=tests/cases/drop",
+      "+test=counters +revision=drop +cases=tests/cases/drop"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/kingfisher_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "bin_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/kingfisher_bin.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_release_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
