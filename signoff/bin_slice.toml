@@ -26,11 +26,19 @@ reason = "scan flops are swapped in and stitched by location after the first glo
 
 [[timing.port]]
 name = ["rst_n", "slice_id", "bcast_valid", "bcast_prim", "bcast_box", "bcast_flags", "window_free", "out_valid", "out_data", "out_credit"]
+modes = ["func"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = ["rst_n", "slice_id", "bcast_valid", "bcast_prim", "bcast_box", "bcast_flags", "window_free", "out_valid", "out_data", "out_credit"]
+modes = ["shift"]
 input_ns = [0.0, 0.750]
 output_ns = [0.0, 0.750]
 
 [[timing.port]]
 name = ["scan_en", "scan_in", "scan_out"]
+modes = ["func", "shift"]
 input_pct = [0, 75]
 output_pct = [0, 75]
 

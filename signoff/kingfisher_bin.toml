@@ -51,6 +51,7 @@ output_ns = [0.0, 1.100]
 
 [[timing.port]]
 name = ["scan_en", "scan_in", "scan_out"]
+modes = ["func", "shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
