@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import re
 import sys
+from collections import namedtuple
 from pathlib import Path
 
 PACKAGE = Path(__file__).resolve().parent.parent / "rtl" / "kfb_pkg.sv"
@@ -17,6 +18,10 @@ SCISSOR_BIT = 118
 
 KIND_PAIR = 0
 KIND_WINDOW = 1
+KIND_TOKEN = 2
+
+REVISIONS = ("base", "drop")
+DROP_CHANGES = 8
 
 WHOLE_SCREEN = (0, 0, SCREEN_MAX, SCREEN_MAX)
 
@@ -84,6 +89,10 @@ def window_record(state):
     return (state & STATE_MASK) | (KIND_WINDOW << 126)
 
 
+def token_record(state, tx, ty):
+    return (state & STATE_MASK) | (KIND_TOKEN << 126) | (tx << 128) | (ty << 134)
+
+
 # box unit
 
 def clip_scissor(prim):
@@ -133,63 +142,86 @@ def slice_tiles(box, index):
 
 # slices and windows
 
+# opened and closed are the stream positions of the first entry's record and of the closing record
+ClosedWindow = namedtuple("ClosedWindow", "cause entries changes opened closed")
+
+
 class Slice:
-    def __init__(self, index, depth):
+    def __init__(self, index, depth, revision="base"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
         self.index = index
         self.depth = depth
+        self.revision = revision
         self.state = 0
         self.entries = []
         self.window_state = 0
+        self.changes = 0
+        self.opened = 0
         self.records = []
+        self.windows = []
 
-    def close(self):
+    def close(self, cause, position):
         if not self.entries:
             return False
 
         runs = {}
-        for prim, tiles in self.entries:
+        for prim, tiles, epoch in self.entries:
             for tile in tiles:
-                runs.setdefault(tile, []).append(prim)
+                runs.setdefault(tile, []).append((prim, epoch))
 
+        # every run starts at epoch 0, the window's own state, so base windows carry no token
         self.records.append(window_record(self.window_state))
         for tx, ty in sorted(runs, key=lambda tile: (tile[1], tile[0])):
             run = runs[(tx, ty)]
-            for position, prim in enumerate(run):
-                self.records.append(pair_record(prim, tx, ty, position == len(run) - 1))
+            run_epoch = 0
+            for place, (prim, epoch) in enumerate(run):
+                if epoch != run_epoch:
+                    self.records.append(token_record(self.window_state + epoch, tx, ty))
+                    run_epoch = epoch
+                self.records.append(pair_record(prim, tx, ty, place == len(run) - 1))
 
+        self.windows.append(ClosedWindow(cause, len(self.entries), self.changes, self.opened, position))
         self.entries = []
+        self.changes = 0
         return True
 
-    def step(self, prim, box):
+    def step(self, prim, box, position=0):
         closes = []
 
         if bit(prim, STATE_CHANGE_BIT):
             self.state = (self.state + 1) & STATE_MASK
-            if self.close():
+            if self.entries and self.revision == "drop" and self.changes < DROP_CHANGES:
+                self.changes += 1
+            elif self.close("CLOSE_STATE", position):
                 closes.append("CLOSE_STATE")
 
         tiles = slice_tiles(box, self.index)
         if tiles:
             if not self.entries:
                 self.window_state = self.state
-            self.entries.append((prim, tiles))
+                self.opened = position
+            self.entries.append((prim, tiles, self.changes))
             if len(self.entries) == self.depth:
-                self.close()
+                self.close("CLOSE_FULL", position)
                 closes.append("CLOSE_FULL")
 
-        if bit(prim, FLUSH_BIT) and self.close():
+        if bit(prim, FLUSH_BIT) and self.close("CLOSE_FLUSH", position):
             closes.append("CLOSE_FLUSH")
 
         return closes
 
 
 class Binner:
-    def __init__(self, depth):
+    def __init__(self, depth, revision="base"):
         self.scissor = WHOLE_SCREEN
-        self.slices = [Slice(index, depth) for index in range(SLICES)]
+        self.slices = [Slice(index, depth, revision) for index in range(SLICES)]
         self.counts = dict.fromkeys(COUNTER_NAMES, 0)
+        self.sent = 0
 
     def send(self, prim):
+        position = self.sent
+        self.sent += 1
         self.counts["ACCEPTED"] += 1
 
         # the new scissor applies from the next record on
@@ -200,7 +232,7 @@ class Binner:
             box = tile_box(prim, self.scissor)
 
         for slice_ in self.slices:
-            for cause in slice_.step(prim, box):
+            for cause in slice_.step(prim, box, position):
                 self.counts[cause] += 1
 
     def ports(self):
@@ -217,14 +249,20 @@ def record_kind(record):
     return (record >> 126) & 3
 
 
-def run(prims, depth):
-    binner = Binner(depth)
+def simulate(prims, depth, revision="base"):
+    binner = Binner(depth, revision)
     for prim in prims:
         binner.send(prim)
+    return binner
+
+
+def run(prims, depth, revision="base"):
+    binner = simulate(prims, depth, revision)
     return binner.ports(), binner.counters()
 
 
 # self-test on hand-worked values
+
 
 def self_test():
     failures = []
@@ -235,6 +273,13 @@ def self_test():
 
     def hex35(value):
         return f"{value:035x}"
+
+    def refused(action):
+        try:
+            action()
+        except ValueError:
+            return True
+        return False
 
     # box computation
     expect("box in tile 0", tile_box(primitive([(-5, 3), (10, 9), (1, 1)]), WHOLE_SCREEN), (0, 0, 0, 0))
@@ -323,6 +368,99 @@ def self_test():
            [(0x000, 1, 5), (0x004, 0, 5), (0x004, 1, 6), (0x080, 1, 5), (0x084, 1, 5)])
     expect("raster order port 4", [record >> 128 for record in ports[4][1:]], [0x040, 0x044, 0x0C0, 0x0C4])
     expect("raster order counters", counters, [2, 5, 2, 2, 2, 4, 2, 2, 2, 0, 8, 0])
+
+    # token encoding
+    expect("token record", hex35(token_record(0x1234, 63, 63)), "fff" "80000000" "00000000" "00000000" "00001234")
+    expect("token state wraps", hex35(token_record(0x10003, 5, 2)),
+           "085" "80000000" "00000000" "00000000" "00000003")
+
+    window_0 = "000" "40000000" "00000000" "00000000" "0000"
+    token_0 = "000" "80000000" "00000000" "00000000" "0000"
+    token_4 = "004" "80000000" "00000000" "00000000" "0000"
+
+    def at_tile_0(pointer, tile_end):
+        return "000" f"{0x20000000 * tile_end + pointer:08x}" "00080008" "00080008" "00080008"
+
+    def at_tile_4(pointer, tile_end):
+        return "004" f"{0x20000000 * tile_end + pointer:08x}" "00080408" "00080408" "00080408"
+
+    def tile_0_prim(pointer, state_change=False, flush=False):
+        return primitive([(8, 8)] * 3, pointer=pointer, state_change=state_change, flush=flush)
+
+    def tile_4_prim(pointer, state_change=False, flush=False):
+        return primitive([(1032, 8)] * 3, pointer=pointer, state_change=state_change, flush=flush)
+
+    empty_change = primitive([(-400, -400)] * 3, state_change=True)
+    empty_change_flush = primitive([(-400, -400)] * 3, state_change=True, flush=True)
+
+    # eight changes stay in the window and the ninth closes it, a whole-screen scissor being the eighth
+    stream = [tile_0_prim(0x21)]
+    stream += [empty_change] * 7
+    stream.append(scissor_record(0, 0, 4095, 4095, state_change=True))
+    stream += [tile_0_prim(0x22), empty_change, tile_0_prim(0x23, state_change=True), empty_flush]
+    ports, counters = run(stream, 56, revision="drop")
+    expect("ninth change port 0", [hex35(record) for record in ports[0]], [
+        window_0 + "0000", at_tile_0(0x21, 0), token_0 + "0008", at_tile_0(0x22, 1),
+        window_0 + "000a", at_tile_0(0x23, 1),
+    ])
+    expect("ninth change other ports", [len(records) for records in ports[1:]], [0] * 7)
+    expect("ninth change counters", counters, [13, 3, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1])
+    ports, counters = run(stream, 56)
+    expect("ninth change port 0 in the base", [hex35(record) for record in ports[0]], [
+        window_0 + "0000", at_tile_0(0x21, 1), window_0 + "0008", at_tile_0(0x22, 1),
+        window_0 + "000a", at_tile_0(0x23, 1),
+    ])
+    expect("ninth change counters in the base", counters, [13, 3, 0, 0, 0, 0, 0, 0, 0, 0, 1, 2])
+
+    # tokens inside runs and on a run's first pair, in a window opened at state 1
+    stream = [
+        empty_change,
+        tile_0_prim(0x31),
+        tile_4_prim(0x32, state_change=True),
+        tile_0_prim(0x33, state_change=True),
+        tile_0_prim(0x34),
+        tile_4_prim(0x35, flush=True),
+    ]
+    ports, counters = run(stream, 56, revision="drop")
+    expect("tokens port 0", [hex35(record) for record in ports[0]], [
+        window_0 + "0001",
+        at_tile_0(0x31, 0), token_0 + "0003", at_tile_0(0x33, 0), at_tile_0(0x34, 1),
+        token_4 + "0002", at_tile_4(0x32, 0), token_4 + "0003", at_tile_4(0x35, 1),
+    ])
+    expect("tokens counters", counters, [6, 5, 0, 0, 0, 0, 0, 0, 0, 0, 1, 0])
+
+    # a token's state number wraps with the window's
+    binner = Binner(56, "drop")
+    for slice_ in binner.slices:
+        slice_.state = 0xFFFE
+    for prim in [tile_0_prim(0x41), empty_change, empty_change, tile_0_prim(0x42, flush=True)]:
+        binner.send(prim)
+    expect("wrapped token port 0", [hex35(record) for record in binner.ports()[0]], [
+        window_0 + "fffe", at_tile_0(0x41, 0), token_0 + "0000", at_tile_0(0x42, 1),
+    ])
+
+    # close rules with epochs at depth 2
+    stream = [
+        tile_0_prim(0x51),
+        empty_change,
+        tile_0_prim(0x52, state_change=True),
+        tile_0_prim(0x53, state_change=True, flush=True),
+        empty_change_flush,
+        tile_0_prim(0x54),
+    ]
+    stream += [empty_change] * 8
+    stream += [empty_change_flush, tile_0_prim(0x55)]
+    stream += [empty_change] * 8
+    stream += [tile_0_prim(0x56, flush=True), scissor_record(0, 0, 4095, 4095, flush=True)]
+    ports, counters = run(stream, 2, revision="drop")
+    expect("drop close rules port 0", [hex35(record) for record in ports[0]], [
+        window_0 + "0000", at_tile_0(0x51, 0), token_0 + "0002", at_tile_0(0x52, 1),
+        window_0 + "0003", at_tile_0(0x53, 1),
+        window_0 + "0004", at_tile_0(0x54, 1),
+        window_0 + "000d", at_tile_0(0x55, 0), token_0 + "0015", at_tile_0(0x56, 1),
+    ])
+    expect("drop close rules counters", counters, [26, 6, 0, 0, 0, 0, 0, 0, 0, 2, 1, 1])
+    expect("unknown revision", refused(lambda: run(stream, 2, revision="final")), True)
 
     for failure in failures:
         print(f"FAIL {failure}")
