@@ -344,9 +344,10 @@ stitched by location after the first global placement. Clock gates are
 Final RTL drop
 --------------
 
-The drop's rules are those of the interface specification. It is a patch in
-``eco/`` that the build applies to a copy of ``rtl/``, so the base's RTL stays
-frozen. It changes four units and adds no port.
+The drop's rules are those of the interface specification. It is a set of
+patches in ``eco/drop``, one for each changed file, that the build applies to
+a copy of ``rtl/``, so the base's RTL stays frozen. It changes seven units and
+the package, and adds no port at either level.
 
 .. list-table::
    :header-rows: 1
@@ -355,27 +356,148 @@ frozen. It changes four units and adds no port.
      - Change
    * - ``window_control``
      - a change count of the open window, the close on the ninth state change,
-       and the epoch of each inserted entry
+       and the epoch of each inserted entry beside its entry index
    * - ``range_array``
-     - a 4-bit epoch beside each entry's range, in both windows
+     - a 4-bit epoch beside each entry's range, in both windows, behind the
+       entry's clock gate
    * - ``tile_picker``
-     - the epoch compare and the token slot
+     - the token flag, decided one pick ahead, and the token slot
+   * - ``payload_ram``
+     - the epoch in the spare bits of each entry's word, and the token record
+       in place of the payload
+   * - ``slice_output``
+     - the run's tile in a token, as in a pair
+   * - ``bin_slice``
+     - the epoch and token signals between these units
    * - ``issue_broadcast``
-     - a change count for each slice in the top's window model
+     - a change count for each slice in the top's window model, and the split
+       only when the close ends a window
+   * - ``kfb_pkg``
+     - ``WINDOW_CHANGES``, 8
 
-The picker selects the oldest hit's epoch from the one-hot pick, beside its
-find-oldest-and-clear, and compares it with the epoch of the run's previous
-pair, which is 0 at the run's start. When they differ, the pick cycle issues
-a token in place of the pair: the hit stays set, the run's epoch takes the new
-value, and the same entry is picked as a pair in the next cycle. A token
-travels the release path as the window record does, in place of the payload
-RAM data in cycle 1, with the window's state number plus the epoch. A token
-thus takes one release slot, and a pair behind a token has the same five
-cycles from its own pick to the east edge. The insertion path is unchanged,
-so ``CREDIT_POOL`` stays 12.
+The insertion register takes the epoch with the entry index, and the range
+array and the payload RAM write it at the edge ending cycle 7. The insertion
+path keeps its cycles, so ``CREDIT_POOL`` stays 12.
 
-Each window of each slice adds 64 epochs of 4 bits, 512 flops a slice, with
-the compare and the change counts. That is about 8% of the slice's logic.
+Epochs never fall from one entry to the next within a window, because the
+change count only rises while the window fills. The pairs of a tile run
+therefore leave in epoch order, and the oldest hit has the run's epoch exactly
+when some hit has it. The picker uses this to decide in each cycle whether its
+next pick is a token, and holds the answer in a flag (``current_token``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Token flag for the next pick
+   * - the picker takes a tile
+     - set unless some hit has epoch 0, and clear for the tile of a window
+       record
+   * - a pair pick that leaves hits in the tile
+     - set when at most one hit, the pair's own, has the run's epoch
+   * - a token pick
+     - clear
+
+The run's epoch is 0 until the run's first pick. After it, the run's epoch is
+the epoch of the entry in the pick register, which holds the run's last record,
+or after a stall the oldest hit, whose epoch is the run's. The picker selects
+the epochs of the waiting tile's window when no tile is current or the current
+tile has one hit left, and else those of the current tile's window. It compares
+all 64 with the run's epoch, masks them with the hit vector and counts the
+result up to two.
+
+The flag is a flop, so the find-oldest-and-clear path of the pick cycle gains
+no logic. A token pick leaves the hit vector, ``current_last`` and the move to
+the next tile unchanged through one more input on their enables, and the same
+entry is picked as a pair in the next cycle. A token pushes the tile's
+coordinates when it is the first record of its run. The tile queue pops only on
+a pair with ``tile_end``, and ``window_free`` comes with the window's last
+pair, never with a token.
+
+A token travels the release path as the window record does, in place of the
+payload RAM data in cycle 1. The payload RAM's high half holds 61 bits of the
+payload, and its three spare bits hold the entry's epoch modulo 8. A token
+never carries epoch 0, so a stored 0 stands for 8. The token takes the window's
+state number plus the epoch, modulo 2^16, and the slice output adds the run's
+tile from the release FIFO's tile queue. A token picked in cycle T and the pair
+behind it leave as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Token
+     - Pair
+   * - T
+     - picked, the hit stays set and the flag clears
+     - waits
+   * - T+1
+     - pick register, payload RAM read of the entry
+     - picked, its hit cleared, and the flag decided with the token's epoch
+   * - T+2
+     - token record from the state number and the spare bits
+     - pick register
+   * - T+3
+     - release FIFO write, or the bypass register
+     - payload RAM data
+   * - T+4
+     - release FIFO head
+     - release FIFO write, or the bypass register
+   * - T+5
+     - slice output register
+     - release FIFO head
+   * - T+6
+     - east output register
+     - slice output register
+   * - T+7
+     -
+     - east output register
+
+A token takes one release slot and its pair the next, so a port carries a
+record every cycle while its ready is high, and a pair behind a token reaches
+the east edge five cycles after its own pick, as in the base.
+
+The issue stage keeps an entry count and a change count for each slice's open
+window. A record with ``state_change`` adds a change in each slice whose open
+window holds entries and fewer than eight changes, and closes the open windows
+with entries and eight changes. Such a record is split only when it closes a
+window and cannot issue whole. Otherwise it waits whole, and its change acts
+only when it is broadcast. ``PAIRSN`` takes its events from the east stages,
+which count kind 0 alone, so tokens are not counted.
+
+Each slice adds 523 registers: 512 epochs, the change count, the epoch in the
+insertion register and three token flags. The other 1,128 added cells are
+mostly the picker's window select, epoch lookup, compares and count. The
+figures are those of the slice's synthesis at the slow corner, with ideal
+clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Base
+     - Drop
+   * - Standard cells
+     - 13,986
+     - 15,637 (+11.8%)
+   * - Registers
+     - 5,025
+     - 5,548
+   * - Standard cell area
+     - 2,409.1 um2
+     - 2,699.7 um2 (+12.1%)
+   * - Worst setup slack
+     - 33.8 ps, find-oldest-and-clear
+     - 85.4 ps, token decision
+   * - Find-oldest-and-clear slack
+     - 33.8 ps
+     - 257.5 ps
+
+The token decision runs from the pick register's entry through the epoch
+lookup, the compares and the count to the flag, 21 cells deep. The
+find-oldest-and-clear path is the same RTL in both revisions, and synthesis
+built its prefix differently in the two runs, so its gain comes from the tool
+and not from the drop.
 
 Floorplan
 ---------
