@@ -16,11 +16,15 @@ check_rtl = $(CHECK_RTL_DIR)/kfb_pkg.sv $(filter-out %/kfb_pkg.sv,$(sort $(wildc
 rtl_run_name.unknown = UNKNOWN
 rtl_run_name.latency = LATENCY
 
+# base or drop; the latency check sends state changes for the drop's tokens
+CHECK_REVISION ?= base
+rtl_run_args.latency = +revision=$(CHECK_REVISION)
+
 check-unknown check-latency: check-%:
 	@rm -rf $(CHECKS_BUILD)/$* && mkdir -p $(CHECKS_BUILD)/$*
 	@printf '%s\n' $(check_rtl) $(CHECK_MODELS) checks/$*_tb.sv > $(CHECKS_BUILD)/$*/files.f
-	@echo "$* check on $(CHECK_RTL_DIR)"
-	@$(call check_sim,$(CHECKS_BUILD)/$*/run.log,$(CHECKS_BUILD)/$*/files.f,$*_tb) \
+	@echo "$* check on $(CHECK_RTL_DIR) $(rtl_run_args.$*)"
+	@$(call check_sim,$(CHECKS_BUILD)/$*/run.log,$(CHECKS_BUILD)/$*/files.f,$*_tb,$(rtl_run_args.$*)) \
 	  || { tail -n 8 $(CHECKS_BUILD)/$*/run.log; echo "$(rtl_run_name.$*) FAIL, see $(CHECKS_BUILD)/$*/run.log"; exit 1; }
 	@$(call check_verdict,$(CHECKS_BUILD)/$*/run.log,$(rtl_run_name.$*))
 

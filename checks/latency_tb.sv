@@ -7,6 +7,11 @@ module latency_tb;
   localparam int BATCHES = 3;
   localparam int BATCH_SIZE = 60;
   localparam int TAGS = BATCHES * BATCH_SIZE + 1;
+  localparam int STATE_EVERY = 8;
+
+  // +revision=drop sends state changes inside each batch, so tile runs carry state tokens
+  bit drop;
+  string revision;
 
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
@@ -53,6 +58,8 @@ module latency_tb;
                            rast3_valid, rast2_valid, rast1_valid, rast0_valid};
   wire [7:0] port_ready = {rast7_ready, rast6_ready, rast5_ready, rast4_ready,
                            rast3_ready, rast2_ready, rast1_ready, rast0_ready};
+  wire [7:0][139:0] port_data = {rast7_data, rast6_data, rast5_data, rast4_data,
+                                 rast3_data, rast2_data, rast1_data, rast0_data};
 
 `define SLICE_PROBES(n) \
   assign insert_valid[n] = dut.u_slice``n``.u_ranges.write_valid; \
@@ -106,6 +113,7 @@ module latency_tb;
       data[32*v+16 +: 16] = 16'(y + $urandom_range(0, span));
     end
     data[115:96] = 20'(tag);
+    data[kfb_pkg::FLAG_STATE_CHANGE] = drop && tag % STATE_EVERY == 0;
     expected[tag] = slices_of(data);
     return data;
   endfunction
@@ -150,8 +158,11 @@ module latency_tb;
   int insert_count;
   int release_max;
   int release_count;
+  int token_pair_max;
+  int token_pair_count;
   longint pick_queue [8][$];
   bit presenting [8];
+  logic [1:0] previous_kind [8];
 
   task automatic fail(string reason);
     $error("LATENCY FAIL: %s (cycle %0d)", reason, cycle);
@@ -187,17 +198,28 @@ module latency_tb;
           pick_queue[s].push_back(cycle);
         end
 
+        // a token takes a pick of its own, so picks and records still match in order
         if (port_valid[s] && !presenting[s]) begin
           int latency;
+          logic [1:0] kind;
           if (pick_queue[s].size() == 0) begin
             fail($sformatf("rast%0d_valid without a pick", s));
           end
           latency = cycle - pick_queue[s].pop_front();
+          kind = port_data[s][127:126];
           release_count++;
           release_max = latency > release_max ? latency : release_max;
+          if (kind == kfb_pkg::KIND_PAIR && previous_kind[s] == kfb_pkg::KIND_TOKEN) begin
+            token_pair_count++;
+            token_pair_max = latency > token_pair_max ? latency : token_pair_max;
+            if (latency > RELEASE_BOUND) begin
+              fail($sformatf("rast%0d pair behind a state token valid %0d cycles after its pick", s, latency));
+            end
+          end
           if (latency > RELEASE_BOUND) begin
             fail($sformatf("rast%0d record valid %0d cycles after its pick", s, latency));
           end
+          previous_kind[s] = kind;
         end
         presenting[s] = port_valid[s] && !port_ready[s];
       end
@@ -210,6 +232,16 @@ module latency_tb;
 
   initial begin
     void'($urandom(11));
+    if (!$value$plusargs("revision=%s", revision)) begin
+      revision = "base";
+    end
+    if (revision != "base" && revision != "drop") begin
+      fail($sformatf("unknown revision %s", revision));
+    end
+    drop = revision == "drop";
+    for (int s = 0; s < 8; s++) begin
+      previous_kind[s] = kfb_pkg::KIND_WINDOW;
+    end
     {rast7_ready, rast6_ready, rast5_ready, rast4_ready, rast3_ready, rast2_ready, rast1_ready, rast0_ready} = '1;
     prim_valid = 1'b0;
     prim_data = '0;
@@ -242,9 +274,16 @@ module latency_tb;
     if (insert_count == 0 || release_count == 0) begin
       fail("nothing was measured");
     end
+    if (drop && token_pair_count == 0) begin
+      fail("no pair behind a state token was measured");
+    end
 
     $display("FIGURE insert_cycles %0d (bound %0d, %0d insertions)", insert_max, INSERT_BOUND, insert_count);
     $display("FIGURE release_cycles %0d (bound %0d, %0d records)", release_max, RELEASE_BOUND, release_count);
+    if (drop) begin
+      $display("FIGURE token_release_cycles %0d (bound %0d, %0d pairs behind a token)", token_pair_max, RELEASE_BOUND,
+               token_pair_count);
+    end
     $display("LATENCY PASS");
     $finish;
   end
