@@ -9,6 +9,11 @@ bit and in order, with the stream that the reference model computes for the
 same primitives. The bench runs in Verilator (``--binary --timing``) and in the
 four-state simulator, and takes no parameter override, DPI or file output.
 
+The same bench serves the base and the final RTL drop. ``+revision=drop``
+selects the drop, whose state tokens (record kind 2) are then taken as records
+like any other, and reads its cases from ``tests/cases/drop`` unless
+``+cases`` names another folder. ``+revision=base`` is the default.
+
 Testbench
 ---------
 
@@ -85,6 +90,13 @@ elements, then one element per line, and is read with ``$readmemh``.
 The bench holds up to 32,768 elements a file and fails on a larger count or
 a missing file. ``+cases=DIR`` reads the files from another folder.
 
+The drop's folder holds every base case under the same name, with the streams
+and counters that the drop's rules give, and seven cases of its own:
+``drop_changes``, ``drop_first``, ``drop_tokens``, ``drop_closes``,
+``drop_scissor``, ``drop_reset_full`` and ``drop_reset_sparse``. An expected
+record of kind 3, or of kind 2 in the base, fails the run when the case is
+loaded.
+
 Checks
 ------
 
@@ -95,7 +107,13 @@ These checks are made in every run.
   missing when traffic stops fails the drain.
 * Every record is well formed: a pair is for a tile of the port's own slice,
   a window record is zero outside its state number, and kind 3 never
-  appears.
+  appears. In the base, kind 2 never appears.
+* In the drop, a state token is zero in bits 124:16, never has ``tile_end``
+  and is for a tile of the port's own slice. It is followed by a pair of the
+  same tile, and its state lies 1 to 8 past the state of the last window
+  record and past the state that its tile run has reached (the window's
+  state, or the previous token's). These rules are checked on the records
+  themselves, apart from the expected streams.
 * ``rastN_valid`` and ``rastN_data`` hold until the transfer.
 * ``rastN_valid`` and ``prim_credit`` are never unknown once the first reset
   has acted, and are low from the fifth ``core_clk`` edge after
@@ -186,12 +204,61 @@ with logs under ``build/sim/``.
        zero in every counter. Writes to unmapped offsets have no effect,
        unmapped offsets read zero, and a byte read acts on the aligned word.
 
+Runs of the final RTL drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The drop has ten runs. The first nine are the base runs with
+``+revision=drop`` added, against the drop's cases of the same names, and the
+last sends the drop's own cases.
+
+.. code-block:: text
+
+   +test=workload +revision=drop
+   +test=random +seed=1 +revision=drop
+   +test=random +seed=2 +revision=drop
+   +test=edges +revision=drop
+   +test=scissor +revision=drop
+   +test=state_close +revision=drop
+   +test=core_reset +revision=drop
+   +test=ahb_reset +revision=drop
+   +test=counters +revision=drop
+   +test=drop_cases +revision=drop
+
+Traffic and checks are those of the base run, except in these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Test
+     - In the drop
+   * - ``state_close``
+     - Also prints ``state_span_pct``, which carries the bar in place of
+       ``state_close_pct``.
+   * - ``core_reset``
+     - ``drop_reset_full`` and ``drop_reset_sparse`` take the places of
+       ``core_reset_full`` and ``core_reset_sparse``, with the same checks.
+       Acceptance must stop on credits, ``CLOSE_FULL`` must read 16 before
+       the reset, and the sparse case's streams must be exact.
+   * - ``drop_cases``
+     - ``drop_changes``, ``drop_first``, ``drop_tokens``, ``drop_closes`` and
+       ``drop_scissor`` in turn, with a core reset before each case after the
+       first, since each case's streams start from a state count of 0. Each
+       case draws a new random ready density per port (30 to 100%) and one
+       port with stalls of 50 to 400 cycles. The sender idles in about 10% of
+       the cycles, and never in ``drop_scissor``. The streams and counters of
+       every case are checked, and the run fails when none of the cases sent
+       a state token.
+
 Throughput figures
 ------------------
 
 The figures are printed as ``FIGURE NAME VALUE`` with two decimals. A port's
 pair rate is its pair records (kind 0) per 100 cycles from its first pair to
-its last, both included, and window records are not counted.
+its last, both included. Window records and state tokens are not counted. A
+port's run record rate counts pairs and tokens alike, from its first pair or
+token to its last, and window records are not counted either. Both revisions
+print the first three figures.
 
 .. list-table::
    :header-rows: 1
@@ -208,11 +275,22 @@ its last, both included, and window records are not counted.
      - 95
    * - ``state_close_pct``
      - the lowest pair rate over the eight ports in ``state_close``
+     - 90 in the base, none in the drop
+   * - ``state_span_pct``
+     - the lowest run record rate over the eight ports in ``state_close``, in
+       the drop only. A port that sent no token fails the run.
      - 90
 
 Because the setup-unit model holds exactly the pool, an insertion later than
 cycle 9 lowers ``accept_pct``. A scanner that loses a cycle for each tile
 lowers ``release_pct`` to about 63 and fails the run.
+
+In the drop, a window of ``state_close`` spans about six state changes, and
+most of its tile runs start with a token, so about 47% of the run records are
+tokens and the pair rate falls to about 53 even at one record a cycle. The
+bar of 90 therefore moves to ``state_span_pct``, which shows whether the port
+still carries a record every cycle with tokens in the stream. ``accept`` and
+``release`` hold no state change, so their figures keep their bars.
 
 Design review coverage
 ----------------------
@@ -231,8 +309,10 @@ Design review coverage
        ``state_close`` closes a window every ten primitives.
    * - 2
      - per-tile epochs of the final RTL drop
-     - Not covered. The drop's cases and state tokens are not in this
-       testbench.
+     - Every run with ``+revision=drop`` compares the tokens in order,
+       ``drop_cases`` sends the drop's own cases, the token rules above are
+       checked on every record, and ``core_reset`` resets with epochs in both
+       windows of every slice (``drop_reset_full``)
    * - 3
      - scissor ordered with the stream
      - ``scissor``
@@ -289,11 +369,11 @@ Not checked
 The bench sees only the ports, so these are left to other checks or remain
 open:
 
-* the latency bounds (insertion by cycle 9, pick to port in 10 cycles),
-  which need internal signals and are measured by ``make check-latency``
-  (``checks/README.rst``); the bench sees the insertion bound only through
-  ``accept_pct``,
-* the final RTL drop and its state tokens,
+* the latency bounds (insertion by cycle 9, pick to port in 10 cycles, also
+  for a pair behind a token in the drop), which need internal signals and are
+  measured by ``make check-latency`` (Project checks, Latency); the bench
+  sees the insertion bound only through ``accept_pct``,
+* the wrap of the 16-bit state count, which no case reaches,
 * scan, since ``scan_en`` and ``scan_in`` are held low and ``scan_out`` is not
   read; ``make check-scan-LEVEL`` shifts every chain of a routed netlist,
 * the exact value of STALL, which depends on timing; it is only required to
