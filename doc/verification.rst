@@ -108,6 +108,81 @@ These checks are made in every run.
 * Every AHB-Lite transfer completes without a wait state and with an OKAY
   response, and no read returns unknown bits.
 
+RTL assertions
+--------------
+
+Four concurrent assertions in the top's units fail a run when one unit breaks
+its rule with another. They are part of every run, in both simulators.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Assertion
+     - Unit
+     - Fails when
+   * - ``buffer_overflow``
+     - ``east_stage``
+     - a record arrives from the slice while the four-entry buffer is full
+       and the output register is not taken, so the slice has sent more than
+       its ``EAST_CREDITS``
+   * - ``queue_overflow``
+     - ``west_intake``
+     - a primitive enters the full intake queue of 12 while none leaves, so
+       the setup unit has sent beyond its credits
+   * - ``free_without_closed``
+     - ``issue_broadcast``, each slice
+     - ``window_free`` arrives while the window model holds no closed window
+       of that slice
+   * - ``closed_overflow``
+     - ``issue_broadcast``, each slice
+     - the window model counts three closed windows for one slice
+
+Each is written as ``disable iff (!core_rst_n || core_reset)``. The register
+``core_reset`` follows ``core_rst_n`` through a two-flop synchronizer, so for
+the first three ``core_clk`` edges of a simulation it carries whatever state
+the simulation started from, and it can read low before any reset has acted.
+Gate-level simulation starts from random and all-ones states. ``core_rst_n``
+is an input, low from time zero in every testbench, so the assertions wake
+only after the synchronized reset has risen and fallen again, when every
+register of the core domain has been reset. A core reset in a run turns them
+off from the fall of ``core_rst_n``. ``issue_broadcast`` takes ``core_rst_n``
+as an input for this alone. Immediate assertions gated by ``!core_reset``
+alone, the earlier form, fired at the first to third edge in 7 of 11 starts of
+the Verilator build (all ones and ``+verilator+seed`` 1 to 10 with random
+reset values, stopped right after the reset). The qualified ones fired in none
+of the same starts, and all nine runs passed from all ones and from seeds 2
+and 3.
+
+Synthesis leaves the assertions out. Both levels synthesized before and after
+they were added gave byte-identical netlists (the Verilog text compared with
+``diff``, and the same cell report), and the design check of the sign-off
+command accepts the form.
+
+Each assertion was seen to fire once on a bad input, in a directed testbench
+of the three units and the reset control, outside the repository. In both
+simulators:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Bad input, after the reset
+     - Fired at
+     - Message
+   * - six records from the slice with the raster port not ready
+     - the sixth record
+     - ``u_east.buffer_overflow``
+   * - thirteen primitives with nothing taken from the queue
+     - the thirteenth
+     - ``u_intake.queue_overflow``
+   * - one ``window_free`` pulse of slice 5 with no window closed
+     - the edge after the pulse is registered
+     - ``u_issue.g_model[5].free_without_closed``
+   * - the same pulse, which wraps the count of closed windows to 3
+     - one edge later, and a core reset then ends the run
+     - ``u_issue.g_model[5].closed_overflow``
+
 Runs
 ----
 

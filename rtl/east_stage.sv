@@ -118,4 +118,9 @@ module east_stage
     end
   end
 
+  // the slice keeps to its credits, checked only with core_rst_n high and core_reset low,
+  // because core_reset comes from a synchronizer that can start low before any reset has acted
+  buffer_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n || core_reset)
+    !(push && buffer_count == 3'(BUFFER_DEPTH)));
+
 endmodule

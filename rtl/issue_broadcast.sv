@@ -2,6 +2,7 @@ module issue_broadcast
   import kfb_pkg::*;
 (
   input  logic              core_clk,
+  input  logic              core_rst_n,
   input  logic              core_reset,
   input  logic              scan_en,
 
@@ -192,6 +193,13 @@ module issue_broadcast
       end
     end
 
+    // model bounds, checked only with core_rst_n high and core_reset low, because
+    // core_reset comes from a synchronizer that can start low before any reset has acted
+    free_without_closed: assert property (@(posedge core_clk) disable iff (!core_rst_n || core_reset)
+      !(free[s] && closed_count[s] == 2'd0));
+
+    closed_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n || core_reset)
+      closed_count[s] != 2'd3);
   end
 
   // broadcast

@@ -134,6 +134,7 @@ module kingfisher_bin (
 
   issue_broadcast u_issue (
     .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
     .core_reset        (core_reset),
     .scan_en           (scan_en),
     .box_valid         (box_valid),

@@ -156,4 +156,9 @@ module west_intake
 
   assign prim_credit = credit_pulse & output_enable;
 
+  // setup unit keeps to its credits, checked only with core_rst_n high and core_reset low,
+  // because core_reset comes from a synchronizer that can start low before any reset has acted
+  queue_overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n || core_reset)
+    !(port_valid && !head_pop && queue_count == 4'(QUEUE_DEPTH)));
+
 endmodule
