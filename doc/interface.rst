@@ -387,6 +387,26 @@ Resets
    * - ``hresetn`` rises
      - the first transfer is taken in the first cycle after the rise
 
+Requests wait seven ``hclk`` cycles after ``hresetn`` rises, so that an
+acknowledge of an abandoned request that is still in a synchronizer is not
+taken for a new one. Cycles are counted from the ``hclk`` edge that takes the
+address phase of the ``CONTROL`` write. A write taken at the first edge that
+samples ``hresetn`` high completes, with its busy bit low, within 18 cycles
+when no earlier request is still in progress. Its request leaves for the core
+at edge 7, when the wait ends. The core answers within five ``core_clk``
+cycles, which allows its first synchronizer stage to take the request one edge
+late, and at 850 MHz these are 5.9 ns, less than three ``hclk`` cycles. The
+``hclk`` side takes the acknowledge at the next edge or one edge later, passes
+it through the second stage and drops the request at edge 13. The fall returns
+the same way in five cycles, so busy falls at edge 18. A write taken after the
+wait sends its request at edge 2 and completes within 13 cycles. For another
+``core_clk`` the counts are 14 + 2F and 9 + 2F, where F is the number of whole
+``hclk`` periods in five ``core_clk`` periods, so 18 and 13 hold for any
+``core_clk`` period below 1.5 ns. ``core_clk`` must run, but the core domain
+may be in reset, since the core's side of the handshake has no reset. Where
+each synchronizer takes a level at the first edge after it changes, as in
+simulation, the counts are 14 and 9.
+
 A request that meets a reset of either domain ends with a defined result and
 never repeats or tears:
 

@@ -251,7 +251,10 @@ with logs under ``build/sim/``.
        again with no request in progress, and a CONTROL write in the first
        cycle after its release must show busy in the STATUS read that
        follows, with ACCEPTED between the bench's counts at the write and at
-       completion. The streams are checked throughout.
+       completion. The snapshot after the first ``hresetn`` and the write
+       after the second are followed by a STATUS read in every cycle, and
+       each must complete within its bound (Kingfisher-BIN interface,
+       Resets). The streams are checked throughout.
    * - ``+test=counters``
      - ``counters``
      - Random ready, with one port held low for 3,000 cycles after a tenth of
@@ -260,6 +263,22 @@ with logs under ``build/sim/``.
        must hold the counts before the clear, and the next snapshot must read
        zero in every counter. Writes to unmapped offsets have no effect,
        unmapped offsets read zero, and a byte read acts on the aligned word.
+
+Request waits
+-------------
+
+In ``ahb_reset`` the wait of a request is counted in ``hclk`` cycles from the
+edge that takes its ``CONTROL`` write to the first STATUS read with both busy
+bits low, reading STATUS in every cycle. The write in the first cycle after
+``hresetn`` rises must complete within 18 cycles and the snapshot written
+well after the first ``hresetn`` within 13, and the run prints both counts.
+The simulators take a synchronizer's input at the first edge after it
+changes, so the counts are 14 and 9, four cycles inside bounds that allow one
+late edge at each of the four synchronizer crossings. A copy of the design
+with a settle count of 15 instead of 7 failed the run on the first ("still
+busy 18 hclk cycles after its address phase, bound 18"), and a copy that
+restarts the settle count at every ``CONTROL`` write failed it on the second
+(still busy after 13).
 
 Throughput figures
 ------------------
@@ -408,8 +427,8 @@ and 63 of window 1. On entry 0 of either window it shows at no port, because
 the first insertion into a window after the reset rewrites entry 0 before that
 window can drain.
 
-Three survivors change nothing that the ports can show under the
-specification, and stay:
+Three survivors stay, since nothing that the ports show of them breaks the
+specification:
 
 .. list-table::
    :header-rows: 1
@@ -426,6 +445,12 @@ specification, and stay:
        the next cycle of reset clears the count. The specification holds
        ``core_rst_n`` low for at least four cycles.
    * - One bit of the settle counter after ``hresetn`` stuck in its hold path
-     - Once settled, the counter falls back and counts up again, so a
-       request waits up to two more ``hclk`` cycles. The specification
-       leaves that wait open, and every request still completes.
+       (``settle[1]`` at 0 when settled)
+     - Once settled, the counter falls back and counts up again, so a later
+       request waits up to two more ``hclk`` cycles, at most 11 against the
+       bound of 13 that ``ahb_reset`` checks. The first request after
+       ``hresetn`` leaves at the first settled edge, before the counter
+       falls back, and takes 14 cycles with or without the mutant, against
+       the bound of 18. Both bounds allow for late synchronizer edges, which
+       the two cycles stay within. Applied by hand, the mutant passes
+       ``ahb_reset`` with counts of 9 and 14.

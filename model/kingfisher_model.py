@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import math
 import re
 import sys
 from pathlib import Path
@@ -20,6 +21,13 @@ KIND_WINDOW = 1
 
 WHOLE_SCREEN = (0, 0, SCREEN_MAX, SCREEN_MAX)
 
+# register requests, in hclk cycles from the edge that takes the CONTROL write
+CORE_PERIOD_NS = 1.176
+HCLK_PERIOD_NS = 2.5
+SETTLE_CYCLES = 7
+HRESET_REQUEST_CYCLES = 18
+REQUEST_CYCLES = 13
+
 COUNTER_NAMES = (
     ["ACCEPTED"]
     + [f"PAIRS{port}" for port in range(SLICES)]
@@ -33,6 +41,16 @@ def window_depth(package=PACKAGE):
     if match is None:
         raise SystemExit(f"WINDOW_DEPTH not found in {package}")
     return int(match.group(1))
+
+
+def request_cycles(core_period_ns, hclk_period_ns, at_release):
+    # each way through the handshake takes up to five core_clk cycles (a late first synchronizer stage, the
+    # second stage and two registers), then the first hclk edge after them, a late edge and the second stage.
+    # The request leaves at the end of the settle wait, or two edges after a later write, and falls one edge
+    # after its acknowledge is seen.
+    whole_periods = math.floor(5 * core_period_ns / hclk_period_ns)
+    leaves = SETTLE_CYCLES if at_release else 2
+    return leaves + (whole_periods + 4) + (whole_periods + 3)
 
 
 # record fields
@@ -265,6 +283,12 @@ def self_test():
     expect("tiles of slice 0 in (0..4, 0..1)", slice_tiles((0, 0, 4, 1), 0), [(0, 0), (4, 0)])
     expect("tiles of slice 6 in (0..4, 0..1)", slice_tiles((0, 0, 4, 1), 6), [(2, 1)])
     expect("tiles of slice 3 in (0..2, 0..1)", slice_tiles((0, 0, 2, 1), 3), [])
+
+    # register request waits
+    expect("request at the release of hresetn", request_cycles(CORE_PERIOD_NS, HCLK_PERIOD_NS, True),
+           HRESET_REQUEST_CYCLES)
+    expect("request after the settle wait", request_cycles(CORE_PERIOD_NS, HCLK_PERIOD_NS, False), REQUEST_CYCLES)
+    expect("request at the release with core_clk at 400 MHz", request_cycles(2.5, 2.5, True), 24)
 
     # record encoding
     prim_a = primitive([(8, 8), (40, 8), (8, 40)], pointer=0x00ABC)
