@@ -1,5 +1,5 @@
 Kingfisher-BIN verification
-===========================
+====================
 
 The top level ``kingfisher_bin`` is verified by one self-checking testbench,
 ``kingfisher_bin_tb`` in ``tb/kingfisher_bin_tb.sv``. It was written from the
@@ -126,6 +126,81 @@ These checks are made in every run.
 * Every AHB-Lite transfer completes without a wait state and with an OKAY
   response, and no read returns unknown bits.
 
+RTL assertions
+--------------
+
+Four concurrent assertions in the top's units fail a run when one unit breaks
+its rule with another. They are part of every run, in both simulators.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Assertion
+     - Unit
+     - Fails when
+   * - ``buffer_overflow``
+     - ``east_stage``
+     - a record arrives from the slice while the four-entry buffer is full
+       and the output register is not taken, so the slice has sent more than
+       its ``EAST_CREDITS``
+   * - ``queue_overflow``
+     - ``west_intake``
+     - a primitive enters the full intake queue of 12 while none leaves, so
+       the setup unit has sent beyond its credits
+   * - ``free_without_closed``
+     - ``issue_broadcast``, each slice
+     - ``window_free`` arrives while the window model holds no closed window
+       of that slice
+   * - ``closed_overflow``
+     - ``issue_broadcast``, each slice
+     - the window model counts three closed windows for one slice
+
+Each is written as ``disable iff (!core_rst_n || core_reset)``. The register
+``core_reset`` follows ``core_rst_n`` through a two-flop synchronizer, so for
+the first three ``core_clk`` edges of a simulation it carries whatever state
+the simulation started from, and it can read low before any reset has acted.
+Gate-level simulation starts from random and all-ones states. ``core_rst_n``
+is an input, low from time zero in every testbench, so the assertions wake
+only after the synchronized reset has risen and fallen again, when every
+register of the core domain has been reset. A core reset in a run turns them
+off from the fall of ``core_rst_n``. ``issue_broadcast`` takes ``core_rst_n``
+as an input for this alone. Immediate assertions gated by ``!core_reset``
+alone, the earlier form, fired at the first to third edge in 7 of 11 starts of
+the Verilator build (all ones and ``+verilator+seed`` 1 to 10 with random
+reset values, stopped right after the reset). The qualified ones fired in none
+of the same starts, and all nine runs passed from all ones and from seeds 2
+and 3.
+
+Synthesis leaves the assertions out. Both levels synthesized before and after
+they were added gave byte-identical netlists (the Verilog text compared with
+``diff``, and the same cell report), and the design check of the sign-off
+command accepts the form.
+
+Each assertion was seen to fire once on a bad input, in a directed testbench
+of the three units and the reset control, outside the repository. In both
+simulators:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Bad input, after the reset
+     - Fired at
+     - Message
+   * - six records from the slice with the raster port not ready
+     - the sixth record
+     - ``u_east.buffer_overflow``
+   * - thirteen primitives with nothing taken from the queue
+     - the thirteenth
+     - ``u_intake.queue_overflow``
+   * - one ``window_free`` pulse of slice 5 with no window closed
+     - the edge after the pulse is registered
+     - ``u_issue.g_model[5].free_without_closed``
+   * - the same pulse, which wraps the count of closed windows to 3
+     - one edge later, and a core reset then ends the run
+     - ``u_issue.g_model[5].closed_overflow``
+
 Runs
 ----
 
@@ -194,7 +269,10 @@ with logs under ``build/sim/``.
        again with no request in progress, and a CONTROL write in the first
        cycle after its release must show busy in the STATUS read that
        follows, with ACCEPTED between the bench's counts at the write and at
-       completion. The streams are checked throughout.
+       completion. The snapshot after the first ``hresetn`` and the write
+       after the second are followed by a STATUS read in every cycle, and
+       each must complete within its bound (Kingfisher-BIN interface,
+       Resets). The streams are checked throughout.
    * - ``+test=counters``
      - ``counters``
      - Random ready, with one port held low for 3,000 cycles after a tenth of
@@ -249,6 +327,22 @@ Traffic and checks are those of the base run, except in these runs.
        the cycles, and never in ``drop_scissor``. The streams and counters of
        every case are checked, and the run fails when none of the cases sent
        a state token.
+=======
+Request waits
+-------------
+
+In ``ahb_reset`` the wait of a request is counted in ``hclk`` cycles from the
+edge that takes its ``CONTROL`` write to the first STATUS read with both busy
+bits low, reading STATUS in every cycle. The write in the first cycle after
+``hresetn`` rises must complete within 18 cycles and the snapshot written
+well after the first ``hresetn`` within 13, and the run prints both counts.
+The simulators take a synchronizer's input at the first edge after it
+changes, so the counts are 14 and 9, four cycles inside bounds that allow one
+late edge at each of the four synchronizer crossings. A copy of the design
+with a settle count of 15 instead of 7 failed the run on the first ("still
+busy 18 hclk cycles after its address phase, bound 18"), and a copy that
+restarts the settle count at every ``CONTROL`` write failed it on the second
+(still busy after 13).
 
 Throughput figures
 ------------------
@@ -413,8 +507,8 @@ and 63 of window 1. On entry 0 of either window it shows at no port, because
 the first insertion into a window after the reset rewrites entry 0 before that
 window can drain.
 
-Three survivors change nothing that the ports can show under the
-specification, and stay:
+Three survivors stay, since nothing that the ports show of them breaks the
+specification:
 
 .. list-table::
    :header-rows: 1
@@ -431,6 +525,12 @@ specification, and stay:
        the next cycle of reset clears the count. The specification holds
        ``core_rst_n`` low for at least four cycles.
    * - One bit of the settle counter after ``hresetn`` stuck in its hold path
-     - Once settled, the counter falls back and counts up again, so a
-       request waits up to two more ``hclk`` cycles. The specification
-       leaves that wait open, and every request still completes.
+       (``settle[1]`` at 0 when settled)
+     - Once settled, the counter falls back and counts up again, so a later
+       request waits up to two more ``hclk`` cycles, at most 11 against the
+       bound of 13 that ``ahb_reset`` checks. The first request after
+       ``hresetn`` leaves at the first settled edge, before the counter
+       falls back, and takes 14 cycles with or without the mutant, against
+       the bound of 18. Both bounds allow for late synchronizer edges, which
+       the two cycles stay within. Applied by hand, the mutant passes
+       ``ahb_reset`` with counts of 9 and 14.
