@@ -1,5 +1,5 @@
 Kingfisher-BIN verification
-====================
+===========================
 
 The top level ``kingfisher_bin`` is verified by one self-checking testbench,
 ``kingfisher_bin_tb`` in ``tb/kingfisher_bin_tb.sv``. It was written from the
@@ -327,7 +327,7 @@ Traffic and checks are those of the base run, except in these runs.
        the cycles, and never in ``drop_scissor``. The streams and counters of
        every case are checked, and the run fails when none of the cases sent
        a state token.
-=======
+
 Request waits
 -------------
 
