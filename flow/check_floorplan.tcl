@@ -240,7 +240,14 @@ if {$level eq "kingfisher_bin"} {
   set outside {}
   set members 0
   foreach cell $cells {
-    if {[string match $register_file_pattern [$cell getName]]} {
+    set member 0
+    foreach pattern $register_file_pattern {
+      set member [expr {$member || [string match $pattern [$cell getName]]}]
+    }
+    foreach pattern $register_file_exclude {
+      set member [expr {$member && ![string match $pattern [$cell getName]]}]
+    }
+    if {$member} {
       incr members
       set box [$cell getBBox]
       if {[$box xMax] > [$west_edge xMin] || [$box yMin] < [lindex $row_bottoms 1]} {
@@ -249,7 +256,7 @@ if {$level eq "kingfisher_bin"} {
     }
   }
   check [expr {$members > 0 && [llength $outside] == 0}] \
-    "$members register file cells in the west column north of the spine [lrange $outside 0 3]"
+    "$members register file and counter cells in the west column north of the spine [lrange $outside 0 3]"
 }
 
 # keep-out around every macro

@@ -214,19 +214,84 @@ if {$level eq "kingfisher_bin"} {
   puts $report [format "spine %8.3f to %8.3f, %.3f um" [um [$south_box yMax]] [um [$north_box yMin]] \
     [um [expr {[$north_box yMin] - [$south_box yMax]}]]]
 
-  # register file in the west column, north of the spine, under the AHB pins
+  # register file in the west column, under the AHB pins
+  # With a gap set, the region starts that far north of the west pins of the
+  # north-west slice, where the broadcast turns into them.
+  set region_ly [$north_box yMin]
+  if {$register_file_gap ne ""} {
+    set north_west [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
+      [dict get $rows north]] 0]
+    set pin_band_top [$north_box yMin]
+    foreach iterm [$north_west getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      if {[$pin_box xMin] - [[$north_west getBBox] xMin] < [ord::microns_to_dbu $pin_pitch_x]} {
+        set pin_band_top [expr {max($pin_band_top, [$pin_box yMax])}]
+      }
+    }
+    set region_ly [expr {$pin_band_top + [ord::microns_to_dbu $register_file_gap]}]
+  }
   set region [odb::dbRegion_create $block register_file]
-  odb::dbBox_create $region [ord::microns_to_dbu $core_lx] [$north_box yMin] \
+  odb::dbBox_create $region [ord::microns_to_dbu $core_lx] $region_ly \
     [expr {[$north_box xMin] - [ord::microns_to_dbu $macro_halo]}] [ord::microns_to_dbu $core_uy]
+  puts $report [format "register file region from %.3f" [um $region_ly]]
   $region setRegionType INCLUSIVE
-  set members 0
+
+  # members by name
+  set members [dict create]
   foreach inst [$block getInsts] {
-    if {[string match $register_file_pattern [$inst getName]]} {
-      $region addInst $inst
-      incr members
+    set name [$inst getName]
+    set member 0
+    foreach pattern $register_file_pattern {
+      set member [expr {$member || [string match $pattern $name]}]
+    }
+    foreach pattern $register_file_exclude {
+      set member [expr {$member && ![string match $pattern $name]}]
+    }
+    if {$member} {
+      dict set members $name $inst
     }
   }
-  puts $report "register file region: $members cells of $register_file_pattern"
+  set named [dict size $members]
+
+  # Synthesis names only the registers, so the gates that feed nothing but
+  # members join them, round by round, to keep their logic in the region.
+  set added 1
+  while {$register_file_cone && $added} {
+    set added 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $members [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+        continue
+      }
+      set outputs 0
+      set only_members 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        incr outputs
+        if {[llength [$net getBTerms]] > 0} {
+          set only_members 0
+        }
+        foreach load [$net getITerms] {
+          if {![$load isOutputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+            set only_members 0
+          }
+        }
+      }
+      if {$outputs > 0 && $only_members} {
+        dict set members [$inst getName] $inst
+        set added 1
+      }
+    }
+  }
+  dict for {name inst} $members {
+    $region addInst $inst
+  }
+  puts $report "register file region: $named cells of $register_file_pattern and [expr {[dict size $members] - $named}] that feed only them"
 }
 
 # taps

@@ -19,8 +19,37 @@ if {$supply_pin_layers ne ""} {
 define_pdn_grid -name core -voltage_domains CORE {*}$pin_options
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# straps centred on the slices
+# A layer given per_slice takes that many strap pairs in each slice pitch,
+# with one pair astride every slice's centre column, where the slices draw
+# their current from their supply pins.
+proc slice_centres {} {
+  set centres {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::slice_pattern [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+  return [lsort -integer -unique $centres]
+}
+set core_lx [[[ord::get_db_block] getCoreArea] xMin]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach {layer strap} $straps {
-  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+  set width [dict get $strap width]
+  set spacing [dict get $strap spacing]
+  if {[dict exists $strap per_slice]} {
+    set centres [slice_centres]
+    set pitch_dbu [expr {([lindex $centres 1] - [lindex $centres 0]) / [dict get $strap per_slice]}]
+    set pair_dbu [expr {round(($spacing / 2.0 + $width) * $dbu)}]
+    set offset_dbu [expr {([lindex $centres 0] - $pair_dbu - $core_lx) % $pitch_dbu}]
+    dict set strap pitch [expr {double($pitch_dbu) / $dbu}]
+    dict set strap offset [expr {double($offset_dbu) / $dbu}]
+    puts [format "%s straps at a pitch of %.3f and an offset of %.3f, a pair on each slice centre" $layer \
+      [dict get $strap pitch] [dict get $strap offset]]
+  }
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
 add_pdn_connect -grid core -layers {M1 M2}

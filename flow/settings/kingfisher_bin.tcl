@@ -6,7 +6,14 @@ set west_column 20.0
 set east_column 25.0
 set slice_channel 12.0
 set spine 45.0
+# The register file's AHB side stands under the AHB pins, north of the west
+# pins of u_slice4, where the broadcast turns in. Its counter registers stay
+# out, so that they sit with the counters and only the read data crosses the
+# pin band.
 set register_file_pattern {u_regfile.*}
+set register_file_exclude {u_regfile.counter_value*}
+set register_file_gap 2.0
+set register_file_cone 1
 set core_margin 1.08
 set macro_halo 1.0
 set tap_distance 20
@@ -22,15 +29,17 @@ set pin_layers_vertical {M5 M7}
 
 # power grid
 # M8 and M9 carry power only, so their straps are dense. The slices take
-# their supply from the M7 straps at their M6 pins. The supply pins are the
-# bump pads on M9.
+# their supply from the M7 straps at their M6 pins, and an M7 pair stands on
+# each slice's centre column, where the slice draws its current. Twelve pairs
+# to the slice pitch of 124.128 give 10.344, near the 10.8 of the first grid.
+# The supply pins are the bump pads on M9.
 set supply_pin_layers {}
 set bump_layer M9
 set bump_pad 16.0
 set straps {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.5}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.5}
-  M7 {width 0.544 spacing 0.256 pitch 10.8 offset 2.0}
+  M7 {width 0.544 spacing 0.256 per_slice 12}
   M8 {width 1.6 spacing 1.0 pitch 5.4 offset 4.0}
   M9 {width 1.6 spacing 1.0 pitch 5.4 offset 4.0}
 }
