@@ -118,6 +118,26 @@ final-kingfisher_bin: $(top_build)/6_final.odb $(top_build)/kingfisher_bin_final
 
 .PHONY: stitch-kingfisher_bin cts-kingfisher_bin grt-kingfisher_bin route-kingfisher_bin final-kingfisher_bin
 
+# congestion and placement density at the end of global routing, as tables and pictures
+define flow_maps
+$(FLOW_BUILD)/$(1)/reports/5_3_grt_congestion_map.csv: $(FLOW_BUILD)/$(1)/5_3_grt.odb flow/maps.tcl
+	@echo "maps $(1)"
+	@env $$(call flow_env,$(1)) QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash flow/maps.tcl \
+	  > $(FLOW_BUILD)/$(1)/logs/maps.log 2>&1 || { tail -n 5 $(FLOW_BUILD)/$(1)/logs/maps.log; exit 1; }
+	@test -s $(FLOW_BUILD)/$(1)/reports/5_3_grt_density_map.csv
+
+maps-$(1): $(FLOW_BUILD)/$(1)/reports/5_3_grt_congestion_map.csv flow/heatmap.py
+	python3 flow/heatmap.py $$< $(FLOW_BUILD)/$(1)/$(1)_congestion.png --pixels_per_um $(MAP_SCALE_$(1))
+	python3 flow/heatmap.py $(FLOW_BUILD)/$(1)/reports/5_3_grt_density_map.csv $(FLOW_BUILD)/$(1)/$(1)_density.png \
+	  --pixels_per_um $(MAP_SCALE_$(1))
+
+.PHONY: maps-$(1)
+endef
+
+MAP_SCALE_bin_slice = 4
+MAP_SCALE_kingfisher_bin = 2
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_maps,$(level))))
+
 # abstract of the slice, from the routed database unless ABSTRACT_SOURCE names
 # an earlier stage: one session a corner, so that no view takes another
 # corner's delays
