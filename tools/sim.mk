@@ -1,10 +1,10 @@
 # testbench runs
 
-SIM_DIR := build/sim
+SIM_DIR := $(BUILD)/sim
 BENCH_TOP := kingfisher_bin_tb
-BENCH_FILES = rtl/kfb_pkg.sv $(filter-out rtl/kfb_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+BENCH_FILES = $(RTL_DIR)/kfb_pkg.sv $(filter-out $(RTL_DIR)/kfb_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) \
               $(sort $(wildcard sim/*.sv)) $(sort $(wildcard tb/*.sv))
-BENCH_INPUTS = $(BENCH_FILES) $(wildcard tests/cases/*.hex)
+BENCH_INPUTS = $(BENCH_FILES) $(wildcard tests/cases/*.hex tests/cases/drop/*.hex)
 CORE_PERIOD_NS ?= 1.176
 
 BENCH_RUNS := workload random_1 random_2 edges scissor state_close core_reset ahb_reset counters
@@ -17,6 +17,11 @@ bench_args.state_close := +test=state_close
 bench_args.core_reset := +test=core_reset
 bench_args.ahb_reset := +test=ahb_reset
 bench_args.counters := +test=counters
+ifeq ($(REVISION),drop)
+BENCH_RUNS += drop_cases
+bench_args.drop_cases := +test=drop_cases
+BENCH_REVISION_ARGS := +revision=drop
+endif
 
 # a run passes when BENCH PASS is its last line, ahead of Verilator's own summary
 check_run = grep -v '^- ' $@.out | tail -n 1 | grep -qx 'BENCH PASS' && mv $@.out $@ || \
@@ -34,7 +39,7 @@ $(SIM_DIR)/bench.f: $(BENCH_FILES)
 
 $(SIM_DIR)/poppy/%.log: $(SIM_DIR)/bench.f $(BENCH_INPUTS)
 	mkdir -p $(@D)
-	poppy sim -f $< --top $(BENCH_TOP) --seed 1 $(bench_args.$*) +period_ns=$(CORE_PERIOD_NS) > $@.out 2>&1 || true
+	poppy sim -f $< --top $(BENCH_TOP) --seed 1 $(bench_args.$*) $(BENCH_REVISION_ARGS) +period_ns=$(CORE_PERIOD_NS) > $@.out 2>&1 || true
 	$(check_run)
 
 $(SIM_DIR)/verilator/$(BENCH_TOP): $(BENCH_FILES)
@@ -43,5 +48,5 @@ $(SIM_DIR)/verilator/$(BENCH_TOP): $(BENCH_FILES)
 	  --top-module $(BENCH_TOP) -Mdir $(@D)/obj -o ../$(@F) $(BENCH_FILES)
 
 $(SIM_DIR)/verilator/%.log: $(SIM_DIR)/verilator/$(BENCH_TOP) $(BENCH_INPUTS)
-	$< +verilator+rand+reset+2 $(bench_args.$*) +period_ns=$(CORE_PERIOD_NS) > $@.out 2>&1 || true
+	$< +verilator+rand+reset+2 $(bench_args.$*) $(BENCH_REVISION_ARGS) +period_ns=$(CORE_PERIOD_NS) > $@.out 2>&1 || true
 	$(check_run)
