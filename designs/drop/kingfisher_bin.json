@@ -62,15 +62,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +revision=drop +cases=tests/cases/drop",
-      "+test=random +seed=1 +revision=drop +cases=tests/cases/drop",
-      "+test=random +seed=2 +revision=drop +cases=tests/cases/drop",
-      "+test=edges +revision=drop +cases=tests/cases/drop",
-      "+test=scissor +revision=drop +cases=tests/cases/drop",
-      "+test=state_close +revision=drop +cases=tests/cases/drop",
-      "+test=core_reset +revision=drop +cases=tests/cases/drop",
-      "+test=ahb_reset +revision=drop +cases=tests/cases/drop",
-      "+test=counters +revision=drop +cases=tests/cases/drop"
+      "+test=workload +revision=drop",
+      "+test=random +seed=1 +revision=drop",
+      "+test=random +seed=2 +revision=drop",
+      "+test=edges +revision=drop",
+      "+test=scissor +revision=drop",
+      "+test=state_close +revision=drop",
+      "+test=core_reset +revision=drop",
+      "+test=ahb_reset +revision=drop",
+      "+test=counters +revision=drop",
+      "+test=drop_cases +revision=drop"
     ]
   },
   "spec": "doc/interface.rst",
