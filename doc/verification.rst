@@ -344,6 +344,15 @@ busy 18 hclk cycles after its address phase, bound 18"), and a copy that
 restarts the settle count at every ``CONTROL`` write failed it on the second
 (still busy after 13).
 
+The specification also gives the simulated counts, so the run holds every
+request to them exactly: the write at the release of ``hresetn`` must take 14
+cycles, and the snapshot after the settle wait and six more written at
+changing phases of ``hclk`` against ``core_clk`` must take 9 each. A copy of
+the design with one bit of the settle counter stuck in its hold path, so that
+the counter falls back once settled, failed the run on the third of them
+("snapshot 2 after the settle wait completed in 10 hclk cycles, 9 in
+simulation"), and the design passed with all counts at 14 and 9.
+
 Throughput figures
 ------------------
 
@@ -507,7 +516,7 @@ and 63 of window 1. On entry 0 of either window it shows at no port, because
 the first insertion into a window after the reset rewrites entry 0 before that
 window can drain.
 
-Three survivors stay, since nothing that the ports show of them breaks the
+Two survivors stay, since nothing that the ports show of them breaks the
 specification:
 
 .. list-table::
@@ -524,13 +533,7 @@ specification:
      - Only the first cycle of a core reset can still carry an insert, and
        the next cycle of reset clears the count. The specification holds
        ``core_rst_n`` low for at least four cycles.
-   * - One bit of the settle counter after ``hresetn`` stuck in its hold path
-       (``settle[1]`` at 0 when settled)
-     - Once settled, the counter falls back and counts up again, so a later
-       request waits up to two more ``hclk`` cycles, at most 11 against the
-       bound of 13 that ``ahb_reset`` checks. The first request after
-       ``hresetn`` leaves at the first settled edge, before the counter
-       falls back, and takes 14 cycles with or without the mutant, against
-       the bound of 18. Both bounds allow for late synchronizer edges, which
-       the two cycles stay within. Applied by hand, the mutant passes
-       ``ahb_reset`` with counts of 9 and 14.
+
+A third survivor, one bit of the settle counter after ``hresetn`` stuck in its
+hold path, is caught now that ``ahb_reset`` holds every request to the
+simulated counts (see Request waits).

@@ -761,6 +761,18 @@ CASE_LIST = [
     ("counters", 111, case_counters),
 ]
 
+# Every box spans 4 x 2 tiles, so it enters every slice. After the first entry of a window, empty records
+# carry seven or eight state changes, and the window then fills on entries 1 to 63 at epoch 7 or 8, in both
+# windows of every slice, so that every epoch bit of every entry but entry 0 is set once.
+def case_drop_epochs(rng, depth):
+    prims = []
+    for changes in (8, 8, 7, 7):
+        prims.append(tile_run_prim(rng, 4 * rng.randrange(16), 2 * rng.randrange(32), 4, 2))
+        prims += [empty_prim(state_change=True) for _ in range(changes)]
+        prims += [tile_run_prim(rng, 4 * rng.randrange(16), 2 * rng.randrange(32), 4, 2) for _ in range(depth - 1)]
+    return prims
+
+
 DROP_CASE_LIST = CASE_LIST + [
     ("drop_changes", 201, case_drop_changes),
     ("drop_first", 202, case_drop_first),
@@ -769,6 +781,7 @@ DROP_CASE_LIST = CASE_LIST + [
     ("drop_scissor", 205, case_drop_scissor),
     ("drop_reset_full", 206, case_drop_reset_full),
     ("drop_reset_sparse", 207, case_drop_reset_sparse),
+    ("drop_epochs", 208, case_drop_epochs),
 ]
 
 CASE_LISTS = {"base": CASE_LIST, "drop": DROP_CASE_LIST}
@@ -946,6 +959,11 @@ CLAIMS = {
         ("scissor changes counted", 8, None),
         ("scissor ninth changes", 8, None),
         ("state changes on an empty window", 8, None),
+        ("highest epoch", 8, 8),
+    ],
+    "drop_epochs": [
+        ("CLOSE_FULL with 8 changes", 16, 16),
+        ("CLOSE_FULL with 7 changes", 16, 16),
         ("highest epoch", 8, 8),
     ],
     "drop_reset_full": [
