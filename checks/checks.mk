@@ -87,7 +87,7 @@ check-slvt check-utilization check-outline check-ir-split: check-%:
 	@cat $(call layout_log,$*)
 
 # the macros and slices of a revision stand where the base's do
-BASE_BUILD ?= build
+BASE_BUILD ?= $(BASE_FLOW_BUILD)
 ORIGIN_MASTERS_bin_slice = fakeregfile_128x64
 ORIGIN_MASTERS_kingfisher_bin = bin_slice
 

@@ -301,53 +301,85 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # pins
-if {$level eq "bin_slice"} {
-  set band [list [expr {$core_uy - $pin_band}] [expr {$core_uy - 1.0}]]
-  set_io_pin_constraint -pin_names [port_names $west_ports] -region left:[join $band -]
-  set_io_pin_constraint -pin_names [port_names $east_ports] -region right:[join $band -]
-  set middle [expr {$die_width / 2}]
-  set_io_pin_constraint -pin_names [port_names $north_ports] \
-    -region top:[expr {$middle - $north_pin_span / 2}]-[expr {$middle + $north_pin_span / 2}]
-}
-if {$level eq "kingfisher_bin"} {
-  set spine_middle [expr {$core_ly + $slice_height + $spine / 2}]
-  set_io_pin_constraint -pin_names [port_names $west_ports] \
-    -region left:[expr {$spine_middle - $west_pin_span / 2}]-[expr {$spine_middle + $west_pin_span / 2}]
-  set_io_pin_constraint -pin_names [port_names $north_ports] \
-    -region top:[expr {$core_lx}]-[expr {$core_lx + $west_column}]
-
-  # raster ports in port order from south to north
-  set band [expr {($core_uy - $core_ly) / 8}]
-  for {set port 0} {$port < 8} {incr port} {
-    set y0 [expr {$core_ly + $port * $band + 0.5}]
-    set_io_pin_constraint -pin_names [port_names "rast${port}_*"] -region right:$y0-[expr {$y0 + $band - 1.0}]
+# A later revision takes the base's pins from the base's floorplan as they
+# are, since the pin placer's choice follows the netlist.
+set pin_source [expr {[info exists ::env(PIN_SOURCE)] ? $::env(PIN_SOURCE) : ""}]
+if {$pin_source ne ""} {
+  set channel [open $pin_source]
+  set text [read $channel]
+  close $channel
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> source_units]} {
+    error "$pin_source has no units"
   }
-
-  # south pins, in the gaps between slice columns only
-  set gaps {}
-  for {set column 0} {$column < 4} {incr column} {
-    set x0 [expr {$column == 0 ? $core_lx : $column_x([expr {$column - 1}]) + $slice_width}]
-    lappend gaps [list [expr {$x0 + 1}] [expr {$column_x($column) - 1}]]
-  }
-  lappend gaps [list [expr {$column_x(3) + $slice_width + 1}] [expr {$core_ux - 1}]]
-  set_io_pin_constraint -pin_names [port_names $clock_ports] -region bottom:[join [lindex $gaps 2] -]
-  set_io_pin_constraint -pin_names [port_names $reset_ports] -region bottom:[join [lindex $gaps 0] -]
-  for {set gap 0} {$gap < 5} {incr gap} {
-    if {$gap < 4} {
-      set starts [list [expr {4 * $gap}] [expr {4 * $gap + 16}]]
-    } else {
-      set starts {32}
+  set scale [expr {double([$block getDbUnitsPerMicron]) / $source_units}]
+  set copied 0
+  set pattern {\n\s*- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  foreach {match name layer x0 y0 x1 y1 x y} [regexp -all -inline $pattern $text] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $pin_source is no port of $level"
     }
-    set chains {}
-    foreach start $starts {
-      for {set chain $start} {$chain < $start + 4} {incr chain} {
-        lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {round(($x + $x0) * $scale)}] \
+      [expr {round(($y + $y0) * $scale)}] [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [llength [$bterm getBPins]] == 0} {
+      error "port [$bterm getName] has no pin in $pin_source"
+    }
+  }
+  puts $report "pins: $copied copied from $pin_source"
+} else {
+  if {$level eq "bin_slice"} {
+    set band [list [expr {$core_uy - $pin_band}] [expr {$core_uy - 1.0}]]
+    set_io_pin_constraint -pin_names [port_names $west_ports] -region left:[join $band -]
+    set_io_pin_constraint -pin_names [port_names $east_ports] -region right:[join $band -]
+    set middle [expr {$die_width / 2}]
+    set_io_pin_constraint -pin_names [port_names $north_ports] \
+      -region top:[expr {$middle - $north_pin_span / 2}]-[expr {$middle + $north_pin_span / 2}]
+  }
+  if {$level eq "kingfisher_bin"} {
+    set spine_middle [expr {$core_ly + $slice_height + $spine / 2}]
+    set_io_pin_constraint -pin_names [port_names $west_ports] \
+      -region left:[expr {$spine_middle - $west_pin_span / 2}]-[expr {$spine_middle + $west_pin_span / 2}]
+    set_io_pin_constraint -pin_names [port_names $north_ports] \
+      -region top:[expr {$core_lx}]-[expr {$core_lx + $west_column}]
+
+    # raster ports in port order from south to north
+    set band [expr {($core_uy - $core_ly) / 8}]
+    for {set port 0} {$port < 8} {incr port} {
+      set y0 [expr {$core_ly + $port * $band + 0.5}]
+      set_io_pin_constraint -pin_names [port_names "rast${port}_*"] -region right:$y0-[expr {$y0 + $band - 1.0}]
+    }
+
+    # south pins, in the gaps between slice columns only
+    set gaps {}
+    for {set column 0} {$column < 4} {incr column} {
+      set x0 [expr {$column == 0 ? $core_lx : $column_x([expr {$column - 1}]) + $slice_width}]
+      lappend gaps [list [expr {$x0 + 1}] [expr {$column_x($column) - 1}]]
+    }
+    lappend gaps [list [expr {$column_x(3) + $slice_width + 1}] [expr {$core_ux - 1}]]
+    set_io_pin_constraint -pin_names [port_names $clock_ports] -region bottom:[join [lindex $gaps 2] -]
+    set_io_pin_constraint -pin_names [port_names $reset_ports] -region bottom:[join [lindex $gaps 0] -]
+    for {set gap 0} {$gap < 5} {incr gap} {
+      if {$gap < 4} {
+        set starts [list [expr {4 * $gap}] [expr {4 * $gap + 16}]]
+      } else {
+        set starts {32}
       }
+      set chains {}
+      foreach start $starts {
+        for {set chain $start} {$chain < $start + 4} {incr chain} {
+          lappend chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+        }
+      }
+      set_io_pin_constraint -pin_names [port_names $chains] -region bottom:[join [lindex $gaps $gap] -]
     }
-    set_io_pin_constraint -pin_names [port_names $chains] -region bottom:[join [lindex $gaps $gap] -]
   }
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 1.0
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 1.0
 
 foreach side {left right top bottom} {
   set count($side) 0

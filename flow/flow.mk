@@ -16,8 +16,17 @@ slice_views = $(FLOW_BUILD)/bin_slice
 VIEWS_bin_slice =
 VIEWS_kingfisher_bin = $(slice_views)/bin_slice.lef $(slice_views)/bin_slice_ss.lib
 
+# a revision other than the base keeps the base's pins, read from its floorplan
+BASE_FLOW_BUILD ?= build
+ifneq ($(FLOW_BUILD),$(BASE_FLOW_BUILD))
+PIN_SOURCE_bin_slice = $(BASE_FLOW_BUILD)/bin_slice/1_floorplan.def
+PIN_SOURCE_kingfisher_bin = $(BASE_FLOW_BUILD)/kingfisher_bin/1_floorplan.def
+$(BASE_FLOW_BUILD)/%/1_floorplan.def:
+	$(MAKE) --no-print-directory REVISION=base floorplan-$*
+endif
+
 flow_env = LEVEL=$(1) RESULTS=$(FLOW_BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
-  SHIFT_SDC=$(SHIFT_SDC_$(1)) SLICE_VIEWS=$(slice_views) PLATFORM_DIR=$(PLATFORM_DIR)
+  SHIFT_SDC=$(SHIFT_SDC_$(1)) SLICE_VIEWS=$(slice_views) PLATFORM_DIR=$(PLATFORM_DIR) PIN_SOURCE=$(PIN_SOURCE_$(1))
 
 # a stage reruns only when the content of its inputs changes
 # $(call flow_inputs,LEVEL,STAGE,SCRIPT,INPUTS)
@@ -43,7 +52,7 @@ CHECK_STAGE_bin_slice = 5_1_stitch
 CHECK_STAGE_kingfisher_bin = 5_1_stitch
 
 define flow_level
-$(call flow_stage,$(1),1_floorplan,flow/floorplan.tcl,$(NETLIST_$(1)) $(VIEWS_$(1)))
+$(call flow_stage,$(1),1_floorplan,flow/floorplan.tcl,$(NETLIST_$(1)) $(VIEWS_$(1)) $(PIN_SOURCE_$(1)))
 $(call flow_stage,$(1),2_pdn,flow/pdn.tcl,$(FLOW_BUILD)/$(1)/1_floorplan.odb)
 $(call flow_stage,$(1),3_scan,flow/scan_swap.tcl,$(FLOW_BUILD)/$(1)/2_pdn.odb)
 $(call flow_stage,$(1),4_place,flow/place.tcl,$(FLOW_BUILD)/$(1)/3_scan.odb $(SDC_$(1)) $(VIEWS_$(1)))

@@ -9,7 +9,7 @@ gds = "build/drop/bin_slice/6_final.gds"
 
 # the drop is built on the base's floorplan, pins and macro placement
 [frozen]
-start = "build/bin_slice/6_final.odb"
+start = "build/bin_slice/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the final RTL drop keeps the base's outline and every pin position"
 

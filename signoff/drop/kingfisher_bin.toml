@@ -10,7 +10,7 @@ gds = "build/drop/kingfisher_bin/6_final.gds"
 
 # the drop is built on the base's floorplan, pins and slice placement
 [frozen]
-start = "build/kingfisher_bin/6_final.odb"
+start = "build/kingfisher_bin/6_final.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the final RTL drop keeps the base's outline and every pin position"
 
