@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import re
 import struct
 import zlib
 
@@ -39,18 +40,30 @@ def main():
     parser.add_argument("--pixels_per_um", type=float, default=4.0)
     parser.add_argument("--window", type=float, nargs=4, metavar=("X0", "Y0", "X1", "Y1"),
                         help="draw only this part of the die, in um")
+    parser.add_argument("--report", action="store_true",
+                        help="the table is the global router's congestion report; each overflowing gcell is drawn "
+                             "with its overflow in tracks")
     arguments = parser.parse_args()
 
     with open(arguments.table) as table:
-        cells = [(float(r["x0"]), float(r["y0"]), float(r["x1"]), float(r["y1"]), float(r["value (%)"]))
-                 for r in csv.DictReader(table)]
-    if not cells:
+        if arguments.report:
+            text = table.read()
+            cells = [(float(x0), float(y0), float(x1), float(y1), float(overflow))
+                     for overflow, x0, y0, x1, y1 in re.findall(
+                         r"congestion:(\d+)\s+bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\)", text)]
+            if text.count("violation type") != len(cells):
+                raise SystemExit(f"{arguments.table}: {text.count('violation type')} violations, {len(cells)} read")
+        else:
+            cells = [(float(r["x0"]), float(r["y0"]), float(r["x1"]), float(r["y1"]), float(r["value (%)"]))
+                     for r in csv.DictReader(table)]
+    if not cells and not (arguments.report and arguments.window):
         raise SystemExit(f"{arguments.table}: no map cells")
     scale = arguments.pixels_per_um
     left, bottom, right, top = arguments.window or (0.0, 0.0, max(c[2] for c in cells), max(c[3] for c in cells))
+    background = (40, 40, 160) if arguments.report else (0, 0, 0)
     width = round((right - left) * scale)
     height = round((top - bottom) * scale)
-    pixels = [(0, 0, 0)] * (width * height)
+    pixels = [background] * (width * height)
     for x0, y0, x1, y1, value in cells:
         rgb = colour(value / arguments.full)
         for y in range(max(0, round((y0 - bottom) * scale)), min(height, round((y1 - bottom) * scale))):
@@ -58,8 +71,8 @@ def main():
             for x in range(max(0, round((x0 - left) * scale)), min(width, round((x1 - left) * scale))):
                 pixels[row + x] = rgb
     write_png(arguments.image, width, height, pixels)
-    print(f"{arguments.image}: {width} x {height} pixels, {len(cells)} map cells, "
-          f"highest {max(c[4] for c in cells):.1f}%")
+    highest = max((c[4] for c in cells), default=0.0)
+    print(f"{arguments.image}: {width} x {height} pixels, {len(cells)} map cells, highest {highest:.1f}")
 
 
 if __name__ == "__main__":
