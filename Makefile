@@ -22,6 +22,7 @@ BENCH := tb/kingfisher_bin_tb.sv
 -include tools/equiv.mk
 -include flow/flow.mk
 -include checks/checks.mk
+-include flow/handoff.mk
 
 .PHONY: flat-timing signoff help cases cases-check ci ci-function ci-design-slice ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
 

@@ -485,11 +485,12 @@ content of one of its inputs changes.
      - ``abstract-kingfisher_bin``
      - ``kingfisher_bin.lef``, ``kingfisher_bin_ss.lib``,
        ``kingfisher_bin_tt.lib``, ``kingfisher_bin_ff.lib``
-   * - Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and
-       constraints
-     - ``flow/flow.mk``
+   * - Hand-off views of both levels for the revision that ``REVISION``
+       names: GDS, LEF, Liberty, netlists with and without supply pins, SPEF
+       at each corner, constraints, scan chain table and manifest
+     - ``flow/handoff.mk``, ``flow/handoff_*``
      - ``handoff``
-     - ``build/handoff/LEVEL/``
+     - ``build/handoff/REVISION/LEVEL/``
    * - Floorplan and scan check of the placed design, once its chains are
        stitched
      - ``flow/check_floorplan.tcl``

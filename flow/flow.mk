@@ -152,24 +152,6 @@ $(top_build)/kingfisher_bin.lef $(top_build)/kingfisher_bin_ss.lib $(top_build)/
 abstract-kingfisher_bin: $(top_build)/kingfisher_bin.lef $(top_build)/kingfisher_bin_ss.lib \
   $(top_build)/kingfisher_bin_tt.lib $(top_build)/kingfisher_bin_ff.lib
 
-# hand-off views of both levels
-HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := ss tt ff
-
-handoff: abstract-bin_slice abstract-kingfisher_bin
-	@for level in bin_slice kingfisher_bin; do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(FLOW_BUILD)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(FLOW_BUILD)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $(FLOW_BUILD)/$$level/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp $(FLOW_BUILD)/$$level/$$level.lef $(HANDOFF)/$$level/$$level.lef; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $(FLOW_BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$$level/; \
-	  done; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	done
-	@echo "handoff: views of both levels in $(HANDOFF)"
-
-.PHONY: abstract-bin_slice abstract-kingfisher_bin handoff FORCE
+.PHONY: abstract-bin_slice abstract-kingfisher_bin FORCE
 .DELETE_ON_ERROR:
 FORCE:
