@@ -93,4 +93,79 @@ handoff: $(HANDOFF)/manifest.txt
 clean-handoff:
 	rm -rf $(HANDOFF)
 
-.PHONY: handoff clean-handoff
+# own checks of the hand-off views
+HANDOFF_CHECKS := $(CHECKS_BUILD)/handoff/$(REVISION)
+HANDOFF_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+HANDOFF_ARC_CORNERS := ss ff
+HANDOFF_ARC_TOLERANCE_PS := 5
+HANDOFF_ARCS_bin_slice := bcast_valid core_clk out_credit core_clk out_valid core_clk window_free core_clk
+HANDOFF_ARCS_kingfisher_bin := prim_data[0] core_clk prim_valid core_clk rast0_ready core_clk rast0_valid core_clk \
+  prim_credit core_clk hwdata[0] hclk hrdata[0] hclk
+HANDOFF_BLOCKS_kingfisher_bin := bin_slice
+
+# the views under check, which may be pointed at other files, a % in a view standing for the corner
+define handoff_inputs
+HANDOFF_LEF_$(1) ?= $(HANDOFF)/$(1)/$(1).lef
+HANDOFF_GDS_$(1) ?= $(HANDOFF)/$(1)/$(1).gds
+HANDOFF_DEF_$(1) ?= $(FLOW_BUILD)/$(1)/6_final.def
+HANDOFF_VIEW_$(1) ?= $(HANDOFF)/$(1)/$(1)_%.lib
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_inputs,$(level))))
+
+# the DEF is written with the routed database
+$(FLOW_BUILD)/%/6_final.def: $(FLOW_BUILD)/%/6_final.odb ;
+
+handoff_netlists = $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block).v) $(HANDOFF)/$(1)/$(1).v
+handoff_block_spefs = $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(block) $(HANDOFF)/$(block)/$(block)_$(2).spef)
+
+define handoff_checks
+check-handoff-abstract-$(1): $$(HANDOFF_LEF_$(1)) $$(HANDOFF_GDS_$(1)) $$(HANDOFF_DEF_$(1))
+	@rm -rf $(HANDOFF_CHECKS)/abstract_$(1) && mkdir -p $(HANDOFF_CHECKS)/abstract_$(1)
+	@echo "abstract check of $$(HANDOFF_LEF_$(1))"
+	@$(HANDOFF_PYTHON) checks/handoff_abstract.py --cell $(1) --lef $$(HANDOFF_LEF_$(1)) --gds $$(HANDOFF_GDS_$(1)) \
+	  --def $$(HANDOFF_DEF_$(1)) --tech $(HANDOFF_TECH) > $(HANDOFF_CHECKS)/abstract_$(1)/run.log 2>&1 || true
+	@$$(call check_verdict,$(HANDOFF_CHECKS)/abstract_$(1)/run.log,ABSTRACT)
+
+.PHONY: check-handoff-abstract-$(1)
+endef
+
+# $(call handoff_arc_check,LEVEL,CORNER)
+define handoff_arc_check
+check-handoff-arcs-$(1)-$(2): $(call handoff_netlists,$(1)) $(HANDOFF)/$(1)/$(1)_$(2).spef \
+    $(filter-out $(HANDOFF_BLOCKS_$(1)),$(call handoff_block_spefs,$(1),$(2))) $$(subst %,$(2),$$(HANDOFF_VIEW_$(1)))
+	@rm -rf $(HANDOFF_CHECKS)/arcs_$(1)_$(2) && mkdir -p $(HANDOFF_CHECKS)/arcs_$(1)_$(2)
+	@echo "arcs of $$(subst %,$(2),$$(HANDOFF_VIEW_$(1))) against flat timing"
+	@env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) CORNER=$(2) SIDE=flat WORK=$(HANDOFF_CHECKS)/arcs_$(1)_$(2) \
+	  NETLISTS="$(call handoff_netlists,$(1))" SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef \
+	  BLOCK_SPEFS="$(call handoff_block_spefs,$(1),$(2))" SDC=$(SDC_$(1)) ARCS="$(HANDOFF_ARCS_$(1))" \
+	  $$(call pnr,$(HANDOFF_CHECKS)/arcs_$(1)_$(2)/flat.log,checks/handoff_arcs.tcl) > /dev/null 2>&1 \
+	  || { tail -n 8 $(HANDOFF_CHECKS)/arcs_$(1)_$(2)/flat.log; echo "ARCS FAIL, see $(HANDOFF_CHECKS)/arcs_$(1)_$(2)/flat.log"; \
+	  exit 1; }
+	@env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) CORNER=$(2) SIDE=view WORK=$(HANDOFF_CHECKS)/arcs_$(1)_$(2) \
+	  NETLISTS="$(call handoff_netlists,$(1))" VIEW=$$(subst %,$(2),$$(HANDOFF_VIEW_$(1))) SDC=$(SDC_$(1)) \
+	  ARCS="$(HANDOFF_ARCS_$(1))" TOLERANCE_PS=$(HANDOFF_ARC_TOLERANCE_PS) \
+	  $$(call pnr,$(HANDOFF_CHECKS)/arcs_$(1)_$(2)/view.log,checks/handoff_arcs.tcl) > /dev/null 2>&1 || true
+	@$$(call check_verdict,$(HANDOFF_CHECKS)/arcs_$(1)_$(2)/view.log,ARCS)
+
+.PHONY: check-handoff-arcs-$(1)-$(2)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_checks,$(level))) \
+  $(foreach corner,$(HANDOFF_ARC_CORNERS),$(eval $(call handoff_arc_check,$(level),$(corner)))))
+
+# every check of the hand-off, each run to its end
+HANDOFF_CHECK_STEPS = $(foreach level,$(HANDOFF_LEVELS),check-handoff-abstract-$(level) \
+  $(HANDOFF_ARC_CORNERS:%=check-handoff-arcs-$(level)-%))
+
+check-handoff:
+	@passed=0; failed=0; failures=; \
+	for step in $(HANDOFF_CHECK_STEPS); do \
+	  echo "check-handoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "check-handoff: failed:$$failures"; fi; \
+	echo "check-handoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: handoff clean-handoff check-handoff
