@@ -93,6 +93,10 @@ handoff: $(HANDOFF)/manifest.txt
 clean-handoff:
 	rm -rf $(HANDOFF)
 
+# pin table of the integration notes, from the routed top
+handoff-pins: $(FLOW_BUILD)/kingfisher_bin/6_final.def flow/handoff_pins.py
+	$(HANDOFF_PYTHON) flow/handoff_pins.py --def $< --out doc/handoff_pins.inc
+
 # own checks of the hand-off views
 HANDOFF_CHECKS := $(CHECKS_BUILD)/handoff/$(REVISION)
 HANDOFF_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -168,4 +172,4 @@ check-handoff:
 	echo "check-handoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: handoff clean-handoff check-handoff
+.PHONY: handoff clean-handoff handoff-pins check-handoff
