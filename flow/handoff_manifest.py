@@ -27,7 +27,10 @@ def main():
     parser.add_argument("files", nargs="+", help="the files expected in the folder, relative to it")
     args = parser.parse_args()
 
-    # A file left from an earlier hand-off would travel with this one unnoticed.
+    # The manifest of an earlier hand-off would vouch for files it never saw,
+    # and a file left from one would travel with this one unnoticed.
+    if os.path.exists(args.out):
+        os.remove(args.out)
     expected = set(args.files)
     found = set()
     for root, _, names in os.walk(args.folder):
