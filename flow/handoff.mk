@@ -1,0 +1,175 @@
+REVISION ?= base
+HANDOFF := $(BUILD)/handoff/$(REVISION)
+HANDOFF_LEVELS := bin_slice kingfisher_bin
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# files of each level, relative to the hand-off folder
+handoff_names = $(1).gds $(1).v $(1).pg.v $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib) $(HANDOFF_CORNERS:%=$(1)_%.spef) \
+  $(1).func.sdc $(1).shift.sdc $(1).scan_chains.txt $(HANDOFF_EXTRA_$(1))
+HANDOFF_EXTRA_kingfisher_bin = kingfisher_bin.bumps.txt
+handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call handoff_names,$(level))))
+
+# hardened blocks whose chains run through a level's scan ports
+HANDOFF_SCAN_BLOCKS_kingfisher_bin = bin_slice
+handoff_scan_blocks = $(foreach block,$(HANDOFF_SCAN_BLOCKS_$(1)),$(block) $(FLOW_BUILD)/$(block)/scan_chains.map \
+  $(HANDOFF)/$(block)/$(block).scan_chains.txt)
+
+# The slice's abstract may come from an earlier stage while the top is
+# started, and such views must never be handed off.
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+ifneq ($(ABSTRACT_SOURCE),6_final)
+$(error the hand-off takes the abstract of the routed slice, not of $(ABSTRACT_SOURCE))
+endif
+endif
+
+# the chain map is written with the stitched database
+$(FLOW_BUILD)/%/scan_chains.map: $(FLOW_BUILD)/%/5_1_stitch.odb ;
+
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $(FLOW_BUILD)/$(1)/6_final.gds $$@
+
+$(HANDOFF)/$(1)/$(1).v: $(FLOW_BUILD)/$(1)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $(FLOW_BUILD)/$(1)/6_final.v $$@
+
+$(HANDOFF)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1)_%.lib: $(FLOW_BUILD)/$(1)/$(1)_%.lib
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).func.sdc: $(SDC_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).shift.sdc: $(SHIFT_SDC_$(1))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/$(1).pg.v: $(FLOW_BUILD)/$(1)/6_final.odb flow/handoff_netlist.tcl
+	@mkdir -p $$(@D)
+	@echo "netlist with supply pins $(1)"
+	@env RESULTS=$(FLOW_BUILD)/$(1) OUT=$$@ \
+	  $$(call pnr,$(FLOW_BUILD)/$(1)/logs/handoff_netlist.log,flow/handoff_netlist.tcl) > /dev/null \
+	  || { tail -n 5 $(FLOW_BUILD)/$(1)/logs/handoff_netlist.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(1)_%.spef: $(FLOW_BUILD)/$(1)/6_final.odb flow/handoff_spef.tcl
+	@mkdir -p $$(@D)
+	@echo "parasitics $(1) $$*"
+	@env $$(call flow_env,$(1)) CORNER=$$* OUT=$$@ \
+	  $$(call pnr,$(FLOW_BUILD)/$(1)/logs/handoff_spef_$$*.log,flow/handoff_spef.tcl) > /dev/null \
+	  || { tail -n 5 $(FLOW_BUILD)/$(1)/logs/handoff_spef_$$*.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(1).scan_chains.txt: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/scan_chains.map \
+    flow/handoff_scan.tcl $(filter-out $(HANDOFF_SCAN_BLOCKS_$(1)),$(call handoff_scan_blocks,$(1)))
+	@mkdir -p $$(@D)
+	@echo "scan chain table $(1)"
+	@env LEVEL=$(1) RESULTS=$(FLOW_BUILD)/$(1) MAP=$(FLOW_BUILD)/$(1)/scan_chains.map \
+	  BLOCK_CHAINS="$(call handoff_scan_blocks,$(1))" OUT=$$@ \
+	  $$(call pnr,$(FLOW_BUILD)/$(1)/logs/handoff_scan.log,flow/handoff_scan.tcl) > /dev/null \
+	  || { tail -n 5 $(FLOW_BUILD)/$(1)/logs/handoff_scan.log; exit 1; }
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# the bump pads that the power grid stage placed on the top's supply straps
+$(HANDOFF)/kingfisher_bin/kingfisher_bin.bumps.txt: $(FLOW_BUILD)/kingfisher_bin/6_final.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_BUILD)/kingfisher_bin/reports/2_pdn_bumps.rpt $@
+
+# The manifest is written on every call, so that it names the commit of the
+# latest hand-off even where no view changed.
+$(HANDOFF)/manifest.txt: $(addprefix $(HANDOFF)/,$(handoff_files)) flow/handoff_manifest.py FORCE
+	@$(HANDOFF_PYTHON) flow/handoff_manifest.py --folder $(HANDOFF) --revision $(REVISION) --out $@ $(handoff_files)
+
+handoff: $(HANDOFF)/manifest.txt
+	@echo "handoff: views of both levels of $(REVISION) in $(HANDOFF)"
+
+clean-handoff:
+	rm -rf $(HANDOFF)
+
+# pin table of the integration notes, from the routed top
+handoff-pins: $(FLOW_BUILD)/kingfisher_bin/6_final.def flow/handoff_pins.py
+	$(HANDOFF_PYTHON) flow/handoff_pins.py --def $< --out doc/handoff_pins.inc
+
+# own checks of the hand-off views
+HANDOFF_CHECKS := $(CHECKS_BUILD)/handoff/$(REVISION)
+HANDOFF_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+HANDOFF_ARC_CORNERS := ss ff
+HANDOFF_ARC_TOLERANCE_PS := 5
+HANDOFF_ARCS_bin_slice := bcast_valid core_clk out_credit core_clk out_valid core_clk window_free core_clk
+HANDOFF_ARCS_kingfisher_bin := prim_data[0] core_clk prim_valid core_clk rast0_ready core_clk rast0_valid core_clk \
+  prim_credit core_clk hwdata[0] hclk hrdata[0] hclk
+HANDOFF_BLOCKS_kingfisher_bin := bin_slice
+
+# the views under check, which may be pointed at other files, a % in a view standing for the corner
+define handoff_inputs
+HANDOFF_LEF_$(1) ?= $(HANDOFF)/$(1)/$(1).lef
+HANDOFF_GDS_$(1) ?= $(HANDOFF)/$(1)/$(1).gds
+HANDOFF_DEF_$(1) ?= $(FLOW_BUILD)/$(1)/6_final.def
+HANDOFF_VIEW_$(1) ?= $(HANDOFF)/$(1)/$(1)_%.lib
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_inputs,$(level))))
+
+# the DEF is written with the routed database
+$(FLOW_BUILD)/%/6_final.def: $(FLOW_BUILD)/%/6_final.odb ;
+
+handoff_netlists = $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block).v) $(HANDOFF)/$(1)/$(1).v
+handoff_block_spefs = $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(block) $(HANDOFF)/$(block)/$(block)_$(2).spef)
+
+define handoff_checks
+check-handoff-abstract-$(1): $$(HANDOFF_LEF_$(1)) $$(HANDOFF_GDS_$(1)) $$(HANDOFF_DEF_$(1))
+	@rm -rf $(HANDOFF_CHECKS)/abstract_$(1) && mkdir -p $(HANDOFF_CHECKS)/abstract_$(1)
+	@echo "abstract check of $$(HANDOFF_LEF_$(1))"
+	@$(HANDOFF_PYTHON) checks/handoff_abstract.py --cell $(1) --lef $$(HANDOFF_LEF_$(1)) --gds $$(HANDOFF_GDS_$(1)) \
+	  --def $$(HANDOFF_DEF_$(1)) --tech $(HANDOFF_TECH) > $(HANDOFF_CHECKS)/abstract_$(1)/run.log 2>&1 || true
+	@$$(call check_verdict,$(HANDOFF_CHECKS)/abstract_$(1)/run.log,ABSTRACT)
+
+.PHONY: check-handoff-abstract-$(1)
+endef
+
+# $(call handoff_arc_check,LEVEL,CORNER)
+define handoff_arc_check
+check-handoff-arcs-$(1)-$(2): $(call handoff_netlists,$(1)) $(HANDOFF)/$(1)/$(1)_$(2).spef \
+    $(filter-out $(HANDOFF_BLOCKS_$(1)),$(call handoff_block_spefs,$(1),$(2))) $$(subst %,$(2),$$(HANDOFF_VIEW_$(1)))
+	@rm -rf $(HANDOFF_CHECKS)/arcs_$(1)_$(2) && mkdir -p $(HANDOFF_CHECKS)/arcs_$(1)_$(2)
+	@echo "arcs of $$(subst %,$(2),$$(HANDOFF_VIEW_$(1))) against flat timing"
+	@env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) CORNER=$(2) SIDE=flat WORK=$(HANDOFF_CHECKS)/arcs_$(1)_$(2) \
+	  NETLISTS="$(call handoff_netlists,$(1))" SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef \
+	  BLOCK_SPEFS="$(call handoff_block_spefs,$(1),$(2))" SDC=$(SDC_$(1)) ARCS="$(HANDOFF_ARCS_$(1))" \
+	  $$(call pnr,$(HANDOFF_CHECKS)/arcs_$(1)_$(2)/flat.log,checks/handoff_arcs.tcl) > /dev/null 2>&1 \
+	  || { tail -n 8 $(HANDOFF_CHECKS)/arcs_$(1)_$(2)/flat.log; echo "ARCS FAIL, see $(HANDOFF_CHECKS)/arcs_$(1)_$(2)/flat.log"; \
+	  exit 1; }
+	@env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) CORNER=$(2) SIDE=view WORK=$(HANDOFF_CHECKS)/arcs_$(1)_$(2) \
+	  NETLISTS="$(call handoff_netlists,$(1))" VIEW=$$(subst %,$(2),$$(HANDOFF_VIEW_$(1))) SDC=$(SDC_$(1)) \
+	  ARCS="$(HANDOFF_ARCS_$(1))" TOLERANCE_PS=$(HANDOFF_ARC_TOLERANCE_PS) \
+	  $$(call pnr,$(HANDOFF_CHECKS)/arcs_$(1)_$(2)/view.log,checks/handoff_arcs.tcl) > /dev/null 2>&1 || true
+	@$$(call check_verdict,$(HANDOFF_CHECKS)/arcs_$(1)_$(2)/view.log,ARCS)
+
+.PHONY: check-handoff-arcs-$(1)-$(2)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_checks,$(level))) \
+  $(foreach corner,$(HANDOFF_ARC_CORNERS),$(eval $(call handoff_arc_check,$(level),$(corner)))))
+
+# every check of the hand-off, each run to its end
+HANDOFF_CHECK_STEPS = $(foreach level,$(HANDOFF_LEVELS),check-handoff-abstract-$(level) \
+  $(HANDOFF_ARC_CORNERS:%=check-handoff-arcs-$(level)-%))
+
+check-handoff:
+	@passed=0; failed=0; failures=; \
+	for step in $(HANDOFF_CHECK_STEPS); do \
+	  echo "check-handoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "check-handoff: failed:$$failures"; fi; \
+	echo "check-handoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: handoff clean-handoff handoff-pins check-handoff
