@@ -55,7 +55,7 @@ BENCH := tb/kingfisher_bin_tb.sv
 -include checks/checks.mk
 -include flow/handoff.mk
 
-.PHONY: flat-timing signoff help cases cases-check ci ci-function ci-design-slice ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
+.PHONY: flat-timing signoff help cases cases-check ci ci-functions ci-function ci-function-drop ci-early-drop ci-design-slice ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
 
 help:
 	@echo "make ci            the checks that CI runs"
@@ -78,8 +78,8 @@ cases-check:
 
 # continuous integration
 CI_OUT := $(BUILD)/ci
-CI_STEPS := cases-check ci-design-slice ci-function place-bin_slice check-floorplan-bin_slice \
-  ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
+CI_STEPS := cases-check ci-design-slice ci-functions place-bin_slice check-floorplan-bin_slice \
+  ci-equiv ci-early-bin_slice ci-early-kingfisher_bin ci-early-drop
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -92,8 +92,23 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# the function of both revisions, side by side
+ci-functions:
+	$(MAKE) --no-print-directory -j2 ci-function ci-function-drop
+
 ci-function:
 	signoff run signoff/kingfisher_bin.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
+
+ci-function-drop:
+	$(MAKE) --no-print-directory REVISION=drop build/drop/rtl/.applied
+	signoff run signoff/drop/kingfisher_bin.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function_drop
+
+# the drop's netlists against the early checks of both levels
+ci-early-drop:
+	$(MAKE) --no-print-directory REVISION=drop synth-bin_slice synth-kingfisher_bin
+	signoff run signoff/drop/bin_slice.toml --early build/drop/synth/bin_slice/bin_slice.v --out $(CI_OUT)/early_drop_bin_slice
+	signoff run signoff/drop/kingfisher_bin.toml --early build/drop/synth/kingfisher_bin/kingfisher_bin.v \
+	  --out $(CI_OUT)/early_drop_kingfisher_bin
 
 ci-design-slice:
 	signoff run signoff/bin_slice.toml --only lock,design --out $(CI_OUT)/design_slice
