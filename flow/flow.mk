@@ -91,11 +91,16 @@ $(eval $(call flow_stage,bin_slice,6_final,flow/finish.tcl,$(slice_build)/5_4_ro
   flow/merge_gds.py))
 $(slice_build)/5_4_route.odb: private PNR_THREADS = $(FLOW_ROUTE_THREADS)
 
+$(slice_build)/bin_slice_final.png: $(slice_build)/6_final.odb flow/picture.tcl
+	@echo "picture bin_slice 6_final"
+	@env $(call flow_env,bin_slice) PICTURE_STAGE=6_final QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(slice_build)/logs/picture_final.log 2>&1
+
 stitch-bin_slice: $(slice_build)/5_1_stitch.odb
 cts-bin_slice: $(slice_build)/5_2_cts.odb
 grt-bin_slice: $(slice_build)/5_3_grt.odb
 route-bin_slice: $(slice_build)/5_4_route.odb
-final-bin_slice: $(slice_build)/6_final.odb
+final-bin_slice: $(slice_build)/6_final.odb $(slice_build)/bin_slice_final.png
 
 .PHONY: stitch-bin_slice cts-bin_slice grt-bin_slice route-bin_slice final-bin_slice
 

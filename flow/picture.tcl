@@ -24,3 +24,9 @@ save_image -resolution 0.07 \
 save_image -resolution 0.5 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $results/${name}_small.png
+
+# copy of about 800 pixels across for the documents
+set die [[ord::get_db_block] getDieArea]
+save_image -resolution [expr {[ord::dbu_to_microns [$die dx]] / 800.0}] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $results/${name}_doc.png
