@@ -259,17 +259,27 @@ channels between slices carry only the wires from the spine to the slice pins
 and the scan and reset wires from the south pins. They keep no rows, and a
 placement blockage covers them.
 
-The register file (``u_regfile``) is held by a placement region to the part of
-the west column north of the spine, under the AHB pins. The other units are
-placed freely. The intake, the box unit and the event counters settle at the
+The AHB side of the register file (``u_regfile`` without its counter
+registers ``counter_value``) is held by a placement region to the west
+column under the AHB pins, from 2 um north of the west pins of ``u_slice4``
+to the north edge, so that the broadcast's turn into those pins has the
+column to itself. Synthesis names only the registers, so every gate whose
+outputs load only the region's members joins it, round by round. The counter
+registers are left free and settle beside the counters with the read
+multiplexer, and only the read data and the AHB control cross the pin band.
+Run top-route-9 (``runs/r11_top_congestion_and_ir.rst``) derived this. The
+other units are placed freely. The intake, the box unit and the event counters settle at the
 west end of the spine, next to the primitive pins, and the issue logic along
 the spine, where the broadcast starts. The east output stages (5,736 cells,
 2,087 um2) fill the east column near the spine and the east end of the spine.
 They are not held to the column, because a region that held them there
-overflowed the trial global route. The 1,128 record bits from the spine then
-fanned out along the whole height of the 25 um column. In the routed top (run
-top-route-5) the cells fill 26.2% of the east column, 15.1% of the west column
-and 18.0% of the spine, reported by ``make check-outline``.
+overflowed the trial global route twice (the second time in top-route-11,
+with 10,555 cells for the column). The 1,128 record bits from the spine then
+fanned out along the whole height of the 25 um column. The stages of the
+western ports therefore sit in the spine's east end, and their buses turn
+round the corners of ``u_slice3`` and ``u_slice7`` there. The last nine gcell
+edges that the global route leaves over capacity, one or two tracks each, lie
+at those corners, and the detailed router clears them.
 
 Slice placement in the top
 --------------------------
@@ -382,7 +392,8 @@ Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry power only.
    * - M7
      - vertical straps
      - 0.544, spacing 0.256
-     - 10.8
+     - 10.344, a twelfth of the slice pitch, with a pair astride each slice's
+       centre column
      - whole die
    * - M8
      - horizontal straps
@@ -418,11 +429,49 @@ middle of each of its M6 supply pins, which lie on the slice's centre column,
 so the path from the bumps to that column decides the top's drop. With M8 and
 M9 at a 21.6 pitch the first sign-off, fed over 24 whole M9 straps, read 3.3%
 (run signoff-top-1). With the bump lattice and M8 and M9 at a 5.4 pitch it
-reads 1.89% on VDD and 1.95% on VSS (run signoff-top-4), and with the slice's
-0.32% the two levels give 2.22% and 2.28% of the 3%. Most of the top's share
-lies in the 3 um of each M6 supply pin between the slice's centre and the
-nearest M7 strap of its rail, which carries about 2.6 mA. An M7 strap pair
-over each slice's centre column would remove it.
+read 1.89% on VDD and 1.95% on VSS (run signoff-top-4), most of it in the 3
+um of each M6 supply pin between the slice's centre and the nearest M7 strap
+of its rail. The M7 pitch is therefore a twelfth of the slice pitch, so that a
+VDD and a VSS strap stand 0.4 um either side of every slice's centre column,
+and the drop reads 0.70% on VDD and 0.94% on VSS (run signoff-top-5). With the
+slice's 0.32% the two levels give 1.02% and 1.26% of the 3%.
+
+Maps at global route
+--------------------
+
+The pictures show the routed slice and top, and the placement density and
+routing congestion of both levels at the end of global routing, drawn by
+``make maps-LEVEL`` (``flow/maps.tcl`` routes the stage's DEF globally again
+and ``flow/heatmap.py`` draws the tables). Congestion runs from blue through
+green and yellow to red at full use, and white is over capacity. The slices
+and register files count as fully used. All come from the base of runs
+route-7 and top-route-9.
+
+.. image:: images/bin_slice_routed.png
+   :width: 45%
+
+.. image:: images/kingfisher_bin_routed.png
+   :width: 100%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placement density
+     - Routing congestion
+   * - ``bin_slice``
+     - .. image:: images/bin_slice_density.png
+     - .. image:: images/bin_slice_congestion.png
+   * - ``kingfisher_bin``
+     - .. image:: images/kingfisher_bin_density.png
+     - .. image:: images/kingfisher_bin_congestion.png
+
+In the slice the logic spreads evenly over the half next to the spine, the
+pin channels in front of the register files stay nearly empty, and the
+congestion is highest at the west pins, where the broadcast enters. At the top the density map shows the register file and intake
+in the west column and the spine's west end, and the east stages of the
+western ports in the spine's east end. The gcell edges over capacity after
+timing repair are shown in ``images/kingfisher_bin_overflow.png``.
 
 Scan flops
 ----------

@@ -359,3 +359,83 @@ the figures of that stage.
      - 0
      - 5,986 (71.7%)
      - ``r10_signoff_every_level.rst``
+   * - signoff-8
+     - ``bin_slice``
+     - whole sign-off, port budgets with modes, SIGNOFF PASS
+     - +93.1
+     - 0
+     - +10.2
+     - n/a
+     - 0
+     - 3,059 (49.8%)
+     - ``r12_final_rtl_drop.rst``
+   * - top-route-7
+     - ``kingfisher_bin``
+     - global route, register file and counters by name north of the pin band
+     - n/a
+     - n/a
+     - n/a
+     - stopped, GRT-0116
+     - n/a
+     - n/a
+     - ``r11_top_congestion_and_ir.rst``
+   * - top-route-8
+     - ``kingfisher_bin``
+     - global route, register file, counters and their gates from the spine north
+     - n/a
+     - n/a
+     - n/a
+     - 19
+     - n/a
+     - n/a
+     - ``r11_top_congestion_and_ir.rst``
+   * - top-route-9
+     - ``kingfisher_bin``
+     - placement to GDS, AHB side of the register file north of the pin band, M7 pair on each slice centre
+     - +92.7
+     - 0
+     - +13.4
+     - 11
+     - 0
+     - 6,098 (71.8%)
+     - ``r11_top_congestion_and_ir.rst``
+   * - top-route-10
+     - ``kingfisher_bin``
+     - global route, M4 reserve 10% (not taken)
+     - n/a
+     - n/a
+     - n/a
+     - 8
+     - n/a
+     - n/a
+     - ``r11_top_congestion_and_ir.rst``
+   * - top-route-11
+     - ``kingfisher_bin``
+     - global route, east stages in the east column (not taken)
+     - n/a
+     - n/a
+     - n/a
+     - stopped, GRT-0116
+     - n/a
+     - n/a
+     - ``r11_top_congestion_and_ir.rst``
+   * - signoff-top-5
+     - ``kingfisher_bin``
+     - whole sign-off of top-route-9, SIGNOFF FAIL on ``record`` only (wire length 4.8% shorter)
+     - +92.7
+     - 0
+     - +13.4
+     - n/a
+     - 0
+     - 6,098 (71.8%)
+     - ``r11_top_congestion_and_ir.rst``
+   * - signoff-top-6
+     - ``kingfisher_bin``
+     - ``--only routing --record``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - ``r11_top_congestion_and_ir.rst``
