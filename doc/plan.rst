@@ -178,8 +178,8 @@ primitive.
      - range array, bitmap and payload RAM written at the edge ending cycle 7
 
 ``prim_credit`` pulses in cycle 8, a fixed five cycles after the issue
-decision. The bound is cycle 9, so two registers can still be added, one of
-them for the final RTL drop.
+decision. The bound is cycle 9, so two registers can still be added. The
+final RTL drop adds none.
 
 Release path
 ------------
@@ -513,7 +513,11 @@ RTL freeze
 The RTL of the base is frozen as it stands since commit ``04233ca``, and the
 outlines below are fixed with it. From here on an RTL change needs a reason
 from a report, a review finding or a failing test, and the final RTL drop keeps
-both outlines, every pin position and both latency bounds.
+both outlines, every pin position and both latency bounds. One such change
+followed a review finding: four assertions that had been removed were
+restored, each disabled until the core reset has acted, with a core reset
+input added to ``issue_broadcast`` for them. The synthesized netlists of both
+levels are the same as before, byte for byte.
 
 .. list-table::
    :header-rows: 1
