@@ -14,6 +14,22 @@ bin_slice,setup_slack_ns,0.093102
 bin_slice,synth_cells,13986
 bin_slice,timed_endpoints,21440
 bin_slice,wire_length_um,104506
+bin_slice-drop,bench_accept_pct,100
+bin_slice-drop,bench_release_pct,99.63
+bin_slice-drop,bench_state_close_pct,52.82
+bin_slice-drop,bench_state_span_pct,99.8
+bin_slice-drop,cell_area_um2,3436.54
+bin_slice-drop,core_area_um2,8494.05
+bin_slice-drop,die_area_um2,8903.1
+bin_slice-drop,excepted_endpoints,0
+bin_slice-drop,exceptions,2
+bin_slice-drop,hold_slack_ns,0.006667
+bin_slice-drop,period_ns,1.176
+bin_slice-drop,power_mw,32.8719
+bin_slice-drop,setup_slack_ns,0.090861
+bin_slice-drop,synth_cells,15637
+bin_slice-drop,timed_endpoints,23540
+bin_slice-drop,wire_length_um,119814
 kingfisher_bin,bench_accept_pct,100
 kingfisher_bin,bench_release_pct,99.63
 kingfisher_bin,bench_state_close_pct,97.56
@@ -29,4 +45,4 @@ kingfisher_bin,power_mw,273.577
 kingfisher_bin,setup_slack_ns,0.076721
 kingfisher_bin,synth_cells,21252
 kingfisher_bin,timed_endpoints,44210
-kingfisher_bin,wire_length_um,591119
+kingfisher_bin,wire_length_um,562620
