@@ -22,6 +22,7 @@ SYNTH_BUILD := $(BUILD)/synth
 FLOW_BUILD := $(BUILD)
 CHECKS_BUILD := $(BUILD)/checks
 CHECK_RTL_DIR := $(RTL_DIR)
+CHECK_REVISION := $(REVISION)
 EQUIV_BUILD := $(BUILD)/equiv
 
 # rtl by level
