@@ -106,7 +106,10 @@ layout_name.slvt = SLVT
 layout_command.slvt = tclsh checks/slvt_share.tcl $(SLVT_LIMIT_PCT) $(LAYOUT_DEF_kingfisher_bin) \
   $(LAYOUT_DEF_bin_slice) bin_slice
 layout_name.utilization = UTILIZATION
-layout_command.utilization = tclsh checks/slice_utilization.tcl $(LAYOUT_DEF_bin_slice) $(CELL_LEFS)
+UTILIZATION_PLAN_PCT.base = 50
+UTILIZATION_PLAN_PCT.drop = 54
+layout_command.utilization = tclsh checks/slice_utilization.tcl $(UTILIZATION_PLAN_PCT.$(CHECK_REVISION)) $(CHECK_REVISION) \
+  $(LAYOUT_DEF_bin_slice) $(CELL_LEFS)
 layout_name.outline = OUTLINE
 layout_command.outline = tclsh checks/top_outline.tcl $(CHANNEL_LIMIT_UM) $(LAYOUT_DEF_kingfisher_bin) bin_slice $(CELL_LEFS) \
   $(BLOCK_LEF)

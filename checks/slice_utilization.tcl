@@ -1,8 +1,9 @@
-# usage: tclsh slice_utilization.tcl DEF LEF...
+# usage: tclsh slice_utilization.tcl PLANNED_PCT REVISION DEF LEF...
 
 source [file join [file dirname [info script]] layout_read.tcl]
-set def [read_def [lindex $argv 0]]
-set sizes [read_lef_sizes [lrange $argv 1 end]]
+lassign $argv planned revision
+set def [read_def [lindex $argv 2]]
+set sizes [read_lef_sizes [lrange $argv 3 end]]
 set units [dict get $def units]
 
 # core outline from the rows
@@ -50,4 +51,4 @@ set percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "%s core %.3f x %.3f um, %.1f um2: cells %.1f um2, macros %.1f um2" [dict get $def design] \
   [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}] $core_area $cell_area $macro_area]
 puts [format "FIGURE utilization_pct %.2f" $percent]
-puts [format "UTILIZATION PASS: %.2f%%, reported against the plan's 50%% in the base" $percent]
+puts [format "UTILIZATION PASS: %.2f%%, reported against the plan's %s%% in the %s" $percent $planned $revision]
