@@ -231,8 +231,8 @@ are both high. ``rastN_valid`` and ``rastN_data`` come from a register and do
 not depend on ``rastN_ready`` in the same cycle, and once valid is high it
 stays high with the data unchanged until the transfer. With ready held high a
 port transfers a record every cycle. A record's kind is in bits 127:126: 0 for
-a pair, 1 for a window record, 2 reserved for the final RTL drop, and 3 is
-never sent. The stream of each port depends on the primitive stream alone.
+a pair, 1 for a window record, 2 for a state token of the final RTL drop,
+which the base never sends, and 3 is never sent. The stream of each port depends on the primitive stream alone.
 
 .. list-table::
    :header-rows: 1
@@ -272,28 +272,27 @@ each rail.
      - Value
      - Run
    * - Static drop at the top, worst rail
-     - 1.95% on VSS (13.7 mV), 1.89% on VDD, against the top's share of
+     - 0.94% on VSS (6.6 mV), 0.70% on VDD, against the top's share of
        2.2%
-     - signoff-top-4
+     - signoff-top-5
    * - Static drop in the slice, worst rail
      - 0.32%, against the slice's share of 0.8%
-     - signoff-7
+     - signoff-8
    * - Static drop over both levels
-     - 2.215% on VDD and 2.276% on VSS, against 3%
-     - ``make check-ir-split`` on signoff-7 and signoff-top-4
+     - 1.02% on VDD and 1.26% on VSS, against 3%
+     - signoff-8 and signoff-top-5
    * - Power at TT on the workload
      - 273.6 mW, 261.1 mW of it in the slices
-     - signoff-top-4
+     - signoff-top-5
    * - Power of one slice at TT on the workload
      - 32.6 mW
-     - signoff-7
+     - signoff-8
 
 The drop at the top is computed with the bump pads as the only sources, and
 with each slice's current, at the power of its own sign-off run, drawn at the
-middle of its M6 supply pins on the slice's centre column. Most of the top's
-share lies in the 3 um of M6 between a slice's centre and the nearest M7
-strap of its rail. An M7 strap pair over the centre column of each slice
-would remove most of it, and is not built. The drop in the slice draws each
+middle of its M6 supply pins on the slice's centre column. The M7 straps
+stand at a twelfth of the slice pitch, with a VDD and a VSS strap 0.4 um
+either side of every slice's centre column. The drop in the slice draws each
 register file's current at the middle of its M4 supply stripes. Dynamic drop
 and electromigration have not been measured, and no power figure exists at SS
 or FF.
@@ -353,10 +352,41 @@ the routed netlists of both levels.
 Base and drop
 -------------
 
-.. note::
+Both revisions are delivered, because the format of the state token awaits
+the approval of the driver team. ``make handoff`` gathers the base's views in
+``build/handoff/base`` and ``make REVISION=drop handoff`` the drop's in
+``build/drop/handoff/drop``, with the same file names. The drop keeps both
+outlines, every pin (shape, layer and order), the place of every slice and
+register file, the clocks, modes, constraints, port budgets, scan chains and
+both latency bounds. ``CREDIT_POOL`` stays 12 and ``EAST_CREDITS`` 5.
 
-   **Drop: to be completed.** The final RTL drop adds state tokens, sent on
-   the raster ports as records of kind 2. The token's format awaits the
-   approval of the driver team. The drop keeps both outlines, every pin
-   position and both latency bounds. Its views, figures and checks have not
-   been made yet.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Drop
+   * - Window close on ``state_change``
+     - every state change closes the open window
+     - the ninth state change since the window's first entry closes it
+   * - Records of a drained window
+     - window record, then pairs tile by tile
+     - as the base, with a state token ahead of each pair whose epoch
+       differs from the previous pair of its tile run (or is not 0 for a
+       run's first pair)
+   * - Record kind 2
+     - never sent
+     - state token: state number in bits 15:0, the run's tile in 139:128
+   * - ``CLOSE_STATE``
+     - windows closed by a state change
+     - windows closed by a ninth state change
+   * - Release bound
+     - 5 of 10 cycles
+     - 5 of 10 cycles, also for a pair behind a token
+   * - Slice utilization
+     - 49.8%
+     - 54.2%
+
+The token takes one cycle of its port. A raster engine that does not yet
+decode tokens must take the base.
+
