@@ -67,7 +67,8 @@ help:
 	@echo "make equiv         prove the slice's netlist equal to its RTL"
 	@echo "make checks        the project's own checks of targets that sign-off does not measure"
 	@echo "make flat-timing   flat timing of both routed levels at SS and FF"
-	@echo "make signoff       every level to GDS, the sign-off at every level and the project's own checks"
+	@echo "make signoff       both revisions to GDS, the sign-off at every level and the project's own checks"
+	@echo "make release       the same with the sign-off's release bars"
 
 cases:
 	python3 model/make_cases.py
@@ -150,10 +151,14 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off:$$failures"; else echo "signoff: every level of every revision passed"; fi; \
 	exit $$status
 
+# the release: the same, with the sign-off's release bars, under which nothing may be open
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+
 signoff-revision: final-bin_slice abstract-bin_slice final-kingfisher_bin
 	@status=0; failures=; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run $(SIGNOFF_DIR)/$$level.toml | tee $(BUILD)/signoff_$$level.log; \
+	  signoff run $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/$$level.toml | tee $(BUILD)/signoff_$$level.log; \
 	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || { status=1; failures="$$failures $$level"; }; \
 	done; \
 	for check in $(SIGNOFF_CHECKS) $(REVISION_CHECKS.$(REVISION)); do \
@@ -162,4 +167,4 @@ signoff-revision: final-bin_slice abstract-bin_slice final-kingfisher_bin
 	if [ $$status -ne 0 ]; then echo "signoff $(REVISION): not signed off:$$failures"; else echo "signoff $(REVISION): every level passed"; fi; \
 	exit $$status
 
-.PHONY: signoff-revision
+.PHONY: signoff-revision release
