@@ -256,7 +256,7 @@ if {$level eq "kingfisher_bin"} {
     }
   }
   check [expr {$members > 0 && [llength $outside] == 0}] \
-    "$members register file and counter cells in the west column north of the spine [lrange $outside 0 3]"
+    "$members register file cells in the west column north of the spine [lrange $outside 0 3]"
 }
 
 # keep-out around every macro
