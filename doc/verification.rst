@@ -537,3 +537,12 @@ specification:
 A third survivor, one bit of the settle counter after ``hresetn`` stuck in its
 hold path, is caught now that ``ahb_reset`` holds every request to the
 simulated counts (see Request waits).
+
+The drop's first draw of the top left four survivors: the two above, the
+settle counter mutant, and bit 3 of the epoch of entry 51 of window 1 in
+``u_slice4`` stuck at 0, which no case had put at epoch 8. ``drop_epochs``
+now fills entries 1 to 63 of both windows of every slice at epochs 7 and 8,
+and a copy of the drop's RTL with that bit stuck fails ``drop_cases`` on
+``rast6`` record 160. In the drop's sign-off runs the slice's draw caught
+every mutant (signoff-drop-1), and the top's draw left only the two
+survivors above (signoff-drop-top-1).
