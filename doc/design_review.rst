@@ -97,9 +97,9 @@ Findings on the plan
        110 x 72 um).
      - Runs synth-1 to place-3 derived the first outline from the placed
        area (``runs/r03_slice_outline.rst``). At RTL freeze it was set from
-       the routed area of run signoff-2, and the base routes at 49.8% with
-       the drop expected near 52.6% (route-7,
-       ``runs/r08_outline_at_freeze.rst``)
+       the routed area of run signoff-2, and the base routes at 49.8%
+       (route-7, ``runs/r08_outline_at_freeze.rst``) and the drop at 54.2%
+       (signoff-drop-1, ``runs/r12_final_rtl_drop.rst``)
    * - 11
      - Four macros along one edge do not fit, and side by side the outer
        pins face a neighbour's obstruction.

@@ -52,8 +52,9 @@ the buffers of timing repair in:
 
 The final RTL drop adds about 8% of logic, and the specification allows it
 54% of the core: (1.08 x 3,096 + 1,124) / 0.54 = 8,273 um2. The core of 8,494
-um2 leaves 2.7% more for the repair buffers of the drop, which puts the drop
-at about 52.6%. The width grew by 40 sites over the first outline (1,997 sites
+um2 leaves 2.7% more for the repair buffers of the drop, which put the drop
+at about 52.6%. The drop as built adds 12% of logic and routes at 54.2%
+(run signoff-drop-1). The width grew by 40 sites over the first outline (1,997 sites
 by 272 rows), so that the top stays near 2.6:1, and the height took the rest.
 The width is set by the macro arrangement below: two macro pairs of 16.72 with
 a 9 um pin channel on each side take 69.4, and the three logic strips beside

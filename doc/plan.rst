@@ -529,7 +529,7 @@ levels are the same as before, byte for byte.
    * - ``bin_slice``
      - 112.158 x 79.380
      - 109.998 x 77.220, 2,037 sites by 286 rows
-     - 49.8% routed, cells and macros, about 52.6% expected with the drop
+     - 49.8% routed, cells and macros, and 54.2% for the drop
    * - ``kingfisher_bin``
      - 531.792 x 206.010, 2.58:1
      - 529.632 x 203.850, 755 rows
