@@ -50,37 +50,37 @@ table, on the working build; ``runs/`` holds the records.
      - SIGNOFF PASS
      - SIGNOFF PASS after the wire length was recorded again
      - SIGNOFF PASS
-     - DROP_TOP_VERDICT
+     - SIGNOFF PASS
    * - Setup slack at SS
      - +93.1 ps
      - +92.7 ps
      - +90.9 ps
-     - DROP_TOP_SETUP
+     - +122.9 ps
    * - Hold slack
      - +10.2 ps
      - +13.4 ps
      - +6.7 ps
-     - DROP_TOP_HOLD
+     - +13.8 ps
    * - Static drop, worst rail
      - 0.32%
      - 0.94%
      - 0.32%
-     - DROP_TOP_IR
+     - 0.95%
    * - Power at TT on the workload
      - 32.6 mW
      - 273.6 mW
      - 32.9 mW
-     - DROP_TOP_POWER
+     - 275.6 mW
    * - Utilization
      - 49.8%
      - 71.8%
      - 54.2%
-     - DROP_TOP_UTIL
+     - 71.8%
    * - Placed cells
      - 17,278
      - 39,477
      - 19,443
-     - DROP_TOP_PLACED
+     - 39,535
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ table, on the working build; ``runs/`` holds the records.
      - +303.7 ps, +9.9 ps
    * - Static drop over both levels, VDD and VSS
      - 1.02%, 1.27%
-     - DROP_IR_SPLIT
+     - 1.03%, 1.27%
    * - Acceptance to insertion, tile pick to east edge
      - 7 of 9, 5 of 10 cycles
      - 7 of 9, 5 of 10 cycles, 5 behind a token

@@ -439,3 +439,63 @@ the figures of that stage.
      - 0
      - n/a
      - ``r11_top_congestion_and_ir.rst``
+   * - drop-route-1
+     - ``bin_slice``
+     - drop, synthesis to GDS, pins placed anew (``frozen`` failed on 170 pins)
+     - +74.4 (flow)
+     - 0
+     - +8.4 (flow)
+     - 0
+     - 0
+     - n/a
+     - ``r12_final_rtl_drop.rst``
+   * - drop-top-route-1
+     - ``kingfisher_bin``
+     - drop, placement to GDS on drop-route-1, pins placed anew
+     - +135.5 (flow)
+     - 0
+     - not kept
+     - 10
+     - 0
+     - n/a
+     - ``r12_final_rtl_drop.rst``
+   * - drop-route-2
+     - ``bin_slice``
+     - drop, synthesis to GDS, the base's pins copied
+     - +91.1 (flow)
+     - 0
+     - +6.7 (flow)
+     - 0
+     - 0
+     - n/a
+     - ``r12_final_rtl_drop.rst``
+   * - signoff-drop-1
+     - ``bin_slice``
+     - whole sign-off of drop-route-2 with ``--record``, SIGNOFF PASS
+     - +90.9
+     - 0
+     - +6.7
+     - n/a
+     - 0
+     - 3,437 (54.2%)
+     - ``r12_final_rtl_drop.rst``
+   * - drop-top-route-2
+     - ``kingfisher_bin``
+     - drop, placement to GDS on drop-route-2, the base's pins copied
+     - +122.6 (flow)
+     - 0
+     - +13.6 (flow)
+     - 6
+     - 0
+     - n/a
+     - ``r12_final_rtl_drop.rst``
+   * - signoff-drop-top-1
+     - ``kingfisher_bin``
+     - whole sign-off of drop-top-route-2 with ``--record``, SIGNOFF PASS
+     - +122.9
+     - 0
+     - +13.8
+     - n/a
+     - 0
+     - 6,145 (71.8%)
+     - ``r12_final_rtl_drop.rst``

@@ -108,7 +108,43 @@ The top was built on the drop's slice views (drop-top-route-2). Its global
 route after repair leaves 6 tracks of overflow at the corner of ``u_slice3``
 and the spine, where the base's 11 lie, with the same cause
 (``r11_top_congestion_and_ir.rst``), and the detailed router leaves no
-marker.
+marker. Its whole sign-off (signoff-drop-top-1) passed:
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PASS kingfisher_bin-drop: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top, base (signoff-top-5)
+     - Top, drop (signoff-drop-top-1)
+   * - Setup at SS
+     - +92.7 ps
+     - +122.9 ps
+   * - Hold
+     - +13.4 ps
+     - +13.8 ps
+   * - Static drop, worst rail
+     - 0.94%
+     - 0.95%
+   * - Power at TT
+     - 273.6 mW
+     - 275.6 mW
+   * - Placed cells
+     - 39,477
+     - 39,535
+   * - Mutants caught, all and control
+     - 96.7%, 95%
+     - 96.7%, 95%
+
+The slices' power rises from 32.64 to 32.87 mW each, and the top's drop from
+0.94% to 0.95% of its 2.2%. No violation of any class was left to mend in
+either level, so the drop needs no ECO stage on its routed databases.
 
 Project checks of the drop
 --------------------------
