@@ -175,6 +175,8 @@ Review of the landed base and the drop
 
 A review of what landed after the first sign-off, and of the final RTL drop,
 raised the items below. Each names the run, test or document that covers it.
+The runs were made between commits 84622fe and feac437, and the testbench
+runs pass at feac437.
 
 .. list-table::
    :header-rows: 1
