@@ -342,6 +342,10 @@ flop.
      - 447
      - the register file's AHB side
 
+The table gives the base's lengths. In the drop each slice chain holds 1,387
+flops, chains 32 to 34 hold 3,124 each and chain 35 holds 447, so the longest
+chain takes 3,124 shift cycles (the drop's ``kingfisher_bin.scan_chains.txt``).
+
 The scan flops have only an inverted output, so a chain's ``scan_out`` shows
 the bit that entered as many cycles before as the chain is long, inverted
 when that length is odd. The table gives each chain's polarity. No chain ends
