@@ -216,7 +216,10 @@ top's wire and the skew between the levels, up to about 360 ps at 450 um. At
 
 Every slice port counts from ``core_clk`` and has a minimum delay of 0.
 ``slice_id`` is tied at the top and takes the broadcast's budget. The same
-absolute budgets hold in the shift mode.
+absolute budgets hold in the shift mode. The slice's sign-off configuration
+gives each budget the modes it holds in: the data ports one entry for
+``func`` and one for ``shift``, the scan ports one for both, as the top's
+configuration does. The drop's configurations keep the same budgets.
 
 Exceptions
 ----------
