@@ -28,9 +28,10 @@ buffer_ports -inputs -outputs
 detailed_placement
 estimate_parasitics -placement
 
-# The pin channels have kept their low density through placement. Their
-# partial blockages go now, because check_placement counts every tap under
-# them as a fault, and the hold buffers at the macro pins need the room.
+# The pin channels of the slice and the spine's edge bands of the top have
+# kept their low density through placement. Their partial blockages go now,
+# because check_placement counts every tap under them as a fault, and the
+# hold buffers at the macro pins need the room.
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
   odb::dbBlockage_destroy $blockage

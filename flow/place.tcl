@@ -31,6 +31,11 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # timing-driven global placement, repair and legalization
+if {[info exists spine_edge_bands]} {
+  foreach band $spine_edge_bands {
+    create_blockage -region $band -max_density $spine_edge_density
+  }
+}
 global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 repair_design

@@ -63,6 +63,14 @@ set synchronizer_first_stage {*_sync.first_stage*}
 set signal_layers M2-M7
 set clock_layers M4-M7
 set place_density 0.60
+# The buses from the slices' north-east pins to the east stages run along the
+# spine's edges over u_slice3 and u_slice7. The placer put the east stages'
+# logic and their repair buffers against those edges, a third of the area in
+# a band 12 um high, so the wires hugged the slices' corners where they turn
+# into the east column. These bands keep cells to 30% there during placement,
+# and the stages' logic moves into the spine's empty middle.
+set spine_edge_bands {{381.5 80.5 506 92} {381.5 114 506 125.5}}
+set spine_edge_density 30
 
 # clock tree
 # The slices' core_clk pins are sinks of the tree, balanced against the
