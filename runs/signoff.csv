@@ -33,7 +33,7 @@ bin_slice-drop,wire_length_um,119814
 kingfisher_bin,bench_accept_pct,100
 kingfisher_bin,bench_release_pct,99.63
 kingfisher_bin,bench_state_close_pct,97.56
-kingfisher_bin,cell_area_um2,5985.95
+kingfisher_bin,cell_area_um2,6136.17
 kingfisher_bin,core_area_um2,107965
 kingfisher_bin,die_area_um2,109554
 kingfisher_bin,excepted_endpoints,1728
@@ -50,7 +50,7 @@ kingfisher_bin-drop,bench_accept_pct,100
 kingfisher_bin-drop,bench_release_pct,99.63
 kingfisher_bin-drop,bench_state_close_pct,52.82
 kingfisher_bin-drop,bench_state_span_pct,99.8
-kingfisher_bin-drop,cell_area_um2,6145.15
+kingfisher_bin-drop,cell_area_um2,6166.1
 kingfisher_bin-drop,core_area_um2,107965
 kingfisher_bin-drop,die_area_um2,109554
 kingfisher_bin-drop,excepted_endpoints,1728
