@@ -38,11 +38,11 @@ kingfisher_bin,core_area_um2,107965
 kingfisher_bin,die_area_um2,109554
 kingfisher_bin,excepted_endpoints,1728
 kingfisher_bin,exceptions,14
-kingfisher_bin,hold_slack_ns,0.013307
+kingfisher_bin,hold_slack_ns,0.015177
 kingfisher_bin,max_delays_ns,1.176
 kingfisher_bin,period_ns,1.176
 kingfisher_bin,power_mw,273.577
-kingfisher_bin,setup_slack_ns,0.076721
+kingfisher_bin,setup_slack_ns,0.051169
 kingfisher_bin,synth_cells,21252
 kingfisher_bin,timed_endpoints,44210
 kingfisher_bin,wire_length_um,562620
@@ -55,11 +55,11 @@ kingfisher_bin-drop,core_area_um2,107965
 kingfisher_bin-drop,die_area_um2,109554
 kingfisher_bin-drop,excepted_endpoints,1728
 kingfisher_bin-drop,exceptions,14
-kingfisher_bin-drop,hold_slack_ns,0.013758
+kingfisher_bin-drop,hold_slack_ns,0.008448
 kingfisher_bin-drop,max_delays_ns,1.176
 kingfisher_bin-drop,period_ns,1.176
 kingfisher_bin-drop,power_mw,275.65
-kingfisher_bin-drop,setup_slack_ns,0.122924
+kingfisher_bin-drop,setup_slack_ns,0.047135
 kingfisher_bin-drop,synth_cells,21421
 kingfisher_bin-drop,timed_endpoints,44338
 kingfisher_bin-drop,wire_length_um,559804
