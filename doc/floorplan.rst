@@ -278,9 +278,19 @@ overflowed the trial global route twice (the second time in top-route-11,
 with 10,555 cells for the column). The 1,128 record bits from the spine then
 fanned out along the whole height of the 25 um column. The stages of the
 western ports therefore sit in the spine's east end, and their buses turn
-round the corners of ``u_slice3`` and ``u_slice7`` there. The last nine gcell
-edges that the global route leaves over capacity, one or two tracks each, lie
-at those corners, and the detailed router clears them.
+round the corners of ``u_slice3`` and ``u_slice7`` there. Left to itself the
+placer put a third of the area of a 12 um band along each spine edge there
+into those stages and their repair buffers, and every wire hugged the slice's
+edge, so nine gcell edges stayed over capacity after the global route. Two
+partial placement blockages, over the spine's south and north edges from x =
+381.5 to 506 um and 11.5 um deep, keep cells to 30% there during placement
+(``spine_edge_bands`` in ``flow/settings/kingfisher_bin.tcl``). The stages'
+logic then sits in rows along the bands' inner edges, and the base's global
+route ends with no edge over capacity. The drop's ends with one, by one
+track, inside ``u_slice3``'s outline at its north-east corner, which the
+detailed router clears (runs top-route-12 and drop-top-route-3,
+``runs/r14_spine_edge_bands.rst``). The clock tree stage removes the bands
+with the slice's pin channels.
 
 Slice placement in the top
 --------------------------
@@ -445,8 +455,8 @@ routing congestion of both levels at the end of global routing, drawn by
 ``make maps-LEVEL`` (``flow/maps.tcl`` routes the stage's DEF globally again
 and ``flow/heatmap.py`` draws the tables). Congestion runs from blue through
 green and yellow to red at full use, and white is over capacity. The slices
-and register files count as fully used. All come from the base of runs
-route-7 and top-route-9.
+and register files count as fully used. All come from the base, the slice
+of run route-7 and the top of run top-route-12.
 
 .. image:: images/bin_slice_routed.png
    :width: 45%
@@ -471,8 +481,8 @@ In the slice the logic spreads evenly over the half next to the spine, the
 pin channels in front of the register files stay nearly empty, and the
 congestion is highest at the west pins, where the broadcast enters. At the top the density map shows the register file and intake
 in the west column and the spine's west end, and the east stages of the
-western ports in the spine's east end. The gcell edges over capacity after
-timing repair are shown in ``images/kingfisher_bin_overflow.png``.
+western ports in the spine's east end, in rows along the inner edges of the
+two low bands. No gcell edge is over capacity after timing repair.
 
 Scan flops
 ----------

@@ -499,3 +499,133 @@ the figures of that stage.
      - 0
      - 6,145 (71.8%)
      - ``r12_final_rtl_drop.rst``
+   * - top-route-12
+     - ``kingfisher_bin``
+     - placement to GDS, spine edge bands of 30% (taken)
+     - +48.5 (flow)
+     - 0
+     - +16.6 (flow)
+     - 0
+     - 0
+     - 6,136
+     - ``r14_spine_edge_bands.rst``
+   * - drop-top-route-3
+     - ``kingfisher_bin``
+     - drop, as top-route-12 (taken)
+     - +44.4 (flow)
+     - 0
+     - +2.6 (flow)
+     - 1
+     - 0
+     - 6,166
+     - ``r14_spine_edge_bands.rst``
+   * - drop-top-route-4
+     - ``kingfisher_bin``
+     - drop, global route, bands of 20% (not taken)
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - n/a
+     - n/a
+     - ``r14_spine_edge_bands.rst``
+   * - drop-top-route-5
+     - ``kingfisher_bin``
+     - drop, global route, bands from x = 365 um (not taken)
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - n/a
+     - n/a
+     - ``r14_spine_edge_bands.rst``
+   * - drop-top-route-6
+     - ``kingfisher_bin``
+     - drop, global route, bands of 20% and sparse east column corners (not taken)
+     - n/a
+     - n/a
+     - n/a
+     - 2
+     - n/a
+     - n/a
+     - ``r14_spine_edge_bands.rst``
+   * - drop-top-route-7
+     - ``kingfisher_bin``
+     - drop, global route, bands of 30% and sparse east column corners (not taken)
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - n/a
+     - n/a
+     - ``r14_spine_edge_bands.rst``
+   * - drop-top-route-8
+     - ``kingfisher_bin``
+     - drop, global route, bands kept through repair (not taken)
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - n/a
+     - n/a
+     - ``r14_spine_edge_bands.rst``
+   * - top-route-13
+     - ``kingfisher_bin``
+     - global route, bands kept through repair (not taken)
+     - n/a
+     - n/a
+     - n/a
+     - 1
+     - n/a
+     - n/a
+     - ``r14_spine_edge_bands.rst``
+   * - signoff-top-7
+     - ``kingfisher_bin``
+     - ``--only placement,routing`` on top-route-12, both passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 6,136
+     - ``r14_spine_edge_bands.rst``
+   * - signoff-top-8
+     - ``kingfisher_bin``
+     - ``--only placement --record`` on top-route-12
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,136
+     - ``r14_spine_edge_bands.rst``
+   * - signoff-drop-top-2
+     - ``kingfisher_bin``
+     - ``--only placement --record`` on drop-top-route-3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6,166
+     - ``r14_spine_edge_bands.rst``
+   * - signoff-top-9
+     - ``kingfisher_bin``
+     - ``--only slack --record`` on top-route-12
+     - +51.2
+     - 0
+     - +15.2
+     - n/a
+     - n/a
+     - n/a
+     - ``r14_spine_edge_bands.rst``
+   * - signoff-drop-top-3
+     - ``kingfisher_bin``
+     - ``--only slack --record`` on drop-top-route-3
+     - +47.1
+     - 0
+     - +8.4
+     - n/a
+     - n/a
+     - n/a
+     - ``r14_spine_edge_bands.rst``

@@ -80,7 +80,8 @@ data, and the repair buffers in front of them. The eight east stages hold
 the stages of the western ports in the spine's east end, and their buses turn
 there round the slice corners. Top-route-11 tried to hold them in the east
 column and did not route. The detailed router clears all nine edges, with no
-marker in top-route-9.
+marker in top-route-9. Runs top-route-12 and drop-top-route-3 later cleared
+them at the global route too (``r14_spine_edge_bands.rst``).
 
 Drop at the slice centres
 -------------------------

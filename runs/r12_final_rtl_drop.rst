@@ -108,7 +108,7 @@ The top was built on the drop's slice views (drop-top-route-2). Its global
 route after repair leaves 6 tracks of overflow at the corner of ``u_slice3``
 and the spine, where the base's 11 lie, with the same cause
 (``r11_top_congestion_and_ir.rst``), and the detailed router leaves no
-marker. Its whole sign-off (signoff-drop-top-1) passed:
+marker. Drop-top-route-3 later left 1 track there (``r14_spine_edge_bands.rst``). Its whole sign-off (signoff-drop-top-1) passed:
 
 .. code-block:: text
 
