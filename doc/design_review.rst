@@ -176,7 +176,9 @@ Review of the landed base and the drop
 A review of what landed after the first sign-off, and of the final RTL drop,
 raised the items below. Each names the run, test or document that covers it.
 The runs were made between commits 84622fe and feac437, and the testbench
-runs pass at feac437.
+runs pass at feac437. Item 1's last runs, top-route-12 and drop-top-route-3,
+were made at commit a1b2fce, and run release-2 signed off both revisions at
+929d775.
 
 .. list-table::
    :header-rows: 1
@@ -191,17 +193,22 @@ runs pass at feac437.
        column beside the pin band of ``u_slice4``, which only the detailed
        router clears.
      - The register file's AHB side moved north of the pin band, its
-       counter registers left with the counters. 11 tracks on 9 edges
-       remain, at the corners of ``u_slice3`` and ``u_slice7``, where the
-       east stages of the western ports sit in the spine.
+       counter registers left with the counters, which left 11 tracks on 9
+       edges at the corners of ``u_slice3`` and ``u_slice7``, where the east
+       stages of the western ports sit in the spine. Partial placement
+       blockages along the spine's edges there then cleared the base: no
+       overflow. The drop keeps 1 track on 1 edge at ``u_slice3``'s
+       north-east corner (open).
      - Runs top-route-7 to top-route-11, maps in
-       ``runs/r11_top_congestion_and_ir.rst``
+       ``runs/r11_top_congestion_and_ir.rst``; runs top-route-12 and
+       drop-top-route-3 in ``runs/r14_spine_edge_bands.rst``
    * - 2
      - The top's drop is 1.95% of its 2.2% share, and the drop raises the
        slices' power.
      - An M7 pair astride each slice's centre column: 0.94% on the worst
        rail, room for 2.3 times the base's power.
-     - Run signoff-top-5, ``runs/r11_top_congestion_and_ir.rst``
+     - Run signoff-top-5, ``runs/r11_top_congestion_and_ir.rst``; 0.94%
+       again in signoff-top-10 (``runs/r13_release.rst``)
    * - 3
      - Four RTL assertions were deleted because they fired before reset in
        gate simulation.

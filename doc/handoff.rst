@@ -274,19 +274,19 @@ each rail.
    * - Static drop at the top, worst rail
      - 0.94% on VSS (6.6 mV), 0.70% on VDD, against the top's share of
        2.2%
-     - signoff-top-5
+     - signoff-top-10
    * - Static drop in the slice, worst rail
      - 0.32%, against the slice's share of 0.8%
-     - signoff-8
+     - release-2
    * - Static drop over both levels
-     - 1.02% on VDD and 1.26% on VSS, against 3%
-     - signoff-8 and signoff-top-5
+     - 1.02% on VDD and 1.27% on VSS, against 3%
+     - release-2 and signoff-top-10
    * - Power at TT on the workload
-     - 273.6 mW, 261.1 mW of it in the slices
-     - signoff-top-5
+     - 273.4 mW, 261.1 mW of it in the slices
+     - signoff-top-10
    * - Power of one slice at TT on the workload
      - 32.6 mW
-     - signoff-8
+     - release-2
 
 The drop at the top is computed with the bump pads as the only sources, and
 with each slice's current, at the power of its own sign-off run, drawn at the

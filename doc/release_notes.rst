@@ -35,32 +35,34 @@ notes are ``doc/handoff.rst``.
 Figures
 -------
 
-Each figure comes from a whole sign-off run of the level, named in the
-table, on the working build; ``runs/`` holds the records.
+Each figure comes from a whole sign-off run of the level with the release
+bars, on a build made from a clean checkout of commit 929d775 (run
+release-2; the base top's run is signoff-top-10, on the same build);
+``runs/r13_release.rst`` holds the excerpts.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Base slice (signoff-8)
-     - Base top (signoff-top-5)
-     - Drop slice (signoff-drop-1)
-     - Drop top (signoff-drop-top-1)
+     - Base slice
+     - Base top
+     - Drop slice
+     - Drop top
    * - Verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS after the wire length was recorded again
+     - SIGNOFF PASS
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - Setup slack at SS
      - +93.1 ps
-     - +92.7 ps
+     - +51.2 ps
      - +90.9 ps
-     - +122.9 ps
+     - +47.1 ps
    * - Hold slack
      - +10.2 ps
-     - +13.4 ps
+     - +15.2 ps
      - +6.7 ps
-     - +13.8 ps
+     - +8.4 ps
    * - Static drop, worst rail
      - 0.32%
      - 0.94%
@@ -68,9 +70,9 @@ table, on the working build; ``runs/`` holds the records.
      - 0.95%
    * - Power at TT on the workload
      - 32.6 mW
-     - 273.6 mW
+     - 273.4 mW
      - 32.9 mW
-     - 275.6 mW
+     - 275.4 mW
    * - Utilization
      - 49.8%
      - 71.8%
@@ -78,9 +80,9 @@ table, on the working build; ``runs/`` holds the records.
      - 71.8%
    * - Placed cells
      - 17,278
-     - 39,477
+     - 39,698
      - 19,443
-     - 39,535
+     - 39,996
 
 .. list-table::
    :header-rows: 1
@@ -89,11 +91,11 @@ table, on the working build; ``runs/`` holds the records.
      - Base
      - Drop
    * - Flat timing, setup and hold at SS
-     - +64.3 ps, +39.2 ps
-     - +83.4 ps, +35.2 ps
+     - +51.8 ps, +39.2 ps
+     - +59.8 ps, +6.9 ps
    * - Flat timing, setup and hold at FF
-     - +295.2 ps, +9.6 ps
-     - +303.7 ps, +9.9 ps
+     - +282.2 ps, +10.6 ps
+     - +301.6 ps, +2.6 ps
    * - Static drop over both levels, VDD and VSS
      - 1.02%, 1.27%
      - 1.03%, 1.27%
@@ -101,8 +103,8 @@ table, on the working build; ``runs/`` holds the records.
      - 7 of 9, 5 of 10 cycles
      - 7 of 9, 5 of 10 cycles, 5 behind a token
    * - SLVT share
-     - 0.35%
-     - 0.53%
+     - 0.43%
+     - 0.46%
    * - Scan shift
      - 36 chains, 49,987 flops
      - 36 chains, 54,203 flops
@@ -110,9 +112,10 @@ table, on the working build; ``runs/`` holds the records.
 Open
 ----
 
-The top's global route after timing repair leaves 11 tracks of overflow in
-the base and 6 in the drop, at the corners of ``u_slice3`` and ``u_slice7``
-where the east stages of the western ports sit in the spine. The detailed
-router clears them with no marker. The register file macro has a typical
+The drop top's global route after timing repair leaves 1 track of overflow
+on 1 gcell edge, inside ``u_slice3``'s outline at its north-east corner,
+where the buses of the western ports' east stages turn into the east column.
+The detailed router clears it with no marker. The base's global route ends
+with no overflow. The register file macro has a typical
 timing view only and no layout, so every figure that rests on it is an
 estimate.

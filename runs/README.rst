@@ -629,3 +629,24 @@ the figures of that stage.
      - n/a
      - n/a
      - ``r14_spine_edge_bands.rst``
+   * - release-2
+     - both levels, both revisions
+     - ``make release`` on a clean checkout of 929d775: every level SIGNOFF
+       PASS but the base top, which failed ``record`` (setup slack moved)
+     - slice +93.1, drop slice +90.9, drop top +47.1
+     - 0
+     - slice +10.2, drop slice +6.7, drop top +8.4
+     - n/a
+     - 0
+     - 3,059, 3,437, 6,166
+     - ``r13_release.rst``
+   * - signoff-top-10
+     - ``kingfisher_bin``
+     - whole sign-off with ``--release`` of release-2's base top, at e171f8b
+     - +51.2
+     - 0
+     - +15.2
+     - n/a
+     - 0
+     - 6,136 (71.8%)
+     - ``r13_release.rst``

@@ -115,6 +115,12 @@ has none was not found: both stages carry 140-bit entries, and the drop's
 placement differs from the base's everywhere, since its netlist does. The
 detailed router clears it.
 
+The router writes ``reports/5_3_grt_congestion.rpt`` only when some edge is
+over capacity, so in a build folder that an earlier run used, the old report
+stays beside a clean route. The working build's report from before the
+bands was deleted by hand; a clean build has none. The stage does not yet
+delete it itself.
+
 Routed
 ------
 

@@ -1,0 +1,136 @@
+Release of both revisions from a clean checkout
+===============================================
+
+``make release`` builds both levels of the base and of the drop to GDS, runs
+the whole sign-off of each slice and then of each top with ``--release``,
+and the project's own checks (``make checks``, the floorplan checks of both
+levels, ``make flat-timing``, and for the drop ``make check-origins``).
+
+Earlier attempts
+----------------
+
+A first run on a clean clone of commit feac437 passed the base (every level
+SIGNOFF PASS, every check passed, 70 minutes) and was cut off by a stop of
+the machine during the drop; its build was lost. A second, on e962832, was
+stopped during the base slice's sign-off when the spine's edge bands
+(``r14_spine_edge_bands.rst``) were taken, since they change the top.
+
+Release-2
+---------
+
+``make release`` ran on a clean clone of commit 929d775, with an empty build
+folder, on the 15 cores of the build machine, from 07:16 to 09:35 UTC (2
+hours 19 minutes; the base about 70 minutes, the drop about 68). Partial
+sign-off runs and the hand-off checks of the working build shared the
+machine part of that time. The flows ran with 4 threads, and the detailed
+router with 8.
+
+The base's top failed only ``record``:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail setup_slack_ns: 0.051169, recorded as 0.076721 (within 0.0235)
+   SIGNOFF FAIL kingfisher_bin (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The bands had moved the top's setup slack by more than the 2% of the period
+that the record allows. Both tops' slack was recorded again on the working
+build, whose layouts equal release-2's (the routed DEFs of both base levels
+have the same checksum), in commit e171f8b, and that commit was pulled into
+the clone before the drop's top was signed off. It changes only
+``runs/signoff.csv``, which no build step reads.
+
+.. code-block:: text
+
+   SIGNOFF PASS bin_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   checks: 8 passed, 0 failed
+   25 passed, 0 failed
+   37 passed, 0 failed
+   SIGNOFF PASS bin_slice-drop: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS kingfisher_bin-drop: 31 passed; not applicable: antenna, rebuilt, faults
+   checks: 8 passed, 0 failed
+   25 passed, 0 failed
+   37 passed, 0 failed
+   ORIGINS PASS
+   ORIGINS PASS
+   signoff drop: every level passed
+
+The two lines of 25 and 37 are the floorplan checks of the slice and the
+top. The drop's slice and top pass ``frozen`` against the base's routed
+databases of this build: one outline and one pin placement.
+
+Signoff-top-10
+--------------
+
+On the same build, at e171f8b, ``signoff run --release
+signoff/kingfisher_bin.toml`` then gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 753 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... cell_area_um2=6136.2 wire_length_um=5.6394e+05 power_mw=273.43 period_ns=1.176 setup_slack_ns=0.051169 hold_slack_ns=0.015177 ...
+   SIGNOFF PASS kingfisher_bin: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It took 34 minutes (09:37 to 10:11 UTC). With it every level of both
+revisions has passed with the release bars on one build from a clean
+checkout.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base slice
+     - Base top
+     - Drop slice
+     - Drop top
+   * - Setup slack at SS
+     - +93.1 ps
+     - +51.2 ps
+     - +90.9 ps
+     - +47.1 ps
+   * - Hold slack (FF)
+     - +10.2 ps
+     - +15.2 ps
+     - +6.7 ps
+     - +8.4 ps
+   * - Power at TT on the workload
+     - 32.64 mW
+     - 273.43 mW
+     - 32.87 mW
+     - 275.41 mW
+   * - Static drop, worst rail
+     - 0.32%
+     - 0.94% (VSS)
+     - 0.32%
+     - 0.95% (VSS)
+   * - Wire length
+     - 104,506 um
+     - 563,944 um
+     - 119,814 um
+     - 559,911 um
+   * - Placed cells
+     - 17,278
+     - 39,698
+     - 19,443
+     - 39,996
+   * - Mutants caught, all and control
+     - 100%, 100%
+     - 96.7%, 95%
+     - 100%, 100%
+     - 96.7%, 95%
+
+The project's checks in the same run gave, for the base and the drop: flat
+timing at SS +51.8 / +39.2 ps and +59.8 / +6.9 ps (setup / hold), at FF
++282.2 / +10.6 ps and +301.6 / +2.6 ps; the drop over both levels 1.02% on
+VDD and 1.27% on VSS, and 1.03% and 1.27%; SLVT 0.43% and 0.46% of all
+cells (the tops 1.70% and 2.15%); slice utilization 49.78% and 54.22%;
+latency 7 of 9 and 5 of 10 cycles in both, and 5 behind a token in the drop;
+scan 36 chains of 49,987 and 54,203 flops.
+
+The slices' figures equal those of runs signoff-8 and signoff-drop-1, as
+their layouts do. The tops' differ from signoff-top-5 and signoff-drop-top-1
+by the spine's edge bands.
