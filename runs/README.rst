@@ -650,3 +650,14 @@ the figures of that stage.
      - 0
      - 6,136 (71.8%)
      - ``r13_release.rst``
+   * - signoff-drop-top-4
+     - ``kingfisher_bin``
+     - drop, whole sign-off with ``--release`` of release-2's drop top, at
+       03591ed with the project row pending, SIGNOFF PASS
+     - +47.1
+     - 0
+     - +8.4
+     - n/a
+     - 0
+     - 6,166 (71.8%)
+     - ``r13_release.rst``

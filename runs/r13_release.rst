@@ -134,3 +134,20 @@ scan 36 chains of 49,987 and 54,203 flops.
 The slices' figures equal those of runs signoff-8 and signoff-drop-1, as
 their layouts do. The tops' differ from signoff-top-5 and signoff-drop-top-1
 by the spine's edge bands.
+
+Signoff-drop-top-4
+------------------
+
+Commit 03591ed added the drop top's global route overflow to
+``signoff/pending`` as a project row (a first key, named after the
+configuration, was refused: such a row must name one of its checks). On the
+same build, ``signoff run --release signoff/drop/kingfisher_bin.toml`` at
+03591ed gave the same figures as release-2, from 10:17 to 10:59 UTC:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS kingfisher_bin-drop: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make ci`` passed on a clean clone of 03591ed with an empty HOME: 9
+passed, 0 failed, in 22 minutes.
