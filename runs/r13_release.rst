@@ -35,7 +35,7 @@ The base's top failed only ``record``:
 
 The bands had moved the top's setup slack by more than the 2% of the period
 that the record allows. Both tops' slack was recorded again on the working
-build, whose layouts equal release-2's (the routed DEFs of both base levels
+build, whose layouts equal release-2's (the routed DEFs of all four levels
 have the same checksum), in commit e171f8b, and that commit was pulled into
 the clone before the drop's top was signed off. It changes only
 ``runs/signoff.csv``, which no build step reads.
