@@ -2,21 +2,54 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
 
-# revisions
-# The base builds from rtl/ into build/. Another revision builds from a copy
-# of rtl/ with its patches from eco/REVISION applied, into build/REVISION.
+# revisions and speed grades
+# The base at 850 MHz builds from rtl/ into build/. Any other revision or grade
+# builds from a copy of rtl/ with the revision's patches from eco/REVISION and
+# then the grade's from eco/GRADE applied, into build/REVISION at 850 MHz and
+# build/GRADE or build/GRADE/REVISION otherwise.
 REVISION ?= base
 REVISIONS := base drop
+GRADE ?= 850mhz
+GRADES := 850mhz 1ghz
+
+# the core period in ps, which the constraints read from CORE_PERIOD, and in ns
+core_period.850mhz := 1176
+core_period.1ghz := 1000
+core_period_ns.850mhz := 1.176
+core_period_ns.1ghz := 1.000
+CORE_PERIOD := $(core_period.$(GRADE))
+CORE_PERIOD_NS := $(core_period_ns.$(GRADE))
+ifeq ($(CORE_PERIOD),)
+$(error GRADE is one of $(GRADES))
+endif
+ifneq ($(GRADE),850mhz)
+export CORE_PERIOD
+GRADE_BUILD := build/$(GRADE)
+GRADE_ECO := $(GRADE)
+SIGNOFF_GRADE := _$(GRADE)
+else
+GRADE_BUILD := build
+GRADE_ECO :=
+SIGNOFF_GRADE :=
+endif
+export GRADE
+
 ifeq ($(REVISION),base)
-BUILD := build
-RTL_DIR := rtl
+BUILD := $(GRADE_BUILD)
+REVISION_ECO :=
 SIGNOFF_DIR := signoff
 SIGNOFF_SUFFIX :=
 else
-BUILD := build/$(REVISION)
-RTL_DIR := $(BUILD)/rtl
+BUILD := $(GRADE_BUILD)/$(REVISION)
+REVISION_ECO := $(REVISION)
 SIGNOFF_DIR := signoff/$(REVISION)
 SIGNOFF_SUFFIX := -$(REVISION)
+endif
+ECO_SETS := $(strip $(REVISION_ECO) $(GRADE_ECO))
+ifeq ($(ECO_SETS),)
+RTL_DIR := rtl
+else
+RTL_DIR := $(BUILD)/rtl
 endif
 SYNTH_BUILD := $(BUILD)/synth
 FLOW_BUILD := $(BUILD)
@@ -34,12 +67,12 @@ SLICE_UNITS := $(addprefix $(RTL_DIR)/,sram_2p_128x64.sv lowest_set.sv intake_fi
 TOP_UNITS := $(addprefix $(RTL_DIR)/,west_intake.sv box_unit.sv issue_broadcast.sv east_stage.sv \
   ahb_regfile.sv event_counters.sv reset_control.sv kingfisher_bin.sv)
 
-# the revision's copy of rtl/, patched
-ifneq ($(REVISION),base)
-ECO_PATCHES := $(sort $(wildcard eco/$(REVISION)/*.patch))
+# the revision's and the grade's copy of rtl/, patched
+ifneq ($(ECO_SETS),)
+ECO_PATCHES := $(sort $(foreach set,$(ECO_SETS),$(wildcard eco/$(set)/*.patch eco/$(set)/*.sv)))
 $(RTL_DIR)/.applied: $(wildcard rtl/*.sv) $(ECO_PATCHES) eco/apply.sh
-	@echo "rtl of revision $(REVISION)"
-	@bash eco/apply.sh $(REVISION) $(RTL_DIR)
+	@echo "rtl of $(ECO_SETS)"
+	@bash eco/apply.sh $(RTL_DIR) $(ECO_SETS)
 	@touch $@
 $(COMMON_RTL) $(SLICE_UNITS) $(TOP_UNITS): $(RTL_DIR)/.applied
 	@test -f $@
@@ -158,7 +191,7 @@ release:
 signoff-revision: final-bin_slice abstract-bin_slice final-kingfisher_bin
 	@status=0; failures=; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/$$level.toml | tee $(BUILD)/signoff_$$level.log; \
+	  signoff run $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/$$level$(SIGNOFF_GRADE).toml | tee $(BUILD)/signoff_$$level.log; \
 	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || { status=1; failures="$$failures $$level"; }; \
 	done; \
 	for check in $(SIGNOFF_CHECKS) $(REVISION_CHECKS.$(REVISION)); do \

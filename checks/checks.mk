@@ -66,8 +66,8 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call check_scan,$(level))))
 # targets read from the layouts and the sign-off reports
 LAYOUT_DEF_bin_slice ?= $(FLOW_BUILD)/bin_slice/6_final.def
 LAYOUT_DEF_kingfisher_bin ?= $(FLOW_BUILD)/kingfisher_bin/6_final.def
-SIGNOFF_REPORT_bin_slice ?= build/signoff/bin_slice$(SIGNOFF_SUFFIX)/report.json
-SIGNOFF_REPORT_kingfisher_bin ?= build/signoff/kingfisher_bin$(SIGNOFF_SUFFIX)/report.json
+SIGNOFF_REPORT_bin_slice ?= build/signoff/bin_slice$(SIGNOFF_GRADE)$(SIGNOFF_SUFFIX)/report.json
+SIGNOFF_REPORT_kingfisher_bin ?= build/signoff/kingfisher_bin$(SIGNOFF_GRADE)$(SIGNOFF_SUFFIX)/report.json
 BLOCK_LEF ?= $(FLOW_BUILD)/bin_slice/bin_slice.lef
 LEF_DIR ?= $(FLOW_HOME)/platforms/asap7/lef
 CELL_LEFS = $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(LEF_DIR)/fakeregfile_128x64.lef

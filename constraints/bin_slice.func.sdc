@@ -1,4 +1,10 @@
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+# The core period in ps is 1176 for the 850 MHz grade. A faster grade sets
+# CORE_PERIOD, and every bound of one core period below follows it.
+set core_period 1176
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # the layout flow may set ::scan_en_free to 1, so that repair sees the shift paths too
 if {!([info exists ::scan_en_free] && $::scan_en_free)} {
@@ -31,18 +37,23 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# Every slice port is registered on both sides of the boundary. The slice
+# keeps 426 ps of each period for its own register and wire to the pin, and
+# the top takes the rest, 750 ps at 850 MHz.
+set slice_port_delay [expr {$core_period - 426}]
+
 # west edge: broadcast, reset and slice number from the top, window release to it
 set west_inputs [get_ports {rst_n slice_id[*] bcast_valid bcast_prim[*] bcast_box[*] bcast_flags[*]}]
-set_input_delay {*}$outside -max 750 $west_inputs
+set_input_delay {*}$outside -max $slice_port_delay $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
-set_output_delay {*}$outside -max 750 [get_ports window_free]
+set_output_delay {*}$outside -max $slice_port_delay [get_ports window_free]
 set_output_delay {*}$outside -min 0 [get_ports window_free]
 
 # east edge: records to the east output stage, credits back
 set east_outputs [get_ports {out_valid out_data[*]}]
-set_output_delay {*}$outside -max 750 $east_outputs
+set_output_delay {*}$outside -max $slice_port_delay $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
-set_input_delay {*}$outside -max 750 [get_ports out_credit]
+set_input_delay {*}$outside -max $slice_port_delay [get_ports out_credit]
 set_input_delay {*}$outside -min 0 [get_ports out_credit]
 
 # scan, from and to the south pins of the top

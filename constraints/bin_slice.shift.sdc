@@ -1,3 +1,9 @@
+# The core period in ps is 1176 for the 850 MHz grade. A faster grade sets
+# CORE_PERIOD, and the slice's port budgets below follow it.
+set core_period 1176
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 
 # shift mode: scan_en is high, so only the chains are timed and every clock gate is open
@@ -28,18 +34,21 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# port budgets as in the functional mode
+set slice_port_delay [expr {$core_period - 426}]
+
 # west edge: broadcast, reset and slice number from the top, window release to it
 set west_inputs [get_ports {rst_n slice_id[*] bcast_valid bcast_prim[*] bcast_box[*] bcast_flags[*]}]
-set_input_delay {*}$outside -max 750 $west_inputs
+set_input_delay {*}$outside -max $slice_port_delay $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
-set_output_delay {*}$outside -max 750 [get_ports window_free]
+set_output_delay {*}$outside -max $slice_port_delay [get_ports window_free]
 set_output_delay {*}$outside -min 0 [get_ports window_free]
 
 # east edge: records to the east output stage, credits back
 set east_outputs [get_ports {out_valid out_data[*]}]
-set_output_delay {*}$outside -max 750 $east_outputs
+set_output_delay {*}$outside -max $slice_port_delay $east_outputs
 set_output_delay {*}$outside -min 0 $east_outputs
-set_input_delay {*}$outside -max 750 [get_ports out_credit]
+set_input_delay {*}$outside -max $slice_port_delay [get_ports out_credit]
 set_input_delay {*}$outside -min 0 [get_ports out_credit]
 
 # scan, from and to the south pins of the top

@@ -1,4 +1,10 @@
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+# The core period in ps is 1176 for the 850 MHz grade. A faster grade sets
+# CORE_PERIOD, and every bound of one core period below follows it.
+set core_period 1176
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 
 # the layout flow may set ::scan_en_free to 1, so that repair sees the shift paths too
@@ -75,15 +81,15 @@ set_output_delay {*}$ahb_outside -min 0 [get_ports {scan_out[35]}]
 set_input_delay {*}$core_outside -max 0 [get_ports core_rst_n]
 
 # core_rst_n may change at any time and feeds only the first stage of its synchronizer, so it gets a bound of one functional core period
-set_max_delay -ignore_clock_latency 1176 -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # no hold check on the asynchronous reset pin
 set_false_path -hold -from [get_ports core_rst_n]
 
 # AHB requests reach the core as synchronized toggles, and snapshots return as held data qualified by a synchronized acknowledge, so each direction gets a bound of one functional core period
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks core_clk]
 # no hold check from hclk to core_clk, because the clocks are asynchronous
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 # bound from core_clk to hclk, as above
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks hclk]
 # no hold check from core_clk to hclk, because the clocks are asynchronous
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

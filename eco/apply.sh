@@ -1,39 +1,45 @@
 #!/bin/sh
-# usage: eco/apply.sh REVISION DEST
+# usage: eco/apply.sh DEST SET...
 set -eu
 
-if [ $# -ne 2 ]; then
-  echo "usage: $0 REVISION DEST" >&2
+if [ $# -lt 2 ]; then
+  echo "usage: $0 DEST SET..." >&2
   exit 2
 fi
-revision=$1
-dest=$2
+dest=$1
+shift
 eco=$(cd "$(dirname "$0")" && pwd)
-set_dir=$eco/$revision
 
-if [ ! -d "$set_dir" ]; then
-  echo "apply: no patch set $revision" >&2
-  exit 1
-fi
+for set_name in "$@"; do
+  if [ ! -d "$eco/$set_name" ]; then
+    echo "apply: no patch set $set_name" >&2
+    exit 1
+  fi
+done
 
 rm -rf "$dest"
 mkdir -p "$dest"
 cp "$eco"/../rtl/*.sv "$dest"/
 
-# exact context only, and no reject files: any hunk that does not apply stops the build
-for file in "$set_dir"/*.patch; do
-  [ -e "$file" ] || continue
-  if ! patch -p1 -d "$dest" --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- --quiet < "$file"; then
-    echo "apply: $file does not apply to rtl/" >&2
-    exit 1
-  fi
-done
+# sets in the order given, each with exact context only and no reject files:
+# any hunk that does not apply stops the build
+for set_name in "$@"; do
+  set_dir=$eco/$set_name
 
-for file in "$set_dir"/*.sv; do
-  [ -e "$file" ] || continue
-  if [ -e "$dest/$(basename "$file")" ]; then
-    echo "apply: $file would replace a file of rtl/" >&2
-    exit 1
-  fi
-  cp "$file" "$dest"/
+  for file in "$set_dir"/*.patch; do
+    [ -e "$file" ] || continue
+    if ! patch -p1 -d "$dest" --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- --quiet < "$file"; then
+      echo "apply: $file does not apply" >&2
+      exit 1
+    fi
+  done
+
+  for file in "$set_dir"/*.sv; do
+    [ -e "$file" ] || continue
+    if [ -e "$dest/$(basename "$file")" ]; then
+      echo "apply: $file would replace an existing file" >&2
+      exit 1
+    fi
+    cp "$file" "$dest"/
+  done
 done

@@ -5,6 +5,10 @@ FLOW_BUILD ?= build
 OPENROAD ?= openroad
 FLOW_LEVELS = bin_slice kingfisher_bin
 
+# a grade other than 850 MHz may add settings of its own after each level's
+GRADE_SETTINGS_bin_slice = $(wildcard flow/settings/$(GRADE)/bin_slice.tcl)
+GRADE_SETTINGS_kingfisher_bin = $(wildcard flow/settings/$(GRADE)/kingfisher_bin.tcl)
+
 NETLIST_bin_slice ?= $(FLOW_BUILD)/synth/bin_slice/bin_slice.v
 NETLIST_kingfisher_bin ?= $(FLOW_BUILD)/synth/kingfisher_bin/kingfisher_bin.v
 SDC_bin_slice ?= constraints/bin_slice.func.sdc
@@ -22,7 +26,7 @@ ifneq ($(FLOW_BUILD),$(BASE_FLOW_BUILD))
 PIN_SOURCE_bin_slice = $(BASE_FLOW_BUILD)/bin_slice/1_floorplan.def
 PIN_SOURCE_kingfisher_bin = $(BASE_FLOW_BUILD)/kingfisher_bin/1_floorplan.def
 $(BASE_FLOW_BUILD)/%/1_floorplan.def:
-	$(MAKE) --no-print-directory REVISION=base floorplan-$*
+	$(MAKE) --no-print-directory GRADE=850mhz REVISION=base floorplan-$*
 endif
 
 flow_env = LEVEL=$(1) RESULTS=$(FLOW_BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
@@ -31,7 +35,7 @@ flow_env = LEVEL=$(1) RESULTS=$(FLOW_BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(S
 # a stage reruns only when the content of its inputs changes
 # $(call flow_inputs,LEVEL,STAGE,SCRIPT,INPUTS)
 define flow_inputs
-$(FLOW_BUILD)/$(1)/$(2).sum: $(3) flow/settings/platform.tcl flow/settings/$(1).tcl $(4) FORCE
+$(FLOW_BUILD)/$(1)/$(2).sum: $(3) flow/settings/platform.tcl flow/settings/$(1).tcl $(GRADE_SETTINGS_$(1)) $(4) FORCE
 	@mkdir -p $$(@D)/logs $$(@D)/reports
 	@md5sum $$(filter-out FORCE,$$^) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi

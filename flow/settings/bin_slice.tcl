@@ -75,3 +75,8 @@ set slew_margin 10
 
 # routing
 set global_route_adjustment 0.20
+
+# speed grade
+if {[info exists ::env(GRADE)] && [file exists flow/settings/$::env(GRADE)/bin_slice.tcl]} {
+  source flow/settings/$::env(GRADE)/bin_slice.tcl
+}

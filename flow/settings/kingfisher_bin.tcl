@@ -98,3 +98,8 @@ set keep_port_buffers 1
 
 # routing
 set global_route_adjustment 0.20
+
+# speed grade
+if {[info exists ::env(GRADE)] && [file exists flow/settings/$::env(GRADE)/kingfisher_bin.tcl]} {
+  source flow/settings/$::env(GRADE)/kingfisher_bin.tcl
+}
