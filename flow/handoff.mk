@@ -2,15 +2,17 @@ REVISION ?= base
 HANDOFF := $(BUILD)/handoff/$(REVISION)
 HANDOFF_LEVELS := bin_slice kingfisher_bin
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # files of each level, relative to the hand-off folder
 handoff_names = $(1).gds $(1).v $(1).pg.v $(1).lef $(HANDOFF_CORNERS:%=$(1)_%.lib) $(HANDOFF_CORNERS:%=$(1)_%.spef) \
-  $(1).func.sdc $(1).shift.sdc $(1).scan_chains.txt $(HANDOFF_EXTRA_$(1))
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$(1)_%.$(mode).sdc)) $(1).scan_chains.txt $(HANDOFF_EXTRA_$(1))
 HANDOFF_EXTRA_kingfisher_bin = kingfisher_bin.bumps.txt
 handoff_files = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(level)/,$(call handoff_names,$(level))))
 
-# hardened blocks whose chains run through a level's scan ports
+# hardened blocks of a level, and those whose chains run through its scan ports
+HANDOFF_BLOCKS_kingfisher_bin := bin_slice
 HANDOFF_SCAN_BLOCKS_kingfisher_bin = bin_slice
 handoff_scan_blocks = $(foreach block,$(HANDOFF_SCAN_BLOCKS_$(1)),$(block) $(FLOW_BUILD)/$(block)/scan_chains.map \
   $(HANDOFF)/$(block)/$(block).scan_chains.txt)
@@ -43,14 +45,6 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $(FLOW_BUILD)/$(1)/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).func.sdc: $(SDC_$(1))
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF)/$(1)/$(1).shift.sdc: $(SHIFT_SDC_$(1))
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
 $(HANDOFF)/$(1)/$(1).pg.v: $(FLOW_BUILD)/$(1)/6_final.odb flow/handoff_netlist.tcl
 	@mkdir -p $$(@D)
 	@echo "netlist with supply pins $(1)"
@@ -76,6 +70,46 @@ $(HANDOFF)/$(1)/$(1).scan_chains.txt: $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUIL
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# The constraints are written for each mode and corner from the project's,
+# with every switch of the flow settled and the port delays counted from the
+# register that the sign-off picks at that corner. One file for all corners
+# can't follow those picks, because a port keeps one reference pin for its
+# minimum and maximum delays, and the registers picked at two corners can
+# differ in the spread of their early and late arrivals by more than 1 ps.
+# The sign-off's procedures pick the register in OpenROAD, which the sign-off
+# runs, since in the router they take another branch and pick other registers.
+HANDOFF_STA = $(OPENROAD) -threads $(PNR_THREADS) -no_splash -exit
+handoff_source_sdc = $(if $(filter func,$(2)),$(SDC_$(1)),$(SHIFT_SDC_$(1)))
+handoff_block_lefs = $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block).lef)
+handoff_block_views = $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block)_%.lib)
+handoff_picks = $(FLOW_BUILD)/$(1)/handoff_sdc/$(2)_$(3).picks
+
+# $(call handoff_sdc,LEVEL,MODE)
+define handoff_sdc
+$(call handoff_picks,$(1),$(2),%): $(call handoff_source_sdc,$(1),$(2)) flow/handoff_reference.tcl $(HANDOFF)/$(1)/$(1).v \
+    $(HANDOFF)/$(1)/$(1)_%.spef $(call handoff_block_lefs,$(1)) $(call handoff_block_views,$(1))
+	@mkdir -p $$(@D)
+	@echo "reference registers $(1) $(2) $$*"
+	@env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) CORNER=$$* NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  SPEF=$(HANDOFF)/$(1)/$(1)_$$*.spef BLOCK_LEFS="$(call handoff_block_lefs,$(1))" \
+	  BLOCK_VIEWS="$(call handoff_block_views,$(1))" SOURCE_SDC=$(call handoff_source_sdc,$(1),$(2)) OUT=$$@ \
+	  $(HANDOFF_STA) flow/handoff_reference.tcl > $(FLOW_BUILD)/$(1)/logs/handoff_reference_$(2)_$$*.log 2>&1 \
+	  || { tail -n 5 $(FLOW_BUILD)/$(1)/logs/handoff_reference_$(2)_$$*.log; exit 1; }
+
+$(HANDOFF)/$(1)/$(1)_%.$(2).sdc: $(call handoff_source_sdc,$(1),$(2)) flow/handoff_sdc.tcl $(FLOW_BUILD)/$(1)/6_final.odb \
+    $(call handoff_picks,$(1),$(2),%) $(HANDOFF)/$(1)/$(1)_%.spef $(call handoff_block_views,$(1))
+	@mkdir -p $$(@D)
+	@echo "constraints $(1) $(2) $$*"
+	@env LEVEL=$(1) CORNER=$$* RESULTS=$(FLOW_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SOURCE_SDC=$(call handoff_source_sdc,$(1),$(2)) SPEF=$(HANDOFF)/$(1)/$(1)_$$*.spef \
+	  BLOCK_VIEWS="$(call handoff_block_views,$(1))" PICKS=$(call handoff_picks,$(1),$(2),$$*) \
+	  CORE_PERIOD=$(CORE_PERIOD) GRADE=$(GRADE) REVISION=$(REVISION) OUT=$$@ \
+	  $$(call pnr,$(FLOW_BUILD)/$(1)/logs/handoff_sdc_$(2)_$$*.log,flow/handoff_sdc.tcl) > /dev/null \
+	  || { tail -n 5 $(FLOW_BUILD)/$(1)/logs/handoff_sdc_$(2)_$$*.log; exit 1; }
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
 
 # the bump pads that the power grid stage placed on the top's supply straps
 $(HANDOFF)/kingfisher_bin/kingfisher_bin.bumps.txt: $(FLOW_BUILD)/kingfisher_bin/6_final.odb
@@ -105,7 +139,6 @@ HANDOFF_ARC_TOLERANCE_PS := 5
 HANDOFF_ARCS_bin_slice := bcast_valid core_clk out_credit core_clk out_valid core_clk window_free core_clk
 HANDOFF_ARCS_kingfisher_bin := prim_data[0] core_clk prim_valid core_clk rast0_ready core_clk rast0_valid core_clk \
   prim_credit core_clk hwdata[0] hclk hrdata[0] hclk
-HANDOFF_BLOCKS_kingfisher_bin := bin_slice
 
 # the views under check, which may be pointed at other files, a % in a view standing for the corner
 define handoff_inputs
