@@ -111,6 +111,10 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
 
+# kept, so that a later call does not time the layout again
+.SECONDARY: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(call handoff_picks,$(level),$(mode),$(corner)))))
+
 # the bump pads that the power grid stage placed on the top's supply straps
 $(HANDOFF)/kingfisher_bin/kingfisher_bin.bumps.txt: $(FLOW_BUILD)/kingfisher_bin/6_final.odb
 	@mkdir -p $(@D)
@@ -146,6 +150,8 @@ HANDOFF_LEF_$(1) ?= $(HANDOFF)/$(1)/$(1).lef
 HANDOFF_GDS_$(1) ?= $(HANDOFF)/$(1)/$(1).gds
 HANDOFF_DEF_$(1) ?= $(FLOW_BUILD)/$(1)/6_final.def
 HANDOFF_VIEW_$(1) ?= $(HANDOFF)/$(1)/$(1)_%.lib
+HANDOFF_SDC_$(1)_func ?= $(HANDOFF)/$(1)/$(1)_%.func.sdc
+HANDOFF_SDC_$(1)_shift ?= $(HANDOFF)/$(1)/$(1)_%.shift.sdc
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_inputs,$(level))))
 
@@ -190,9 +196,43 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_checks,$(level))) \
   $(foreach corner,$(HANDOFF_ARC_CORNERS),$(eval $(call handoff_arc_check,$(level),$(corner)))))
 
+# The hand-off's constraints of each corner are read alone in a plain session
+# and the project's as the sign-off reads them, both in OpenROAD on the same
+# netlist and parasitics, so that only the constraints differ.
+HANDOFF_SDC_CORNERS := ss ff
+HANDOFF_SDC_TOLERANCE_PS := 1
+
+# $(call handoff_sdc_check,LEVEL,MODE)
+define handoff_sdc_check
+check-handoff-sdc-$(1)-$(2): $$(foreach corner,$(HANDOFF_SDC_CORNERS),$$(subst %,$$(corner),$$(HANDOFF_SDC_$(1)_$(2)))) \
+    $(call handoff_source_sdc,$(1),$(2)) checks/handoff_sdc.tcl $(HANDOFF)/$(1)/$(1).v $(call handoff_block_lefs,$(1)) \
+    $(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef \
+      $(subst %,$(corner),$(call handoff_block_views,$(1))))
+	@rm -rf $(HANDOFF_CHECKS)/sdc_$(1)_$(2) && mkdir -p $(HANDOFF_CHECKS)/sdc_$(1)_$(2)
+	@echo "$$(HANDOFF_SDC_$(1)_$(2)) alone against $(call handoff_source_sdc,$(1),$(2))"
+	@for corner in $(HANDOFF_SDC_CORNERS); do \
+	  for side in handoff signoff; do \
+	    env PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) CORNER=$$$$corner SIDE=$$$$side WORK=$(HANDOFF_CHECKS)/sdc_$(1)_$(2) \
+	      NETLIST=$(HANDOFF)/$(1)/$(1).v SPEF=$(HANDOFF)/$(1)/$(1)_$$$$corner.spef \
+	      BLOCK_LEFS="$(call handoff_block_lefs,$(1))" BLOCK_VIEWS="$(call handoff_block_views,$(1))" \
+	      SDC=$$(HANDOFF_SDC_$(1)_$(2)) PROJECT_SDC=$(call handoff_source_sdc,$(1),$(2)) \
+	      $(HANDOFF_STA) checks/handoff_sdc.tcl > $(HANDOFF_CHECKS)/sdc_$(1)_$(2)/$$$${side}_$$$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	@env SIDE=compare WORK=$(HANDOFF_CHECKS)/sdc_$(1)_$(2) CORNERS="$(HANDOFF_SDC_CORNERS)" \
+	  TOLERANCE_PS=$(HANDOFF_SDC_TOLERANCE_PS) SDC=$$(HANDOFF_SDC_$(1)_$(2)) \
+	  tclsh checks/handoff_sdc.tcl > $(HANDOFF_CHECKS)/sdc_$(1)_$(2)/compare.log 2>&1 || true
+	@$$(call check_verdict,$(HANDOFF_CHECKS)/sdc_$(1)_$(2)/compare.log,SDC)
+
+.PHONY: check-handoff-sdc-$(1)-$(2)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_check,$(level),$(mode)))))
+
 # every check of the hand-off, each run to its end
 HANDOFF_CHECK_STEPS = $(foreach level,$(HANDOFF_LEVELS),check-handoff-abstract-$(level) \
-  $(HANDOFF_ARC_CORNERS:%=check-handoff-arcs-$(level)-%))
+  $(HANDOFF_ARC_CORNERS:%=check-handoff-arcs-$(level)-%) $(HANDOFF_MODES:%=check-handoff-sdc-$(level)-%))
 
 check-handoff:
 	@passed=0; failed=0; failures=; \
