@@ -61,6 +61,11 @@ counts from the mean clock arrival at the registers of its clock, as the
 sign-off command's procedure ``at_mean_arrival`` gives it. Before the tree the
 delays count from the ideal clock edge.
 
+The hand-off's constraints are written from these files, one for each mode
+and corner, and name in place of the procedure the clock pin of the register
+that it picks at that corner (Kingfisher-BIN integration notes, Clocks and
+modes).
+
 Margins and derates
 -------------------
 

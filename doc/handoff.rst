@@ -36,8 +36,10 @@ timing.
      - timing views at SS (0.63 V, 100 C), TT and FF
    * - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
      - parasitics of the routed layout, one file for each timing corner
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - constraints of the functional and the scan shift mode
+   * - ``LEVEL_ss.func.sdc``, ``LEVEL_tt.func.sdc``, ``LEVEL_ff.func.sdc``
+     - constraints of the functional mode, one file for each timing corner
+   * - ``LEVEL_ss.shift.sdc``, ``LEVEL_tt.shift.sdc``, ``LEVEL_ff.shift.sdc``
+     - constraints of the scan shift mode, one file for each timing corner
    * - ``LEVEL.scan_chains.txt``
      - every chain with its clock, length, ports, output polarity and first
        and last flop
@@ -56,9 +58,9 @@ clock-to-output arcs carry no on-chip variation, so the timer of the GPU top
 applies its own cell derate to them, while the setup and hold arcs contain
 the block's internal paths with the block's derates of 0.95 and 1.05.
 
-``make check-handoff`` holds the abstracts to the routed DEF and GDS and the
-timing views to flat timing of the routed netlists (Project checks, Hand-off
-views). On the base every check passes. The boundary arcs of the top's views
+``make check-handoff`` holds the abstracts to the routed DEF and GDS, the
+timing views to flat timing of the routed netlists and the constraints to the
+project's (Project checks, Hand-off views). On the base every check passes. The boundary arcs of the top's views
 below are those of that check, from the clock edge at the block's pin, with
 an ideal input transition and a load of 5 fF. Each is the worse of a rising
 and a falling port: the larger setup, hold and late arc, and the smaller early
@@ -135,14 +137,33 @@ Clocks and modes
      - 100 MHz (10,000 ps)
      - the AHB-Lite slave and chain 35
 
-The two clocks are asynchronous. ``kingfisher_bin.func.sdc`` holds
-``scan_en`` at 0 and ``kingfisher_bin.shift.sdc`` holds it at 1, and each
-file is complete in itself. Both are written in ps and fF, with 35 ps of
-setup and 8 ps of hold uncertainty, and count every port delay from the mean
-clock arrival at the block's registers once the tree is built. They take that
-arrival from the procedure ``at_mean_arrival`` of the sign-off command's SDC
-procedures, which they source from ``/opt/signoff/sdc.tcl``, so the file must
-be present where the constraints are read.
+The two clocks are asynchronous. The functional constraints hold
+``scan_en`` at 0 and the shift constraints hold it at 1. Every file is
+complete in itself: it sources no other file and reads no variable of the
+environment or of the flow. The files are written in ps and fF, with 35 ps of
+setup and 8 ps of hold uncertainty, the clocks propagated and the core period
+of the build's speed grade. Each exception keeps the reason written above it.
+
+Every port delay counts from the clock pin of one register of its clock,
+given by ``-reference_pin``. This is the register whose clock arrives nearest
+the mean arrival at the block's registers at that corner, which the sign-off
+takes when it reads the project's constraints (Timing constraints, Clocks and
+modes). The register differs between corners, because the early and late
+arrivals of registers near the mean spread differently, while a port has one
+reference pin for its minimum and maximum delays. A file must therefore be
+read with the Liberty and the SPEF of its own corner. The comment above the
+reference pin gives the mean arrival, for example 181.8 ps for ``core_clk``
+in the slice at SS.
+
+``make handoff`` writes the files from the project's constraints of each mode
+and the routed layout. The register of each corner is picked by the sign-off
+command's own procedure ``at_mean_arrival`` in a session of that corner on
+the hand-off's netlist and SPEF, and the file names its clock pin. A project
+check reads each file alone, without the sign-off command, and finds the worst
+setup and hold slack of every port equal to that of the project's constraints
+as the sign-off reads them, within 1 ps at SS and FF (Project checks,
+Hand-off views). The files of TT are written the same way and are not timed
+by that check.
 
 On the extracted layout at SS, ``core_clk`` reaches the slice pins after 176
 to 183 ps and the top's own flops after 360 to 380 ps. Each slice's own tree
