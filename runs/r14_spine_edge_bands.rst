@@ -118,8 +118,8 @@ detailed router clears it.
 The router writes ``reports/5_3_grt_congestion.rpt`` only when some edge is
 over capacity, so in a build folder that an earlier run used, the old report
 stays beside a clean route. The working build's report from before the
-bands was deleted by hand; a clean build has none. The stage does not yet
-delete it itself.
+bands was deleted by hand; a clean build has none. Since release 1.0.1 the
+stage deletes it before it routes.
 
 Routed
 ------
@@ -127,7 +127,7 @@ Routed
 Top-route-12 and drop-top-route-3 were taken to GDS on the working build:
 both routed with 0 wiring faults and 0 router rule markers. The flow's
 extracted timing and the project's flat timing (``make flat-timing``, both
-levels, laypnr) gave:
+levels, in the router) gave:
 
 .. list-table::
    :header-rows: 1
