@@ -175,6 +175,8 @@ SIGNOFF_LEVELS := bin_slice kingfisher_bin
 SIGNOFF_CHECKS := checks check-floorplan-bin_slice check-floorplan-kingfisher_bin flat-timing
 REVISION_CHECKS.base :=
 REVISION_CHECKS.drop := check-origins
+GRADE_CHECKS.850mhz :=
+GRADE_CHECKS.1ghz := check-origins
 
 signoff:
 	@status=0; failures=; \
@@ -194,7 +196,7 @@ signoff-revision: final-bin_slice abstract-bin_slice final-kingfisher_bin
 	  signoff run $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/$$level$(SIGNOFF_GRADE).toml | tee $(BUILD)/signoff_$$level.log; \
 	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || { status=1; failures="$$failures $$level"; }; \
 	done; \
-	for check in $(SIGNOFF_CHECKS) $(REVISION_CHECKS.$(REVISION)); do \
+	for check in $(SIGNOFF_CHECKS) $(sort $(REVISION_CHECKS.$(REVISION)) $(GRADE_CHECKS.$(GRADE))); do \
 	  $(MAKE) --no-print-directory $$check || { status=1; failures="$$failures $$check"; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff $(REVISION): not signed off:$$failures"; else echo "signoff $(REVISION): every level passed"; fi; \

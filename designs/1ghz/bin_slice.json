@@ -1,0 +1,85 @@
+{
+  "top": "bin_slice",
+  "files": [
+    "build/1ghz/rtl/kfb_pkg.sv",
+    "build/1ghz/rtl/clock_gate.sv",
+    "build/1ghz/rtl/sync_cell.sv",
+    "build/1ghz/rtl/sram_2p_128x64.sv",
+    "build/1ghz/rtl/lowest_set.sv",
+    "build/1ghz/rtl/intake_filter.sv",
+    "build/1ghz/rtl/range_array.sv",
+    "build/1ghz/rtl/occupancy_bitmap.sv",
+    "build/1ghz/rtl/tile_scanner.sv",
+    "build/1ghz/rtl/tile_compare.sv",
+    "build/1ghz/rtl/tile_picker.sv",
+    "build/1ghz/rtl/window_control.sv",
+    "build/1ghz/rtl/payload_ram.sv",
+    "build/1ghz/rtl/release_fifo.sv",
+    "build/1ghz/rtl/slice_output.sv",
+    "build/1ghz/rtl/bin_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "kingfisher_bin_tb",
+    "files": [
+      "build/1ghz/rtl/west_intake.sv",
+      "build/1ghz/rtl/box_unit.sv",
+      "build/1ghz/rtl/issue_broadcast.sv",
+      "build/1ghz/rtl/east_stage.sv",
+      "build/1ghz/rtl/ahb_regfile.sv",
+      "build/1ghz/rtl/event_counters.sv",
+      "build/1ghz/rtl/reset_control.sv",
+      "build/1ghz/rtl/kingfisher_bin.sv",
+      "tb/kingfisher_bin_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload +period_ns=1.000",
+      "+test=random +seed=1 +period_ns=1.000",
+      "+test=random +seed=2 +period_ns=1.000",
+      "+test=edges +period_ns=1.000",
+      "+test=scissor +period_ns=1.000",
+      "+test=state_close +period_ns=1.000",
+      "+test=core_reset +period_ns=1.000",
+      "+test=ahb_reset +period_ns=1.000",
+      "+test=counters +period_ns=1.000"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/kingfisher_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/bin_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,86 @@
+{
+  "top": "bin_slice",
+  "files": [
+    "build/1ghz/drop/rtl/kfb_pkg.sv",
+    "build/1ghz/drop/rtl/clock_gate.sv",
+    "build/1ghz/drop/rtl/sync_cell.sv",
+    "build/1ghz/drop/rtl/sram_2p_128x64.sv",
+    "build/1ghz/drop/rtl/lowest_set.sv",
+    "build/1ghz/drop/rtl/intake_filter.sv",
+    "build/1ghz/drop/rtl/range_array.sv",
+    "build/1ghz/drop/rtl/occupancy_bitmap.sv",
+    "build/1ghz/drop/rtl/tile_scanner.sv",
+    "build/1ghz/drop/rtl/tile_compare.sv",
+    "build/1ghz/drop/rtl/tile_picker.sv",
+    "build/1ghz/drop/rtl/window_control.sv",
+    "build/1ghz/drop/rtl/payload_ram.sv",
+    "build/1ghz/drop/rtl/release_fifo.sv",
+    "build/1ghz/drop/rtl/slice_output.sv",
+    "build/1ghz/drop/rtl/bin_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "kingfisher_bin_tb",
+    "files": [
+      "build/1ghz/drop/rtl/west_intake.sv",
+      "build/1ghz/drop/rtl/box_unit.sv",
+      "build/1ghz/drop/rtl/issue_broadcast.sv",
+      "build/1ghz/drop/rtl/east_stage.sv",
+      "build/1ghz/drop/rtl/ahb_regfile.sv",
+      "build/1ghz/drop/rtl/event_counters.sv",
+      "build/1ghz/drop/rtl/reset_control.sv",
+      "build/1ghz/drop/rtl/kingfisher_bin.sv",
+      "tb/kingfisher_bin_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/drop"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload +revision=drop +period_ns=1.000",
+      "+test=random +seed=1 +revision=drop +period_ns=1.000",
+      "+test=random +seed=2 +revision=drop +period_ns=1.000",
+      "+test=edges +revision=drop +period_ns=1.000",
+      "+test=scissor +revision=drop +period_ns=1.000",
+      "+test=state_close +revision=drop +period_ns=1.000",
+      "+test=core_reset +revision=drop +period_ns=1.000",
+      "+test=ahb_reset +revision=drop +period_ns=1.000",
+      "+test=counters +revision=drop +period_ns=1.000",
+      "+test=drop_cases +revision=drop +period_ns=1.000"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/kingfisher_model.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/bin_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
