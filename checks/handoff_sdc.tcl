@@ -142,11 +142,6 @@ if {$side eq "handoff"} {
   # the project's constraints as the sign-off reads them, one corner a session
   set ::clock_tree_built 1
   read_sdc $::env(PROJECT_SDC)
-  if {[info exists ::clock_arrival::chosen]} {
-    foreach name [lsort [array names ::clock_arrival::chosen]] {
-      puts "reference [string map {, " "} $name]"
-    }
-  }
 } else {
   error "SIDE is handoff, signoff or compare, not $side"
 }
