@@ -89,7 +89,8 @@ BENCH := tb/kingfisher_bin_tb.sv
 -include checks/checks.mk
 -include flow/handoff.mk
 
-.PHONY: flat-timing signoff help cases cases-check ci ci-functions ci-function ci-function-drop ci-early-drop ci-design-slice ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
+.PHONY: flat-timing signoff help cases cases-check ci ci-functions ci-function ci-function-drop ci-function-1ghz \
+  ci-function-1ghz-drop ci-early-1ghz ci-early-drop ci-design-slice ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
 
 help:
 	@echo "make ci            the checks that CI runs"
@@ -102,6 +103,7 @@ help:
 	@echo "make flat-timing   flat timing of both routed levels at SS and FF"
 	@echo "make signoff       both revisions to GDS, the sign-off at every level and the project's own checks"
 	@echo "make release       the same with the sign-off's release bars"
+	@echo "GRADE=1ghz         any of the above at the 1 GHz speed grade, in build/1ghz"
 
 cases:
 	python3 model/make_cases.py
@@ -114,7 +116,7 @@ cases-check:
 # continuous integration
 CI_OUT := $(BUILD)/ci
 CI_STEPS := cases-check ci-design-slice ci-functions place-bin_slice check-floorplan-bin_slice \
-  ci-equiv ci-early-bin_slice ci-early-kingfisher_bin ci-early-drop
+  ci-equiv ci-early-bin_slice ci-early-kingfisher_bin ci-early-drop ci-early-1ghz
 
 ci:
 	@passed=0; failed=0; failures=; \
@@ -127,9 +129,9 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# the function of both revisions, side by side
+# the function of both revisions of both grades, side by side
 ci-functions:
-	$(MAKE) --no-print-directory -j2 ci-function ci-function-drop
+	$(MAKE) --no-print-directory -j4 ci-function ci-function-drop ci-function-1ghz ci-function-1ghz-drop
 
 ci-function:
 	signoff run signoff/kingfisher_bin.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
@@ -137,6 +139,27 @@ ci-function:
 ci-function-drop:
 	$(MAKE) --no-print-directory REVISION=drop build/drop/rtl/.applied
 	signoff run signoff/drop/kingfisher_bin.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function_drop
+
+ci-function-1ghz:
+	$(MAKE) --no-print-directory GRADE=1ghz build/1ghz/rtl/.applied
+	signoff run signoff/kingfisher_bin_1ghz.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function_1ghz
+
+ci-function-1ghz-drop:
+	$(MAKE) --no-print-directory GRADE=1ghz REVISION=drop build/1ghz/drop/rtl/.applied
+	signoff run signoff/drop/kingfisher_bin_1ghz.toml --only lock,design,bench,mutants,coverage \
+	  --out $(CI_OUT)/function_1ghz_drop
+
+# the 1 GHz grade's netlists of both revisions against the early checks of both levels
+ci-early-1ghz:
+	$(MAKE) --no-print-directory GRADE=1ghz synth-bin_slice synth-kingfisher_bin
+	$(MAKE) --no-print-directory GRADE=1ghz REVISION=drop synth-bin_slice synth-kingfisher_bin
+	@status=0; \
+	for config in bin_slice_1ghz kingfisher_bin_1ghz drop/bin_slice_1ghz drop/kingfisher_bin_1ghz; do \
+	  build_dir=build/1ghz/$$(dirname $$config | sed 's/^\.$$//'); \
+	  level=$$(basename $$config _1ghz); \
+	  signoff run signoff/$$config.toml --early $$build_dir/synth/$$level/$$level.v \
+	    --out $(CI_OUT)/early_1ghz_$$(echo $$config | tr / _) || status=1; \
+	done; exit $$status
 
 # the drop's netlists against the early checks of both levels
 ci-early-drop:
