@@ -248,3 +248,54 @@ were made at commit a1b2fce, and run release-2 signed off both revisions at
      - Tokens could stall the port, or a token could be counted as a pair.
      - ``state_span_pct`` counts pairs and tokens, and fails below 90.
      - ``+test=state_close +revision=drop``, 99.8
+
+RTL of the 1 GHz speed grade
+----------------------------
+
+Moving only the period to 1,000 ps on the 850 MHz layouts left two units of
+the top short, with the port budgets kept at 470, 590 and 1,100 ps. Both are
+changed by the grade's patch set ``eco/1ghz``, which applies after either
+revision's own, and neither change is seen at a port or a register. Runs and
+figures are in ``runs/r15_1ghz_rtl.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``rast3_ready``, arriving 590 ps after the clock, reaches the clock
+       gate of the east output register and the adder of ``buffer_count``,
+       about -125 ps at 1 GHz, and ``rastN_data`` leaves from a register
+       clocked late behind that gate, about -60 ps.
+     - high
+     - Every register of the east stage takes one of two next states, for a
+       stalled and for a ready port, prepared from registers, and
+       ``rastN_ready`` only selects between them. The output register holds
+       by a mux on the free-running clock, the buffer's empty flag is a
+       register, and its read pointer is one-hot. The buffer entries keep
+       their gates, whose enables do not depend on the ready.
+     - The testbench at ``+period_ns=1.000`` in both revisions (random ready
+       in ``random``, ``edges`` and ``counters``, port 3 stalled through a
+       core reset in ``core_reset``), ``make check-latency`` (pick to east
+       edge 5 cycles) and ``make check-unknown`` of both revisions, the
+       grade's synthesis and placement in ``runs/r15_1ghz_rtl.rst``
+   * - 2
+     - The 13 event counters add across 32 bits and clear in one cycle,
+       about -109 ps over 41 endpoints at 1 GHz.
+     - high
+     - Each counter's 7-bit low part has a registered carry, which the
+       upper 25 bits add one edge later as a 12-bit middle and a 13-bit
+       high part, the high part's share skipping the middle when it is all
+       ones. The snapshot takes the upper bits plus the pending carry, so it
+       holds the exact count, and no add is made on the ``hclk`` side. The
+       low part is short so that the cases carry out of it.
+     - ``counters`` (clear and snapshot with clear in one write, then zero),
+       ``workload`` and ``core_reset`` (snapshots during a core reset and
+       against the model after every case), ``ahb_reset``, in both
+       revisions; the grade's synthesis and placement in
+       ``runs/r15_1ghz_rtl.rst``
