@@ -213,7 +213,18 @@ signoff:
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
-signoff-revision: final-bin_slice abstract-bin_slice final-kingfisher_bin
+# A grade other than 850 MHz is frozen against the 850 MHz grade's routed
+# databases of its revision, and its origins are checked against the base's.
+GRADE_REFERENCE_REVISIONS := $(sort base $(REVISION))
+grade-reference:
+ifneq ($(GRADE),850mhz)
+	@for revision in $(GRADE_REFERENCE_REVISIONS); do \
+	  $(MAKE) --no-print-directory GRADE=850mhz REVISION=$$revision final-bin_slice abstract-bin_slice \
+	    final-kingfisher_bin || exit 1; \
+	done
+endif
+
+signoff-revision: grade-reference final-bin_slice abstract-bin_slice final-kingfisher_bin
 	@status=0; failures=; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/$$level$(SIGNOFF_GRADE).toml | tee $(BUILD)/signoff_$$level.log; \
@@ -225,4 +236,4 @@ signoff-revision: final-bin_slice abstract-bin_slice final-kingfisher_bin
 	if [ $$status -ne 0 ]; then echo "signoff $(REVISION): not signed off:$$failures"; else echo "signoff $(REVISION): every level passed"; fi; \
 	exit $$status
 
-.PHONY: signoff-revision release
+.PHONY: signoff-revision release grade-reference
