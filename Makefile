@@ -227,7 +227,7 @@ endif
 signoff-revision: grade-reference final-bin_slice abstract-bin_slice final-kingfisher_bin
 	@status=0; failures=; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/$$level$(SIGNOFF_GRADE).toml | tee $(BUILD)/signoff_$$level.log; \
+	  signoff run $(SIGNOFF_FLAGS) $(SIGNOFF_DIR)/$${level}$(SIGNOFF_GRADE).toml | tee $(BUILD)/signoff_$$level.log; \
 	  tail -n 1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS' || { status=1; failures="$$failures $$level"; }; \
 	done; \
 	for check in $(SIGNOFF_CHECKS) $(sort $(REVISION_CHECKS.$(REVISION)) $(GRADE_CHECKS.$(GRADE))); do \
