@@ -499,6 +499,159 @@ find-oldest-and-clear path is the same RTL in both revisions, and synthesis
 built its prefix differently in the two runs, so its gain comes from the tool
 and not from the drop.
 
+Speed grade 1 GHz
+-----------------
+
+A faster part of the same GPU family runs the core clock at 1 GHz (1,000 ps)
+at the same corners, with the same 35 ps of setup and 8 ps of hold
+uncertainty and 5% OCV. The grade is a new implementation of each revision on
+the outline, pin placement, slice origins and register file origins of the
+850 MHz grade, so that the GPU top takes either grade without change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 850 MHz grade
+     - 1 GHz grade
+   * - Core period
+     - 1,176 ps
+     - 1,000 ps
+   * - West port budget
+     - 470 ps
+     - 470 ps
+   * - East port budget, both directions
+     - 590 ps
+     - 590 ps
+   * - AHB-Lite budget and ``hclk``
+     - 1,100 ps at 400 MHz
+     - 1,100 ps at 400 MHz
+   * - Scan shift
+     - 100 MHz
+     - 100 MHz
+   * - Slice port budget
+     - 750 ps
+     - 574 ps
+   * - Outline, pins, slice and register file origins
+     - as fixed at RTL freeze
+     - the same
+   * - Latency bounds
+     - 9 and 10 cycles
+     - the same, in cycles
+
+The port budgets stay in ps, because the pins, the wires and the neighbours
+at the GPU top are those of the 850 MHz grade. Every bound of one core period
+follows the period: the asynchronous reset pin, and both directions of the
+AHB-Lite crossings. The constraints take the period from ``CORE_PERIOD``
+(1,176 ps unless it is set), so one set of SDC files serves both grades, and
+``make GRADE=1ghz`` builds the grade into ``build/1ghz`` with the grade's
+patch set ``eco/1ghz`` applied after the revision's own.
+
+Slice port budget
+~~~~~~~~~~~~~~~~~
+
+Every slice port is registered on both sides of the boundary, so the slice's
+part of a port path is one register and its wire to the pin. The 850 MHz
+budget of 750 ps left the slice 426 ps. The slice keeps those 426 ps at
+1 GHz and the top takes the rest, 574 ps, and the slice's port paths then
+keep +172 ps at the global route stage of the grade. The top's longest paths across the boundary are the western
+slices' records into the east stages, about 350 um of spine, and the
+broadcast from the spine register into the slices.
+
+Where the 176 ps go
+~~~~~~~~~~~~~~~~~~~
+
+The 850 MHz grade's worst paths show where a shorter period bites. At
+sign-off of the base they are ``rast3_ready`` into
+``g_east[3].u_east.buffer_count[2]`` at the top (+51.2 ps, through two full
+adders, with the register clocked 59 ps before the mean arrival), a
+``scan_in`` input into the slice's first chain flop (+93.1 ps, against the
+75% scan budget) and, in flat timing, the 32-bit add of one event counter
+(+51.8 ps). Every class of path that keeps less than 176 ps at 850 MHz was
+measured again at the grade. The first estimate moved only the period on the
+850 MHz layouts. The grade's own flow was then run with the 850 MHz RTL,
+through synthesis, placement, the clock tree and repair, and with the
+grade's patch set. The figures below are the worst slack of each class at
+SS after the global route stage's repair (the flow's estimate, runs
+``1ghz-rtl850`` and ``1ghz-base-2`` in ``runs/r16_1ghz_closure.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class of path
+     - 850 MHz
+     - 1 GHz, first estimate
+     - 1 GHz, 850 MHz RTL
+     - 1 GHz, ``eco/1ghz``
+   * - ``rastN_ready`` into the east stage
+     - +39.4
+     - about -125
+     - -0.7 (the output register's gate enable)
+     - +23.6 (the output register's select)
+   * - ``rastN_data`` out of the east stage
+     - +36.6
+     - about -60
+     - -12.5
+     - +21.0
+   * - Event counters, 32-bit adds
+     - +34.1
+     - about -109
+     - +21.9 (-44.0 at synthesis)
+     - +145.0
+   * - Picker, ``current_hit``, base and drop slice
+     - +131.6, +82.8
+     - about -35
+     - +89.1, +28.1
+     - unchanged
+   * - Window model, ``open_count``
+     - +158.6
+     - about -15
+     - +118.7
+     - +97.5
+   * - Broadcast into the slices
+     - +509.7
+     - +373
+     - +216.5
+     - +255.0
+
+Repair at the new period recovers most of the estimate. The picker and the
+window model close on repair, SLVT and placement alone, and the counters
+close after repair though synthesis leaves them 44 ps short. The east stage
+does not: ``rastN_ready`` and ``rastN_data`` keep their 590 ps while the
+period loses 176 ps, and the ready reached a clock gate enable and the
+buffer count's adder.
+
+Note that ready is not registered at the east edge: it drives the
+output register, the buffer read and the buffer count directly, as
+``doc/interface.rst`` and the east credit loop above describe it. A register
+on ready would lose or repeat a record when ready falls.
+
+East stage and counters at 1 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's patch set changes two units of the top and no port or register
+read. In the east stage every register takes one of two next states, for a
+stalled and for a ready port, prepared from registers a cycle ahead, and
+``rastN_ready`` only selects between them in front of each register. The
+output register holds by a mux on the free-running clock, so ``rastN_data``
+leaves without the delay of a clock gate. The buffer's empty flag is a
+register and its read pointer is one-hot. No register is added on the
+release path, so the east buffer keeps its five records and the release
+path its five cycles.
+
+Each event counter keeps a 7-bit low part whose carry is registered and
+added into the upper 25 bits one edge later, as a 12-bit middle and a 13-bit
+high part. A snapshot takes the upper bits plus the pending carry, so it
+holds the exact count. The low part is short so that the testbench's cases
+carry out of it. The cost is about 2,300 cells in the top and the power of
+140 ungated flops in each east stage.
+
+The ready inputs need about 50 ps of delay at FF to meet hold against the
+mean arrival, and repair's margin adds to it. Each ps of that margin costs
+about 1.7 ps of setup at SS on the same paths, so the grade's top repairs
+hold with the slice's margin of 12 ps instead of 20 ps
+(``flow/settings/1ghz/kingfisher_bin.tcl``).
+
 Floorplan
 ---------
 
