@@ -299,3 +299,107 @@ figures are in ``runs/r15_1ghz_rtl.rst``.
        against the model after every case), ``ahb_reset``, in both
        revisions; the grade's synthesis and placement in
        ``runs/r15_1ghz_rtl.rst``
+
+Findings on the release and on the 1 GHz grade
+----------------------------------------------
+
+A reading of release 1.0 gave the first four rows, and a review of the
+1 GHz grade's plan against the budgets, the grade's limits and the release's
+timing reports gave the other five (numbered as in that review). The plan and
+the grade's limits were corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The hand-off constraints source the sign-off command's SDC
+       procedures from its install folder, so they fail to load in a plain
+       session with only the hand-off folder and the kit.
+     - high
+     - The hand-off writes one SDC for each mode and corner from the routed
+       layout, with the period resolved and each port delay given against
+       the register clock pin that the sign-off picks at that corner
+       (``-reference_pin``).
+     - ``make check-handoff``, steps ``check-handoff-sdc-LEVEL-MODE``: every
+       port slack within 1 ps of the project's constraints at SS and FF,
+       0.00 ps at both levels of both revisions of both grades, and seen to
+       fail on three bad inputs (``checks/README.rst``)
+   * - R2
+     - No run record shows a final path, so nobody can see what limits the
+       released design.
+     - medium
+     - The release record gives the worst setup path at SS and hold path at
+       FF of every level of both revisions and of flat timing, and the
+       grade's records do the same.
+     - ``runs/r13_release.rst`` (Worst paths), ``runs/r16_1ghz_closure.rst``
+   * - R3
+     - A reused build folder keeps an earlier run's congestion report beside
+       a clean global route, because the router writes one only when an
+       edge is over capacity.
+     - low
+     - The global route stage deletes the report before its last route.
+     - runs ``1ghz-base-1`` (a report, 1 track) and then ``1ghz-base-2`` in
+       the same folder (no report, 0 tracks)
+   * - R4
+     - A run record names a layout tool by its product name outside
+       ``tools/``.
+     - low
+     - The record speaks of the router.
+     - a search of every file outside ``tools/`` for the tools' names finds
+       none
+   * - 14
+     - ``rast3_ready`` to ``g_east[3].u_east.buffer_count[2]`` keeps
+       +51.2 ps at 850 MHz with its register clocked 59 ps before the mean
+       arrival, and falls to about -125 ps at 1 GHz with the budget of
+       590 ps. The plan still described a registered ready.
+     - high
+     - The plan names the east stage as the grade's main risk and states
+       ready as built. The grade's patch set prepares both next states and
+       lets the ready select between them.
+     - the grade's sign-off timing at the east ports, and the testbench's
+       random-ready runs at ``+period_ns=1.000`` in both revisions
+   * - 15
+     - The plan named the broadcast (+373 ps at 1 GHz) and the western
+       slices' outputs (+102 ps) as critical, and missed the event counters
+       (about -109 ps), the window model (about -15 ps) and the picker
+       (about -35 ps).
+     - high
+     - The plan lists the counters, the window model, the picker and the
+       east stage, and the grade's synthesis, placement and repair were
+       read before any route.
+     - runs ``1ghz-rtl850`` and ``1ghz-base-2``, the class table in the
+       plan's Speed grade 1 GHz
+   * - 16
+     - The drop's flat hold at FF, +2.6 ps at 850 MHz, is on the top's own
+       scan link from ``u_counters.pair_seen[2]`` to
+       ``u_issue.g_copy[2].copy_prim[5]``. No chain joins a top flop to a
+       slice flop, so lock-up latches between trees change nothing.
+     - medium
+     - The grade's flat hold at FF is read for the worst scan link as well
+       as the worst path.
+     - ``make GRADE=1ghz flat-timing`` of both revisions: worst scan links
+       +9.7 and +10.1 ps, worst paths +5.2 and +8.2 ps, neither a scan
+       link (``runs/r16_1ghz_closure.rst``)
+   * - 17
+     - Port budgets as shares of the period give 400 and 502 ps at 1 GHz
+       against the specification's 470 and 590 ps, and would hide the
+       misses at the east edge.
+     - high
+     - The grade's limits and constraints keep 470, 590 and 1,100 ps.
+     - the grade's sign-off checks ``sdc`` and ``slack`` of
+       ``kingfisher_bin_1ghz`` and ``kingfisher_bin_1ghz-drop``
+   * - 18
+     - 470/1176 of 1,000 ps is 399.66 ps, below a share of 40.0%, and 40%
+       of 1,176 ps is 470.4 ps, a change to the released constraints.
+     - low
+     - Removed with finding 17. Both grades read one set of constraints
+       with the budgets in ps and the period from ``CORE_PERIOD``.
+     - the 850 MHz grade's sign-off of every level after the change, with
+       the record's figures unchanged (base slice +93.1 ps, base top
+       +51.2 ps)
