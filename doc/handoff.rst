@@ -415,3 +415,23 @@ both latency bounds. ``CREDIT_POOL`` stays 12 and ``EAST_CREDITS`` 5.
 The token takes one cycle of its port. A raster engine that does not yet
 decode tokens must take the base.
 
+
+Speed grades
+------------
+
+Each revision is delivered in two speed grades on the same outline, pins and
+places of slices and register files, so the GPU top takes either grade
+without change. The 1 GHz grade runs ``core_clk`` at 1,000 ps with the same
+port budgets in ps (470, 590 and 1,100), ``hclk`` at 400 MHz and shift at
+100 MHz, and keeps both latency bounds in cycles. ``make GRADE=1ghz handoff``
+gathers the base's views of the grade in ``build/1ghz/handoff/base`` and
+``make GRADE=1ghz REVISION=drop handoff`` the drop's in
+``build/1ghz/drop/handoff/drop``, with the same file names as at 850 MHz.
+Its constraints carry the period of 1,000 ps.
+
+The grade changes two units of the top and nothing that a port shows. The
+east stages' output registers are clocked on every edge and hold by a mux,
+so ``rastN_data`` leaves from a register without a clock gate, and the event
+counters add in two steps with a registered carry, which a register read
+never shows. The slices are the same design at both grades, built and timed
+at each grade's period.

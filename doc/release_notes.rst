@@ -1,5 +1,8 @@
-Kingfisher-BIN release 1.0
-==========================
+Kingfisher-BIN release notes
+============================
+
+Release 1.0
+-----------
 
 Release 1.0 delivers Kingfisher-BIN in two revisions, each as a top level,
 ``kingfisher_bin``, with eight copies of the hardened slice ``bin_slice``, in
@@ -23,7 +26,7 @@ of slices and register files, so the GPU top can take either.
      - ``make REVISION=drop``, from ``rtl/`` patched by ``eco/drop``
 
 Views
------
+~~~~~
 
 ``make handoff`` and ``make REVISION=drop handoff`` gather each level's GDS,
 netlists with and without supply pins, LEF abstract, Liberty at SS, TT and
@@ -33,7 +36,7 @@ routed layouts and a set of boundary arcs to flat timing. The integration
 notes are ``doc/handoff.rst``.
 
 Figures
--------
+~~~~~~~
 
 Each figure comes from a whole sign-off run of the level with the release
 bars, on a build made from a clean checkout of commit 929d775 (run
@@ -110,7 +113,7 @@ release-2; the base top's run is signoff-top-10, on the same build);
      - 36 chains, 54,203 flops
 
 Open
-----
+~~~~
 
 The drop top's global route after timing repair leaves 1 track of overflow
 on 1 gcell edge, inside ``u_slice3``'s outline at its north-east corner,
@@ -119,3 +122,34 @@ The detailed router clears it with no marker. The base's global route ends
 with no overflow. The register file macro has a typical
 timing view only and no layout, so every figure that rests on it is an
 estimate.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 mends what a reading of release 1.0 found, and leaves the
+850 MHz layouts as they were released. Every level of both revisions was
+signed off again on a build of commit 5790fbd with the same setup and hold
+figures to the 0.1 ps (runs signoff-850-base and signoff-850-drop).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Effect
+   * - Hand-off constraints stand alone
+     - One SDC for each level, mode and corner (``LEVEL_CORNER.MODE.sdc``),
+       with the period resolved and every port delay given against the
+       register clock pin that the sign-off picks at that corner. No file
+       reads the sign-off command's procedures. ``make check-handoff``
+       loads each alone and finds every port slack within 1 ps of the
+       project's constraints, and now passes 10 checks for each revision.
+   * - Worst paths in the release record
+     - ``runs/r13_release.rst`` gives the worst setup path at SS and hold
+       path at FF of every level and of flat timing.
+   * - Congestion report
+     - The global route stage deletes an earlier report, so a report stands
+       exactly when the run left overflow.
+   * - Constraints take the period from ``CORE_PERIOD``
+     - 1,176 ps unless it is set. The 850 MHz constraints as read are
+       unchanged.
+

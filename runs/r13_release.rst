@@ -151,3 +151,101 @@ same build, ``signoff run --release signoff/drop/kingfisher_bin.toml`` at
 
 ``make ci`` passed on a clean clone of 03591ed with an empty HOME: 9
 passed, 0 failed, in 22 minutes.
+
+Worst paths
+-----------
+
+The release build's worst setup path at SS and worst hold path at FF of
+every level, as the sign-off timed them, and of flat timing. They were read
+from the sign-off runs and ``make flat-timing`` of a build from commit
+5790fbd (runs signoff-850-base and signoff-850-drop), whose setup and hold
+figures at every level equal release-2's to the 0.1 ps. Slack is in ps, and a
+clock figure is the latency of the register's clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 30 10 38
+
+   * - Level
+     - Check
+     - Start and end
+     - Slack
+     - Stages that dominate
+   * - base slice
+     - setup, SS
+     - ``scan_in[3]`` to ``u_intake.slice_number[1]`` (SI)
+     - +93.1
+     - the scan input budget of 882 ps (75% of the period); an input
+       buffer and two hold buffers, 31, 31 and 29 ps
+   * - base slice
+     - hold, FF
+     - ``u_ranges.g_window[1].g_entry[15].last_row[1]`` to
+       ``u_ranges.g_window[0].g_entry[11].first_row[3]`` (a chain link)
+     - +10.2
+     - no cell between QN and SI; the capture clock is 21.6 ps later,
+       behind another entry's clock gate
+   * - base top
+     - setup, SS
+     - ``rast3_ready`` to ``g_east[3].u_east.buffer_count[2]``
+     - +51.2
+     - two full adders of the count, 68 and 55 ps, and an OA21, 46 ps; the
+       register is clocked at 367.6 ps against the reference's 426.5 ps
+   * - base top
+     - hold, FF
+     - ``g_east[4].u_east.pair_event`` to
+       ``g_east[4].u_east.g_entry[0].entry[95]`` (a chain link)
+     - +15.2
+     - no cell between QN and SI; the capture clock is 44.4 ps later,
+       behind the entry's clock gate
+   * - base, flat
+     - setup, SS
+     - ``u_counters.counts[128]`` to ``u_counters.counts[159]``
+     - +51.8
+     - the 32-bit add of one counter, 32 stages after the register's
+       88 ps clock to output
+   * - base, flat
+     - hold, FF
+     - ``u_slice7/u_ranges.g_window[1].g_entry[15].last_row[1]`` to
+       ``u_slice7/u_ranges.g_window[0].g_entry[11].first_row[3]``
+     - +10.6
+     - the slice's chain link above
+   * - drop slice
+     - setup, SS
+     - ``scan_in[1]`` to ``u_intake.intake_payload[6]`` (SI)
+     - +90.9
+     - the scan input budget of 882 ps; two hold buffers and the input
+       buffer, 42, 42 and 25 ps
+   * - drop slice
+     - hold, FF
+     - ``scan_in[0]`` to ``u_intake.intake_payload[69]`` (SI)
+     - +6.7
+     - the minimum input delay of 0 against the mean arrival; a hold
+       buffer of 28 ps and the input buffer
+   * - drop top
+     - setup, SS
+     - ``rast6_ready`` to ``g_east[6].u_east.buffer_count[2]``
+     - +47.1
+     - three full adders of the count, 67, 55 and 39 ps
+   * - drop top
+     - hold, FF
+     - ``u_counters.pair_seen[2]`` to ``u_issue.g_copy[2].copy_prim[5]``
+       (a chain link)
+     - +8.4
+     - no cell between QN and SI; the capture clock is 33 ps later, on
+       another branch of the tree
+   * - drop, flat
+     - setup, SS
+     - FLAT_DROP_SETUP
+   * - drop, flat
+     - hold, FF
+     - ``u_counters.pair_seen[2]`` to ``u_issue.g_copy[2].copy_prim[5]``
+     - +2.6
+     - the top's chain link above, with the slices' parasitics in place
+       of their views
+
+The setup paths of both tops are the east stages' ready into the buffer
+count, and the flat one is an event counter's add. Both classes are the
+first that a faster clock meets (the implementation plan, Speed grade
+1 GHz). Every hold path but the drop slice's is a chain link between two
+clock branches.
+
