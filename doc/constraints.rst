@@ -39,7 +39,7 @@ Clocks and modes
      - Levels
    * - ``core_clk``
      - port ``core_clk``
-     - 1,176 ps (850 MHz)
+     - 1,176 ps (850 MHz), or 1,000 ps in the 1 GHz grade
      - 10,000 ps
      - both
    * - ``hclk``
@@ -191,6 +191,15 @@ clock pin, the slice's own insertion delay and 5% of variation on each.
 One budget of 750 ps, written once for every data port, leaves each side
 about 300 ps of margin in both directions. The slice keeps 391 ps from its
 mean clock arrival to each boundary register.
+
+The period comes from ``CORE_PERIOD`` (1,176 ps unless it is set), and the
+budget is the period less the 426 ps that the slice keeps. At 1 GHz
+(``make GRADE=1ghz``, 965 ps after setup uncertainty) that is 574 ps, so the
+slice's margins stay 330 and 295 ps and the top keeps 156 and 191 ps over
+what the estimate above needs. Every bound of one core period below, and the
+scan ports' shares, follow the period too. At 1 GHz the slice's scan ports
+take 750 ps against the estimate's 760 ps, and the top's own timing of the
+whole path, which reads the real wire, decides them.
 
 ``rst_n`` takes the same budget. It comes from one register per slice at the
 top (``slice_rst_n`` of the reset control) and is registered again inside the

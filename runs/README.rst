@@ -661,3 +661,83 @@ the figures of that stage.
      - 0
      - 6,166 (71.8%)
      - ``r13_release.rst``
+   * - signoff-850-base
+     - ``bin_slice``, ``kingfisher_bin``
+     - whole sign-off of the base at 850 MHz on a build of 5790fbd, with the project checks and flat timing, SIGNOFF PASS at both levels
+     - slice +93.1, top +51.2
+     - 0
+     - slice +10.2, top +15.2
+     - n/a
+     - 0
+     - same as release-2
+     - ``r13_release.rst``
+   * - signoff-850-drop
+     - ``bin_slice``, ``kingfisher_bin``
+     - drop, the same at 850 MHz
+     - slice +90.9, top +47.1
+     - 0
+     - slice +6.7, top +8.4
+     - n/a
+     - 0
+     - same as release-2
+     - ``r13_release.rst``
+   * - 1ghz-rtl850
+     - ``bin_slice``, ``kingfisher_bin``
+     - 1 GHz with the 850 MHz RTL: the slice routed, the top to global route, the drop top routed
+     - slice +42.1, top -2.8, drop flat -29.1
+     - top -3.6
+     - slice +5.2
+     - top 2 tracks on 2 edges
+     - 0
+     - n/a
+     - ``r16_1ghz_closure.rst``
+   * - 1ghz-base-1
+     - ``kingfisher_bin``
+     - 1 GHz with ``eco/1ghz``, routed
+     - +24.7
+     - 0
+     - +43.4 at SS
+     - 1 track on 1 edge
+     - 0
+     - n/a
+     - ``r16_1ghz_closure.rst``
+   * - 1ghz-drop-1
+     - ``kingfisher_bin``
+     - drop, 1 GHz with ``eco/1ghz``, routed
+     - -11.2
+     - n/a
+     - +43.7 at SS
+     - 0
+     - 0
+     - n/a
+     - ``r16_1ghz_closure.rst``
+   * - 1ghz-base-bands
+     - ``kingfisher_bin``
+     - as 1ghz-base-1, spine edge bands from x = 269.3 um, to global route
+     - +13.8
+     - 0
+     - +40.4 at SS
+     - 6 tracks on 6 edges
+     - n/a
+     - n/a
+     - ``r16_1ghz_closure.rst``
+   * - 1ghz-base-2
+     - ``kingfisher_bin``
+     - as 1ghz-base-1, hold margin 12 ps, routed; flat +31.4 and +5.2 at FF
+     - +42.0
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - n/a
+     - ``r16_1ghz_closure.rst``
+   * - 1ghz-drop-2
+     - ``kingfisher_bin``
+     - drop, as 1ghz-drop-1, hold margin 12 ps, routed; flat +35.6 and +8.2 at FF
+     - +43.0
+     - 0
+     - +10.1
+     - 1 track on 1 edge
+     - 0
+     - n/a
+     - ``r16_1ghz_closure.rst``
