@@ -235,7 +235,9 @@ clock figure is the latency of the register's clock pin.
        another branch of the tree
    * - drop, flat
      - setup, SS
-     - FLAT_DROP_SETUP
+     - ``rast6_ready`` to ``g_east[6].u_east.buffer_count[2]``
+     - +59.8
+     - the drop top's path above, with the three full adders of the count
    * - drop, flat
      - hold, FF
      - ``u_counters.pair_seen[2]`` to ``u_issue.g_copy[2].copy_prim[5]``
