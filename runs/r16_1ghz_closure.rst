@@ -161,8 +161,152 @@ latch was added, so the grade meets this with a gap of 4.5 ps in the base
 and 1.9 ps in the drop between the worst link and the worst path, which a
 later layout can close.
 
+Sign-off from a clean checkout
+------------------------------
+
+Run clean-1ghz was ``make GRADE=1ghz signoff SIGNOFF_FLAGS=--record`` on a
+clean checkout of commit 75d99b3 with an empty build folder, on the build
+machine's 15 cores, from 15:43 UTC. It built the 850 MHz grade's reference
+databases, then each revision at 1 GHz, and signed off every level, slice
+first. The drop's flows were started beside it in the same folder, from the
+same checkout, while the base was signed off, so that the drop's stages were
+up to date when the run reached them. Its routed DEFs of every level equal
+the working build's (``1ghz-base-2``, ``1ghz-drop-2``) byte for byte. Being
+the first run of these configurations, it recorded their figures in
+``runs/signoff.csv``, so ``record`` was not applicable.
+
+.. code-block:: text
+
+   SIGNOFF PASS bin_slice_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kingfisher_bin_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SLVT PASS: at most 35% at every level
+   UTILIZATION PASS: 49.97%, reported against the plan's 50% in the base
+   IR PASS: at most 3% on every rail
+   ORIGINS PASS
+   SIGNOFF PASS bin_slice_1ghz-drop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, 850 MHz
+     - Base, 1 GHz
+     - Drop, 850 MHz
+     - Drop, 1 GHz
+   * - Setup at SS, slice and top
+     - +93.1, +51.2
+     - +41.8, +41.1
+     - +90.9, +47.1
+     - +33.6, in progress
+   * - Hold at FF, slice and top
+     - +10.2, +15.2
+     - +4.7, +9.5
+     - +6.7, +8.4
+     - +6.4, in progress
+   * - Power at TT, slice and top with its slices (mW)
+     - 32.64, 273.43
+     - 36.56, 307.37
+     - 32.87, 275.41
+     - 36.61, in progress
+   * - SLVT share, slice, top and all
+     - 0.06%, 1.70%, 0.43%
+     - 0.08%, 8.73%, 1.92%
+     - 0.03%, 2.15%, 0.46%
+     - in progress
+   * - Placed cells, slice and top
+     - 17,278, 39,698
+     - 17,393, 37,487
+     - 19,443, 39,996
+     - 19,463, in progress
+   * - IR drop over both levels, VDD and VSS
+     - 1.021%, 1.266%
+     - 1.141%, 1.415%
+     - 1.026%, 1.272%
+     - in progress
+
+The worst paths of the grade's sign-off:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 30 10 38
+
+   * - Level
+     - Check
+     - Start and end
+     - Slack
+     - Stages that dominate
+   * - base slice
+     - setup, SS
+     - ``scan_in[3]`` to ``u_intake.intake_box[6]`` (SI)
+     - +41.8
+     - the scan input budget of 750 ps (75% of the period); the input
+       buffer, 40 ps, and two hold buffers, 31 and 29 ps
+   * - base slice
+     - hold, FF
+     - ``u_intake.insert_payload[40]`` to the payload register file's
+       write data
+     - +4.7
+     - the register's clock to output, 51 ps, and an inverter, 30 ps,
+       against the register file's typical-only view (an estimate)
+   * - base top
+     - setup, SS
+     - ``rast3_ready`` to ``g_east[3].u_east.held_data[105]``
+     - +41.1
+     - the select (AO32), 51 ps, and two hold buffers of the ready's tree,
+       44 and 39 ps
+   * - base top
+     - hold, FF
+     - ``u_issue.stall_event`` to ``u_intake.g_entry[10].entry[121]`` (a
+       chain link)
+     - +9.5
+     - no cell between QN and SI; the capture clock is 35.7 ps later
+   * - base, flat
+     - setup, SS
+     - ``g_east[0].u_east.held_data[27]`` to ``rast0_data[27]``
+     - +31.4
+     - the register's clock to output, 61 ps, two inverters of 62 and
+       65 ps and the output buffer, 56 ps, towards the 590 ps budget
+   * - base, flat
+     - hold, FF
+     - ``u_slice1/u_intake.insert_payload[39]`` to the payload register
+       file's write data
+     - +5.2
+     - the slice's path above
+   * - drop slice
+     - setup, SS
+     - ``scan_in[1]`` to ``u_intake.intake_payload[6]`` (SI)
+     - +33.6
+     - the scan input budget of 750 ps; two hold buffers and the input
+       buffer, 46, 45 and 33 ps
+   * - drop slice
+     - hold, FF
+     - ``scan_in[0]`` to ``u_intake.intake_payload[13]`` (SI)
+     - +6.4
+     - the minimum input delay of 0; two hold buffers, 19 and 12 ps
+   * - drop, flat
+     - setup, SS
+     - ``g_east[0].u_east.held_data[18]`` to ``rast0_data[18]``
+     - +35.6
+     - the register's clock to output, 82 ps, two inverters of 69 and
+       52 ps and the output buffer, 50 ps
+   * - drop, flat
+     - hold, FF
+     - ``rast2_ready`` to ``g_east[2].u_east.held_data[116]``
+     - +8.2
+     - the ready's hold delay at the select, against registers clocked
+       after the reference register
+
+The routed base top of the grade, drawn by ``flow/picture.tcl`` from run
+1ghz-base-2, whose layout clean-1ghz signed off:
+
+.. image:: ../doc/images/kingfisher_bin_1ghz_routed.png
+   :width: 100%
+
 Not done
 --------
+
+The drop's top was still being signed off in clean-1ghz when this record
+was written, and its figures above stand as in progress.
 
 The drop top's 1 track of overflow (``1ghz-drop-2``, at (347.7, 116.85) um,
 capacity 19, usage 20) stands in ``signoff/pending`` as a project row, since
