@@ -174,25 +174,25 @@ registered carry. Neither change is seen at a port or in a register read.
      - 1 GHz, drop
    * - Setup at SS, slice and top
      - +41.8 and +41.1 ps
-     - +33.6 ps and in progress
+     - +33.6 and +41.0 ps
    * - Hold at FF, slice and top
      - +4.7 and +9.5 ps
-     - +6.4 ps and in progress
+     - +6.4 and +9.9 ps
    * - Flat timing, setup at SS and hold at FF
      - +31.4 and +5.2 ps
      - +35.6 and +8.2 ps
    * - Power at TT on the workload, top with its slices
      - 307.37 mW (850 MHz: 273.43 mW)
-     - in progress (850 MHz: 275.41 mW)
+     - 308.10 mW (850 MHz: 275.41 mW)
    * - Slice utilization
      - 49.97%
      - 54.25%
    * - Static IR drop, slice and top
      - 0.36% and 1.06%
-     - 0.36% and in progress
+     - 0.36% and 1.06%
    * - SLVT share
      - 1.92% (slice 0.08%, top 8.73%)
-     - in progress
+     - 1.98% (slice 0.49%, top 7.84%)
 
 The figures come from a whole sign-off of every level, run by ``make
 GRADE=1ghz signoff`` on a clean checkout of commit 75d99b3 (run

@@ -546,3 +546,21 @@ and a copy of the drop's RTL with that bit stuck fails ``drop_cases`` on
 ``rast6`` record 160. In the drop's sign-off runs the slice's draw caught
 every mutant (signoff-drop-1), and the top's draw left only the two
 survivors above (signoff-drop-top-1).
+
+The 1 GHz grade
+~~~~~~~~~~~~~~~
+
+The bench of release 1.0 is kept unchanged for the 1 GHz grade, so that the
+grade is judged by the same runs. Each run takes ``+period_ns=1.000``. Both
+revisions passed every run with the same figures as at
+850 MHz (``accept_pct`` 100.00, ``release_pct`` 99.63, and ``state_span_pct``
+99.80 in the drop), and so did ``make GRADE=1ghz check-latency`` (7 and 5
+cycles, and 5 behind a token in the drop) and ``check-unknown``.
+
+The grade's east stages and counters add registers and logic that the
+mutant draws reach. In the grade's sign-off runs (clean-1ghz) the slices'
+draws caught every mutant, and the base top's draw left the two survivors
+above, neither of them in the grade's new logic. Since the bench is locked for
+the grade, a survivor there would stand with its argument and not get a
+better test. The event counters' low part is 7 bits wide so that the cases
+carry out of it into the upper bits.

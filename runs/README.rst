@@ -729,7 +729,7 @@ the figures of that stage.
      - +9.7
      - 0
      - 0
-     - n/a
+     - 6,137 (as clean-1ghz)
      - ``r16_1ghz_closure.rst``
    * - 1ghz-drop-2
      - ``kingfisher_bin``
@@ -739,5 +739,15 @@ the figures of that stage.
      - +10.1
      - 1 track on 1 edge
      - 0
+     - 6,303 (as clean-1ghz)
+     - ``r16_1ghz_closure.rst``
+   * - clean-1ghz
+     - ``bin_slice``, ``kingfisher_bin``
+     - ``make GRADE=1ghz signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 75d99b3: base slice and top SIGNOFF PASS with every project check, drop slice and top SIGNOFF PASS with every project check
+     - base slice +41.8, top +41.1; drop slice +33.6, top +41.0
+     - 0
+     - base slice +4.7, top +9.5; drop slice +6.4, top +9.9
      - n/a
+     - 0
+     - 3,076, 6,137; drop slice 3,439, top 6,303
      - ``r16_1ghz_closure.rst``

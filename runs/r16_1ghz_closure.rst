@@ -166,9 +166,10 @@ Sign-off from a clean checkout
 
 Run clean-1ghz was ``make GRADE=1ghz signoff SIGNOFF_FLAGS=--record`` on a
 clean checkout of commit 75d99b3 with an empty build folder, on the build
-machine's 15 cores, from 15:43 UTC. It built the 850 MHz grade's reference
-databases, then each revision at 1 GHz, and signed off every level, slice
-first. The drop's flows were started beside it in the same folder, from the
+machine's 15 cores, from 15:43 to 19:00 UTC (3 hours 17 minutes), while CI
+and the grade's hand-off checks shared the machine part of that time. It
+built the 850 MHz grade's reference databases, then each revision at 1 GHz,
+and signed off every level, slice first. The drop's flows were started beside it in the same folder, from the
 same checkout, while the base was signed off, so that the drop's stages were
 up to date when the run reached them. Its routed DEFs of every level equal
 the working build's (``1ghz-base-2``, ``1ghz-drop-2``) byte for byte. Being
@@ -183,7 +184,11 @@ the first run of these configurations, it recorded their figures in
    UTILIZATION PASS: 49.97%, reported against the plan's 50% in the base
    IR PASS: at most 3% on every rail
    ORIGINS PASS
+   signoff base: every level passed
    SIGNOFF PASS bin_slice_1ghz-drop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kingfisher_bin_1ghz-drop: 30 passed; not applicable: antenna, rebuilt, faults, record
+   signoff drop: every level passed
+   signoff: every level of every revision passed
 
 .. list-table::
    :header-rows: 1
@@ -197,32 +202,32 @@ the first run of these configurations, it recorded their figures in
      - +93.1, +51.2
      - +41.8, +41.1
      - +90.9, +47.1
-     - +33.6, in progress
+     - +33.6, +41.0
    * - Hold at FF, slice and top
      - +10.2, +15.2
      - +4.7, +9.5
      - +6.7, +8.4
-     - +6.4, in progress
+     - +6.4, +9.9
    * - Power at TT, slice and top with its slices (mW)
      - 32.64, 273.43
      - 36.56, 307.37
      - 32.87, 275.41
-     - 36.61, in progress
+     - 36.61, 308.10
    * - SLVT share, slice, top and all
      - 0.06%, 1.70%, 0.43%
      - 0.08%, 8.73%, 1.92%
      - 0.03%, 2.15%, 0.46%
-     - in progress
+     - 0.49%, 7.84%, 1.98%
    * - Placed cells, slice and top
      - 17,278, 39,698
      - 17,393, 37,487
      - 19,443, 39,996
-     - 19,463, in progress
+     - 19,463, 39,680
    * - IR drop over both levels, VDD and VSS
      - 1.021%, 1.266%
      - 1.141%, 1.415%
      - 1.026%, 1.272%
-     - in progress
+     - 1.142%, 1.416%
 
 The worst paths of the grade's sign-off:
 
@@ -283,6 +288,18 @@ The worst paths of the grade's sign-off:
      - ``scan_in[0]`` to ``u_intake.intake_payload[13]`` (SI)
      - +6.4
      - the minimum input delay of 0; two hold buffers, 19 and 12 ps
+   * - drop top
+     - setup, SS
+     - ``rast7_ready`` to ``g_east[7].u_east.pair_event``
+     - +41.0
+     - the pair strobe's three AND gates, 55, 43 and 40 ps, after the
+       ready's tree
+   * - drop top
+     - hold, FF
+     - ``u_intake.port_data[25]`` to ``u_counters.count_low[0]`` (a chain
+       link)
+     - +9.9
+     - no cell between QN and SI; the capture clock is 31.4 ps later
    * - drop, flat
      - setup, SS
      - ``g_east[0].u_east.held_data[18]`` to ``rast0_data[18]``
@@ -304,9 +321,6 @@ The routed base top of the grade, drawn by ``flow/picture.tcl`` from run
 
 Not done
 --------
-
-The drop's top was still being signed off in clean-1ghz when this record
-was written, and its figures above stand as in progress.
 
 The drop top's 1 track of overflow (``1ghz-drop-2``, at (347.7, 116.85) um,
 capacity 19, usage 20) stands in ``signoff/pending`` as a project row, since

@@ -45,6 +45,22 @@ bin_slice_1ghz,setup_slack_ns,0.041816
 bin_slice_1ghz,synth_cells,14091
 bin_slice_1ghz,timed_endpoints,21440
 bin_slice_1ghz,wire_length_um,106911
+bin_slice_1ghz-drop,bench_accept_pct,100
+bin_slice_1ghz-drop,bench_release_pct,99.63
+bin_slice_1ghz-drop,bench_state_close_pct,52.82
+bin_slice_1ghz-drop,bench_state_span_pct,99.8
+bin_slice_1ghz-drop,cell_area_um2,3439.22
+bin_slice_1ghz-drop,core_area_um2,8494.05
+bin_slice_1ghz-drop,die_area_um2,8903.1
+bin_slice_1ghz-drop,excepted_endpoints,0
+bin_slice_1ghz-drop,exceptions,2
+bin_slice_1ghz-drop,hold_slack_ns,0.006354
+bin_slice_1ghz-drop,period_ns,1
+bin_slice_1ghz-drop,power_mw,36.6055
+bin_slice_1ghz-drop,setup_slack_ns,0.033587
+bin_slice_1ghz-drop,synth_cells,15854
+bin_slice_1ghz-drop,timed_endpoints,23540
+bin_slice_1ghz-drop,wire_length_um,119081
 kingfisher_bin,bench_accept_pct,100
 kingfisher_bin,bench_release_pct,99.63
 kingfisher_bin,bench_state_close_pct,97.56
@@ -94,3 +110,20 @@ kingfisher_bin_1ghz,setup_slack_ns,0.041107
 kingfisher_bin_1ghz,synth_cells,23596
 kingfisher_bin_1ghz,timed_endpoints,44342
 kingfisher_bin_1ghz,wire_length_um,570573
+kingfisher_bin_1ghz-drop,bench_accept_pct,100
+kingfisher_bin_1ghz-drop,bench_release_pct,99.63
+kingfisher_bin_1ghz-drop,bench_state_close_pct,52.82
+kingfisher_bin_1ghz-drop,bench_state_span_pct,99.8
+kingfisher_bin_1ghz-drop,cell_area_um2,6303.34
+kingfisher_bin_1ghz-drop,core_area_um2,107965
+kingfisher_bin_1ghz-drop,die_area_um2,109554
+kingfisher_bin_1ghz-drop,excepted_endpoints,1728
+kingfisher_bin_1ghz-drop,exceptions,14
+kingfisher_bin_1ghz-drop,hold_slack_ns,0.00993
+kingfisher_bin_1ghz-drop,max_delays_ns,1
+kingfisher_bin_1ghz-drop,period_ns,1
+kingfisher_bin_1ghz-drop,power_mw,308.097
+kingfisher_bin_1ghz-drop,setup_slack_ns,0.04104
+kingfisher_bin_1ghz-drop,synth_cells,23749
+kingfisher_bin_1ghz-drop,timed_endpoints,44470
+kingfisher_bin_1ghz-drop,wire_length_um,574782
