@@ -117,6 +117,28 @@ layout_name.ir-split = IR
 layout_command.ir-split = tclsh checks/ir_split.tcl $(IR_LIMIT_PCT) $(IR_SHARE_bin_slice) $(IR_SHARE_kingfisher_bin) \
   $(SIGNOFF_REPORT_bin_slice) $(SIGNOFF_REPORT_kingfisher_bin)
 
+# worst setup path at SS and hold path at FF of each routed level, overall and
+# outside the scan chains, read from the routed databases without a rebuild
+WORST_PATHS ?= $(BUILD)/worst_paths.txt
+WORST_PATH_SECTIONS = 'setup ss all' 'setup ss functional' 'hold ff all' 'hold ff functional'
+
+worst-paths:
+	@mkdir -p $(dir $(WORST_PATHS))
+	@rm -f $(WORST_PATHS)
+	@for level in $(CHECK_LEVELS); do \
+	  rm -f $(WORST_PATHS).$$level; \
+	  env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(FLOW_BUILD) LEVEL=$$level OUT=$(WORST_PATHS).$$level \
+	    $(call pnr,$(WORST_PATHS).$$level.log,checks/worst_paths.tcl) > /dev/null 2>&1 \
+	    || { tail -n 3 $(WORST_PATHS).$$level.log; echo "WORST PATHS FAIL: $$level, see $(WORST_PATHS).$$level.log"; exit 1; }; \
+	  for section in $(WORST_PATH_SECTIONS); do \
+	    set -- $$section; \
+	    grep -Eq "^$$1 +$$2 +$$3 +[-+][0-9.]+ ps +[^ ].* to [^ ]" $(WORST_PATHS).$$level 2>/dev/null \
+	      || { echo "WORST PATHS FAIL: no '$$section' path of $$level in $(WORST_PATHS).$$level"; exit 1; }; \
+	  done; \
+	  cat $(WORST_PATHS).$$level >> $(WORST_PATHS); \
+	done
+	@cat $(WORST_PATHS)
+
 # every check, each run to its end
 CHECK_STEPS = check-unknown check-latency $(CHECK_LEVELS:%=check-scan-%) check-slvt check-utilization check-outline \
   check-ir-split
@@ -132,4 +154,4 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: check-origins checks check-unknown check-latency check-slvt check-utilization check-outline check-ir-split
+.PHONY: check-origins checks worst-paths check-unknown check-latency check-slvt check-utilization check-outline check-ir-split
