@@ -278,6 +278,35 @@ No clock groups and no false path on setup are used, so every crossing keeps
 its bound. The slice has no exception besides the case analysis, because its
 only clock is ``core_clk`` and its reset is synchronous.
 
+Scan paths in the functional mode
+---------------------------------
+
+The functional mode still times every path into a scan flop's SI pin against
+the core period. In the kit's Liberty, each scan flop (``SDFHx1_ASAP7_75t_R``
+to ``SDFHx4``, in every flavour at SS and FF) has three setup and three hold
+checks on SI: one pair under ``D * SE``, one under ``!D * SE`` and one with no
+condition. The constant 0 on ``scan_en`` reaches every SE pin through the
+scan enable tree. It disables every check on SE and the two conditional pairs
+on SI, whose conditions are then false. The pair with no condition has
+nothing to evaluate and stays, and SI keeps the arrival of its chain link or
+scan input port, so SI stays an endpoint. The checks on D, under
+``!SE * SI`` and ``!SE * !SI``, stay too. On the routed 1 GHz slice, ``report_edges``
+from CLK to SI lists the two conditional pairs as disabled by the constant
+and the third as timed.
+
+These slacks are pessimistic but safe. The same pins are timed in the shift
+mode at 10,000 ps, and their hold check does not depend on the period. Since
+the slice's scan ports take 75% of the period in both modes, the path from a
+``scan_in`` port to the first flop of its chain is the slice's worst setup
+path at both grades (``scan_in[3]`` to ``u_intake.intake_box[6]``, +41.8 ps
+at 1 GHz in the base, run clean-1ghz).
+
+A false path on the SI pins in the functional mode would be correct only
+while ``scan_en`` is 0 at every flop, which the case analysis assumes and
+nothing in the timing run proves. The project writes no false path without a
+proof, so the pins stay timed. The worst functional path of each level is
+therefore reported apart by ``make worst-paths`` (``checks/README.rst``).
+
 Checks
 ------
 
