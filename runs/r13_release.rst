@@ -251,3 +251,83 @@ first that a faster clock meets (the implementation plan, Speed grade
 1 GHz). Every hold path but the drop slice's is a chain link between two
 clock branches.
 
+Worst functional paths (worst-850, working build)
+-------------------------------------------------
+
+The slices' setup figures above are scan input paths into SI pins
+(``doc/constraints.rst``, Scan paths in the functional mode). Run worst-850
+was ``make worst-paths`` with the script of commit 97ea364 and
+``FLOW_BUILD`` set to the working build's ``build`` and ``build/drop`` in
+turn, which it only read. It timed each level's routed ``6_final.odb`` with
+the flow's extraction ``6_final.spef``, and the top with the slice's Liberty
+views, in the functional mode, with 4 threads and in about 16 s for both
+levels of a revision. A path is functional unless it ends at a scan flop's
+SI or SE pin, a ``scan_out`` port or a slice's scan input. Slack is in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 38 10
+
+   * - Level
+     - Setup at SS
+     - Slack
+     - Hold at FF
+     - Slack
+   * - base slice
+     - ``u_picker.current_hit[5]`` to ``u_picker.current_hit[63]``
+     - +133.3
+     - ``bcast_prim[25]`` to ``u_intake.intake_payload[25]``
+     - +12.0
+   * - base top
+     - ``rast3_ready`` to ``g_east[3].u_east.buffer_count[2]``
+     - +48.4
+     - ``u_counters.counts[147]`` to ``u_counters.snapshot_counts[147]``
+     - +18.8
+   * - drop slice
+     - ``u_picker.current_last`` to ``u_picker.current_token``
+     - +91.1
+     - ``bcast_prim[92]`` to ``u_intake.intake_payload[92]``
+     - +10.7
+   * - drop top
+     - ``rast6_ready`` to ``g_east[6].u_east.buffer_count[2]``
+     - +45.1
+     - ``u_counters.counts[246]`` to ``u_counters.snapshot_counts[246]``
+     - +17.6
+
+The same run gave the worst path of all endpoints, each with the start and
+end listed under Worst paths. Against the sign-off's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, worst-850
+     - Setup, sign-off
+     - Hold, worst-850
+     - Hold, sign-off
+   * - base slice
+     - +91.8
+     - +93.1
+     - +10.6
+     - +10.2
+   * - base top
+     - +48.4
+     - +51.2
+     - +16.6
+     - +15.2
+   * - drop slice
+     - +89.0
+     - +90.9
+     - +8.4
+     - +6.7
+   * - drop top
+     - +45.1
+     - +47.1
+     - +2.6
+     - +8.4
+
+Setup differs by up to 2.8 ps. This run reads the flow's own extraction,
+while the sign-off extracts its own parasitics from the routed DEF. The drop
+top's chain link from ``u_counters.pair_seen[2]`` has +2.6 ps here, as
+in flat timing, against the sign-off's +8.4 ps. The working build's routed
+DEFs were not compared with those of release-2 for this run.

@@ -319,6 +319,105 @@ The routed base top of the grade, drawn by ``flow/picture.tcl`` from run
 .. image:: ../doc/images/kingfisher_bin_1ghz_routed.png
    :width: 100%
 
+Worst functional paths (worst-1ghz, working build)
+--------------------------------------------------
+
+The slices' sign-off setup figures are paths from a ``scan_in`` port into an
+SI pin (``doc/constraints.rst``, Scan paths in the functional mode). Run
+worst-1ghz was ``make GRADE=1ghz worst-paths`` with the script of commit
+97ea364 and ``FLOW_BUILD`` set to the working build's ``build/1ghz`` and
+``build/1ghz/drop`` in turn, which it only read. It timed each level's
+routed ``6_final.odb`` with the flow's extraction ``6_final.spef``, and the
+top with the slice's Liberty views, in the functional mode, with 4 threads
+and in about 16 s for both levels of a revision. A path is functional unless
+it ends at a scan flop's SI or SE pin, a ``scan_out`` port or a slice's scan
+input. Slack is in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 32 8 38 10
+
+   * - Level
+     - Setup at SS
+     - Slack
+     - Hold at FF
+     - Slack
+   * - base slice
+     - ``u_picker.current_hit[2]`` to ``u_picker.current_hit[63]``
+     - +95.6
+     - ``u_intake.insert_payload[39]`` to the payload register file's
+       write data
+     - +5.2
+   * - base top
+     - ``rast3_ready`` to ``g_east[3].u_east.held_data[105]``
+     - +41.3
+     - ``u_counters.count_low[52]`` to ``u_counters.snapshot_counts[227]``
+     - +14.9
+   * - drop slice
+     - ``u_picker.current_last`` to ``u_picker.current_token``
+     - +37.4
+     - ``u_intake.insert_payload[44]`` to the payload register file's
+       write data
+     - +11.4
+   * - drop top
+     - ``rast7_ready`` to ``g_east[7].u_east.pair_event``
+     - +44.4
+     - ``rast2_ready`` to ``g_east[2].u_east.held_data[116]``
+     - +14.3
+
+In the base slice the worst functional setup path, through 15 cells of the
+picker's hit logic, has 51.1 ps more slack than the scan input path. In the
+drop slice it has only 1.1 ps more: 22 cells of the picker's token logic,
+launched 37.1 ps after the capturing register is clocked. At the tops the
+worst setup path is a functional one already, and so is the base slice's
+worst hold path.
+
+The same run gave the worst path of all endpoints. Against the sign-off's
+figures in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, worst-1ghz
+     - Setup, sign-off
+     - Hold, worst-1ghz
+     - Hold, sign-off
+   * - base slice
+     - +44.5
+     - +41.8
+     - +5.2
+     - +4.7
+   * - base top
+     - +41.3
+     - +41.1
+     - +9.7
+     - +9.5
+   * - drop slice
+     - +36.3
+     - +33.6
+     - +5.9
+     - +6.4
+   * - drop top
+     - +44.4
+     - +41.0
+     - +10.1
+     - +9.9
+
+Every setup path and the drop slice's hold path have the sign-off's start
+and end, as listed above. The base slice's hold path ends at bit 39 of the
+register file's write data instead of bit 40, and the tops' hold paths are
+the chain links that flat timing gave as the worst links, not the sign-off's.
+The slacks differ by up to 3.4 ps. This run reads the flow's own
+extraction, while the sign-off extracts its own parasitics from the routed
+DEF.
+
+The drop top's hold path from ``rast2_ready`` has +14.3 ps here and +8.2 ps
+in flat timing. The port delays count from the mean clock arrival of the
+registers that each run sees, which differ between the two, and the
+difference was not traced further. The working build's routed DEFs were not
+compared with clean-1ghz's again for this run.
+
 Not done
 --------
 
