@@ -25,6 +25,29 @@ of slices and register files, so the GPU top can take either.
        approval of the driver team.
      - ``make REVISION=drop``, from ``rtl/`` patched by ``eco/drop``
 
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   make release
+
+This builds both levels of the base and of the drop to GDS from a clean
+checkout, runs the whole sign-off of every level with the release bars, and
+then the project's own checks. Run release-2 did this on a clean checkout of
+commit 929d775 on the 15 cores of the build machine, in 2 hours 19 minutes,
+while partial sign-off runs and the hand-off checks of the working build
+shared the machine.
+
+The base's top failed only the record of its setup slack, which the spine's
+edge bands had moved. Both tops' slack was recorded again (commit e171f8b)
+and pulled into the checkout before the drop's top was signed off, and the
+base's top then passed with the release bars on the same build (run
+signoff-top-10). Every level of both revisions ended in SIGNOFF PASS, and
+every project check passed. The drop's top passed again with the release
+bars once ``signoff/pending`` held its project row (run signoff-drop-top-4,
+commit 03591ed). ``runs/r13_release.rst`` gives the excerpts.
+
 Views
 ~~~~~
 
@@ -32,8 +55,8 @@ Views
 netlists with and without supply pins, LEF abstract, Liberty at SS, TT and
 FF, SPEF per corner, SDC per mode, scan chain table and a manifest with
 checksums and the commit. ``make check-handoff`` holds the abstracts to the
-routed layouts and a set of boundary arcs to flat timing. The integration
-notes are ``doc/handoff.rst``.
+routed layouts and a set of boundary arcs to flat timing, and passed 6 of 6
+checks for each revision. The integration notes are ``doc/handoff.rst``.
 
 Figures
 ~~~~~~~
@@ -128,8 +151,12 @@ Release 1.0.1
 
 Release 1.0.1 mends what a reading of release 1.0 found, and leaves the
 850 MHz layouts as they were released. Every level of both revisions was
-signed off again on a build of commit 5790fbd with the same setup and hold
-figures to the 0.1 ps (runs signoff-850-base and signoff-850-drop).
+signed off again without the release bars on a build of commit 5790fbd with
+the same setup and hold figures to the 0.1 ps (runs signoff-850-base and
+signoff-850-drop), with every project check, flat timing and, for the drop,
+``check-origins``. The frozen check and ``check-origins`` show one outline,
+one pin placement and one placement of slices and register files. The
+figures are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +180,8 @@ figures to the 0.1 ps (runs signoff-850-base and signoff-850-drop).
      - 1,176 ps unless it is set. The 850 MHz constraints as read are
        unchanged.
 
+This sign-off ran on the working build, not from a clean checkout, and the
+1.0.1 hand-off was gathered in a separate build folder of the same commits.
 
 Release 1.1
 -----------
@@ -196,6 +225,48 @@ registered carry. Neither change is seen at a port or in a register read.
 
 The figures come from a whole sign-off of every level, run by ``make
 GRADE=1ghz signoff`` on a clean checkout of commit 75d99b3 (run
-clean-1ghz), and flat timing of the same layouts. The drop top's global
-route after repair leaves 1 track of overflow on 1 gcell edge, which the
-detailed router clears.
+clean-1ghz), and flat timing of the same layouts.
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   make GRADE=1ghz signoff
+
+This builds the 850 MHz grade's routed databases that the grade is frozen
+against, then both levels of both revisions at 1 GHz to GDS with the
+grade's patch set ``eco/1ghz`` (implementation plan, Speed grade 1 GHz),
+runs the whole sign-off of every level and the project's own checks, and
+``check-origins``. Run clean-1ghz did this on a clean checkout of commit
+75d99b3 with ``SIGNOFF_FLAGS=--record``. Every level of both revisions ended
+in SIGNOFF PASS, and every project check passed, with flat timing met at SS
+and FF and ``check-origins`` passing against the 850 MHz slice and register
+file origins. The frozen check of every level shows the 850 MHz grade's
+outline and pins. Being the first run of these configurations, it recorded
+their figures, so ``record`` was not applicable.
+
+``make GRADE=1ghz handoff`` and ``make GRADE=1ghz REVISION=drop handoff``
+gather the grade's views, and ``make check-handoff`` passed 10 of 10 for each
+revision of the grade. ``runs/r16_1ghz_closure.rst`` gives the closure runs
+and ``runs/r15_1ghz_rtl.rst`` the patch set.
+
+Open
+~~~~
+
+The drop top's global route after repair leaves 1 track of overflow on 1
+gcell edge, at the spine's north edge along ``u_slice6``, which the detailed
+router clears. At 850 MHz the same happens inside
+``u_slice3``'s outline at its north-east corner, and the base's global route
+ends with none at both grades. No sign-off check measures the global route,
+so each stands as a project row in ``signoff/pending``
+(``runs/r14_spine_edge_bands.rst``, ``runs/r16_1ghz_closure.rst``).
+
+No scan link is the worst hold path at FF in flat timing, but the worst link
+is only 4.5 ps above it in the base and 1.9 ps in the drop. The chains were
+not reordered and no lock-up latch was added.
+
+Two mutants of the top survive the testbench, which is locked for the grade
+(``doc/verification.rst``). ``make ci`` took 50 minutes against its aim of
+20, beside a whole sign-off of the grade on the same machine, and was not
+timed alone.
