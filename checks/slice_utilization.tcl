@@ -30,6 +30,9 @@ set core_area [expr {($x1 - $x0) * ($y1 - $y0) / double($units) / $units}]
 
 # placed area
 set cell_area 0.0
+set spare_area 0.0
+set spare_cells 0
+set cells 0
 set macro_area 0.0
 foreach component [dict get $def components] {
   set master [lindex $component 1]
@@ -42,6 +45,13 @@ foreach component [dict get $def components] {
   set area [expr {[lindex [dict get $sizes $master] 0] * [lindex [dict get $sizes $master] 1]}]
   if {[regexp {_ASAP7_75t_} $master]} {
     set cell_area [expr {$cell_area + $area}]
+    if {![regexp {^TAPCELL} $master]} {
+      incr cells
+    }
+    if {[string match spare_* [lindex $component 0]]} {
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_cells
+    }
   } else {
     set macro_area [expr {$macro_area + $area}]
   }
@@ -50,5 +60,7 @@ foreach component [dict get $def components] {
 set percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "%s core %.3f x %.3f um, %.1f um2: cells %.1f um2, macros %.1f um2" [dict get $def design] \
   [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}] $core_area $cell_area $macro_area]
+puts [format "spares %d of %d cells, %.1f um2: utilization %.2f%% without them" $spare_cells $cells $spare_area \
+  [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
 puts [format "FIGURE utilization_pct %.2f" $percent]
 puts [format "UTILIZATION PASS: %.2f%%, reported against the plan's %s%% in the %s" $percent $planned $revision]

@@ -494,6 +494,99 @@ inverted output, so ``QN`` keeps its nets and its polarity. ``SE`` is joined to
 ``scan_en``, and until the chains are stitched after placement ``SI`` is joined
 to the flop's own ``QN``. A flop that has no scan equivalent stops the stage.
 
+Spare cells
+-----------
+
+Every layout from release 1.2 on carries spare cells, so that a change found
+after the base layers are released can be made in metal alone. A spare group
+holds eleven cells, enough for a small decode, a select, an inverted term and
+one register bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - two-input terms, or an inverter with both inputs joined
+   * - ``AOI21x1``, ``OAI21x1``
+     - three-input terms
+   * - ``AO22x1``
+     - a select with an inverter on its select, because the kit has no
+       two-input mux; with inputs paired, an OR or an AND
+   * - ``INVx1``, ``INVx3``
+     - inversion at two drives
+   * - ``BUFx2``, ``BUFx4f``
+     - buffering at two drives
+   * - ``SDFHx1``
+     - one register bit
+   * - ``TIELOx1``
+     - ties the group's inputs
+
+Every spare is an RVT cell, which keeps the leakage of the idle groups low.
+The logic cells' inputs are tied low through the group's own tie cell, their
+outputs are open, and they and the tie cell are marked dont_touch. The
+flip-flop is the exception. Only its ``D`` is tied: it hangs on the clock of
+its region, ``SE`` joins the ``scan_en`` net of the nearest scan flop, and the
+chains are stitched through it like any other scan flop, so the scan and
+floorplan checks hold without an exception. It is left free for the clock
+tree builder, which stops on a dont_touch register.
+
+The groups stand where the logic most likely to change lies. About 1% of each
+level's cells are spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Unit
+     - Groups
+     - Clock
+   * - ``bin_slice``
+     - ``window``
+     - window control, ``u_window``
+     - 8
+     - ``core_clk``
+   * - ``bin_slice``
+     - ``output``
+     - output stage and its record select, ``u_output``
+     - 8
+     - ``core_clk``
+   * - ``kingfisher_bin``
+     - ``regfile``
+     - register file, AHB side (``u_regfile`` without its counter registers)
+     - 6
+     - ``hclk``
+   * - ``kingfisher_bin``
+     - ``issue``
+     - issue stage, ``u_issue``
+     - 6
+     - ``core_clk``
+   * - ``kingfisher_bin``
+     - ``east0`` to ``east7``
+     - each east stage, ``g_east[N].u_east``
+     - 3 each
+     - ``core_clk``
+
+That gives 176 spare cells in the slice, against about 17,300 other placed
+cells, and 396 at the top, against about 39,700. The groups are made after
+placement by the spares stage, which reads the placed units by name and puts
+the groups at the medians of equal shares of each unit's cells, taken along
+the unit's longer side, so they follow the unit's own placement and need no
+coordinates. A group whose place would touch a macro halo, a placement
+blockage (the slice's pin channels, the top's slice channels and spine bands)
+or the core edge, widened by 1 um, takes the first cell of its share that is
+clear. The groups are then legalized with the rest, and each cell is named
+``spare_REGION_GROUP_KIND`` (for example ``spare_regfile_2_nand2``), which is
+how an ECO script finds them.
+
+The floorplan check holds each layout to this scheme: the planned number of
+whole groups in each region, every spare within a group's width and 2 um of
+its unit's cells, none in a macro halo or placement blockage, every input of
+a logic spare and the ``D`` of every spare flip-flop driven by a tie-low cell,
+and every spare flip-flop in a chain from ``scan_in`` to ``scan_out``.
+
 Flow stages
 -----------
 
@@ -525,6 +618,10 @@ content of one of its inputs changes.
      - ``flow/place.tcl``
      - ``place-LEVEL``
      - ``4_place``, its netlist and ``LEVEL.png``
+   * - Spare cells, as given in Spare cells, and legalization
+     - ``flow/spares.tcl``
+     - ``spares-LEVEL``
+     - ``4_1_spares``
    * - Scan chains, clock tree, routing and GDS of either level, as given in
        Scan chains, clock tree and routing
      - ``flow/stitch.tcl``, ``flow/cts.tcl``, ``flow/global_route.tcl``,

@@ -418,5 +418,160 @@ if {$scan_stitched} {
   puts "note  the $scan_chains chains are not checked until they are stitched"
 }
 
+# spares
+if {[info exists spare_regions]} {
+  set kinds [dict keys $spare_group]
+  set spares {}
+  set members {}
+  foreach inst $cells {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^spare_([a-z0-9]+)_([0-9]+)_([a-z0-9]+)$} $name -> region group kind]} {
+      dict lappend spares $region $group [list $kind $inst]
+      continue
+    }
+    foreach {region patterns excludes groups clock} $spare_regions {
+      set member 0
+      foreach pattern $patterns {
+        set member [expr {$member || [string match $pattern $name]}]
+      }
+      foreach pattern $excludes {
+        set member [expr {$member && ![string match $pattern $name]}]
+      }
+      if {$member} {
+        dict lappend members $region $inst
+      }
+    }
+  }
+
+  # groups by region, each whole and within reach of its unit's cells
+  set spare_count 0
+  set group_width [[[ord::get_db] findMaster $spare_tie] getWidth]
+  foreach {kind cell} $spare_group {
+    incr group_width [[[ord::get_db] findMaster $cell] getWidth]
+  }
+  set reach [expr {$group_width + [ord::microns_to_dbu 2.0]}]
+  foreach {region patterns excludes groups clock} $spare_regions {
+    set groups_found {}
+    if {[dict exists $spares $region]} {
+      foreach {group item} [dict get $spares $region] {
+        dict lappend groups_found $group $item
+      }
+    }
+    set unit_box {}
+    if {[dict exists $members $region]} {
+      foreach inst [dict get $members $region] {
+        set box [$inst getBBox]
+        if {$unit_box eq ""} {
+          set unit_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+          lassign $unit_box x0 y0 x1 y1
+          set unit_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+      }
+    }
+    set broken {}
+    set away {}
+    dict for {group items} $groups_found {
+      set have [lsort [lmap item $items {lindex $item 0}]]
+      if {$have ne [lsort [concat $kinds tie]]} {
+        lappend broken "$region $group"
+      }
+      foreach item $items {
+        incr spare_count
+        set box [[lindex $item 1] getBBox]
+        if {$unit_box eq "" || [$box xMin] < [lindex $unit_box 0] - $reach || [$box xMax] > [lindex $unit_box 2] + $reach
+            || [$box yMin] < [lindex $unit_box 1] - $reach || [$box yMax] > [lindex $unit_box 3] + $reach} {
+          lappend away [[lindex $item 1] getName]
+        }
+      }
+    }
+    check [expr {[dict size $groups_found] == $groups && [llength $broken] == 0}] \
+      "spare region $region: [dict size $groups_found] whole groups of [expr {[llength $kinds] + 1}] cells, planned $groups [lrange $broken 0 3]"
+    check [expr {$unit_box ne "" && [llength $away] == 0}] \
+      "spare region $region: every spare within [format %.1f [um $reach]] um of the unit's cells [lrange $away 0 3]"
+  }
+  set function_cells 0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    if {![$master isFiller] && ![string match TAPCELL* [$master getName]]} {
+      incr function_cells
+    }
+  }
+  incr function_cells -$spare_count
+  puts [format "note  %d spare cells, %.2f%% of the level's %d other cells" $spare_count \
+    [expr {100.0 * $spare_count / max(1, $function_cells)}] $function_cells]
+
+  # clear of halos and placement blockages
+  set blocked {}
+  set keep_outs {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set halo [ord::microns_to_dbu $macro_halo]
+    lappend keep_outs [odb::new_Rect [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keep_outs [odb::new_Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  dict for {region groups_list} $spares {
+    foreach {group item} $groups_list {
+      set inst [lindex $item 1]
+      foreach keep_out $keep_outs {
+        if {[overlaps $keep_out [$inst getBBox]]} {
+          lappend blocked [$inst getName]
+        }
+      }
+    }
+  }
+  check [expr {[llength $blocked] == 0}] \
+    "no spare in a macro halo, pin channel or placement blockage ([llength $keep_outs] areas) [lrange $blocked 0 3]"
+
+  # inputs tied low, flops in a chain
+  set loose_inputs {}
+  set spare_flops {}
+  dict for {region groups_list} $spares {
+    foreach {group item} $groups_list {
+      lassign $item kind inst
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend spare_flops [$inst getName]
+        set inputs [list [$inst findITerm D]]
+      } else {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+          }
+        }
+      }
+      foreach iterm $inputs {
+        set net [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+        if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+          lappend loose_inputs "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  check [expr {[llength $loose_inputs] == 0}] "every spare input tied low, flops by D alone [lrange $loose_inputs 0 3]"
+  set chained {}
+  if {$scan_stitched} {
+    dict for {port flops} $order {
+      foreach flop $flops {
+        dict set chained $flop 1
+      }
+    }
+  }
+  set unchained {}
+  foreach flop $spare_flops {
+    if {![dict exists $chained $flop]} {
+      lappend unchained $flop
+    }
+  }
+  check [expr {[llength $spare_flops] > 0 && [llength $unchained] == 0}] \
+    "[llength $spare_flops] spare flops, each in a chain from scan_in to scan_out [lrange $unchained 0 3]"
+}
+
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

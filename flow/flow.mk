@@ -60,6 +60,7 @@ $(call flow_stage,$(1),1_floorplan,flow/floorplan.tcl,$(NETLIST_$(1)) $(VIEWS_$(
 $(call flow_stage,$(1),2_pdn,flow/pdn.tcl,$(FLOW_BUILD)/$(1)/1_floorplan.odb)
 $(call flow_stage,$(1),3_scan,flow/scan_swap.tcl,$(FLOW_BUILD)/$(1)/2_pdn.odb)
 $(call flow_stage,$(1),4_place,flow/place.tcl,$(FLOW_BUILD)/$(1)/3_scan.odb $(SDC_$(1)) $(VIEWS_$(1)))
+$(call flow_stage,$(1),4_1_spares,flow/spares.tcl,$(FLOW_BUILD)/$(1)/4_place.odb)
 
 $(FLOW_BUILD)/$(1)/$(1).png: $(FLOW_BUILD)/$(1)/4_place.odb flow/picture.tcl
 	@echo "picture $(1)"
@@ -70,6 +71,7 @@ floorplan-$(1): $(FLOW_BUILD)/$(1)/1_floorplan.odb
 pdn-$(1): $(FLOW_BUILD)/$(1)/2_pdn.odb
 scan-$(1): $(FLOW_BUILD)/$(1)/3_scan.odb
 place-$(1): $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_BUILD)/$(1)/$(1).png
+spares-$(1): $(FLOW_BUILD)/$(1)/4_1_spares.odb
 
 check-floorplan-$(1): $(FLOW_BUILD)/$(1)/$(CHECK_STAGE_$(1)).odb
 	env $$(call flow_env,$(1)) CHECK_DEF=$$(or $$(CHECK_DEF),$(FLOW_BUILD)/$(1)/$(CHECK_STAGE_$(1)).def) \
@@ -78,7 +80,7 @@ check-floorplan-$(1): $(FLOW_BUILD)/$(1)/$(CHECK_STAGE_$(1)).odb
 clean-flow-$(1):
 	rm -rf $(FLOW_BUILD)/$(1)
 
-.PHONY: floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) check-floorplan-$(1) clean-flow-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) spares-$(1) check-floorplan-$(1) clean-flow-$(1)
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
@@ -87,7 +89,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 slice_build = $(FLOW_BUILD)/bin_slice
 slice_sdc = $(SDC_bin_slice) $(SHIFT_SDC_bin_slice)
 FLOW_ROUTE_THREADS ?= 8
-$(eval $(call flow_stage,bin_slice,5_1_stitch,flow/stitch.tcl,$(slice_build)/4_place.odb))
+$(eval $(call flow_stage,bin_slice,5_1_stitch,flow/stitch.tcl,$(slice_build)/4_1_spares.odb))
 $(eval $(call flow_stage,bin_slice,5_2_cts,flow/cts.tcl,$(slice_build)/5_1_stitch.odb $(slice_sdc) $(PNR_HOOKS)))
 $(eval $(call flow_stage,bin_slice,5_3_grt,flow/global_route.tcl,$(slice_build)/5_2_cts.odb $(slice_sdc) $(PNR_HOOKS)))
 $(eval $(call flow_stage,bin_slice,5_4_route,flow/route.tcl,$(slice_build)/5_3_grt.odb $(SDC_bin_slice)))
@@ -112,7 +114,7 @@ final-bin_slice: $(slice_build)/6_final.odb $(slice_build)/bin_slice_final.png
 top_build = $(FLOW_BUILD)/kingfisher_bin
 top_sdc = $(SDC_kingfisher_bin) $(SHIFT_SDC_kingfisher_bin)
 top_views = $(VIEWS_kingfisher_bin) $(slice_views)/bin_slice_ff.lib
-$(eval $(call flow_stage,kingfisher_bin,5_1_stitch,flow/stitch.tcl,$(top_build)/4_place.odb))
+$(eval $(call flow_stage,kingfisher_bin,5_1_stitch,flow/stitch.tcl,$(top_build)/4_1_spares.odb))
 $(eval $(call flow_stage,kingfisher_bin,5_2_cts,flow/cts.tcl,$(top_build)/5_1_stitch.odb $(top_sdc) $(top_views) \
   $(PNR_HOOKS)))
 $(eval $(call flow_stage,kingfisher_bin,5_3_grt,flow/global_route.tcl,$(top_build)/5_2_cts.odb $(top_sdc) $(top_views) \

@@ -3,7 +3,7 @@ set level $::env(LEVEL)
 source flow/settings/$level.tcl
 set results $::env(RESULTS)
 
-read_db $results/4_place.odb
+read_db $results/4_1_spares.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

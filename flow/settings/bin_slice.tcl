@@ -54,6 +54,15 @@ set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.60
 
+# spares
+# Sixteen groups of eleven cells, 1% of the slice's cells, at the window
+# control and the output stage, whose record select is the likeliest to change.
+set spare_regions {
+  window {u_window.*} {} 8 core_clk
+  output {u_output.*} {} 8 core_clk
+}
+set spare_clearance 1.0
+
 # clock tree
 # The register files' clock pins join the tree at the leaf net of the nearest
 # register, because the tree builder would give them a macro tree of their own.

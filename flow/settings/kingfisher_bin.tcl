@@ -72,6 +72,23 @@ set place_density 0.60
 set spine_edge_bands {{381.5 80.5 506 92} {381.5 114 506 125.5}}
 set spine_edge_density 30
 
+# spares
+# Thirty-six groups of eleven cells, 1% of the top's cells, at the register
+# file's AHB side (on hclk), the issue stage and each east stage.
+set spare_regions {
+  regfile {u_regfile.*} {u_regfile.counter_value*} 6 hclk
+  issue {u_issue.*} {} 6 core_clk
+  east0 {g_east?0?.u_east.*} {} 3 core_clk
+  east1 {g_east?1?.u_east.*} {} 3 core_clk
+  east2 {g_east?2?.u_east.*} {} 3 core_clk
+  east3 {g_east?3?.u_east.*} {} 3 core_clk
+  east4 {g_east?4?.u_east.*} {} 3 core_clk
+  east5 {g_east?5?.u_east.*} {} 3 core_clk
+  east6 {g_east?6?.u_east.*} {} 3 core_clk
+  east7 {g_east?7?.u_east.*} {} 3 core_clk
+}
+set spare_clearance 1.0
+
 # clock tree
 # The slices' core_clk pins are sinks of the tree, balanced against the
 # insertion delay of their timing views. The top has no register file macro.

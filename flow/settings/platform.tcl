@@ -49,6 +49,23 @@ set tap_master TAPCELL_ASAP7_75t_R
 set row_min_width 14.0
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* ICG*}
 
+# spare group
+# The kit has no two-input mux, so a select is built from the AO22 and an
+# inverter. RVT keeps the idle spares' leakage low.
+set spare_group {
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R
+  aoi21 AOI21x1_ASAP7_75t_R
+  oai21 OAI21x1_ASAP7_75t_R
+  ao22 AO22x1_ASAP7_75t_R
+  inv1 INVx1_ASAP7_75t_R
+  inv3 INVx3_ASAP7_75t_R
+  buf2 BUFx2_ASAP7_75t_R
+  buf4 BUFx4f_ASAP7_75t_R
+  flop SDFHx1_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+
 # fill and layout views
 # Every threshold voltage needs fillers of its own implant.
 set fill_cells {}
