@@ -9,6 +9,10 @@ SHELL := /bin/bash
 # build/GRADE or build/GRADE/REVISION otherwise.
 REVISION ?= base
 REVISIONS := base drop
+# drop-eco1 is the drop changed in metal alone by ECO 1 on the drop's layout
+ECO_REVISIONS := drop-eco1
+revision_sets.drop := drop
+revision_sets.drop-eco1 := drop eco1
 GRADE ?= 850mhz
 GRADES := 850mhz 1ghz
 
@@ -41,7 +45,10 @@ SIGNOFF_DIR := signoff
 SIGNOFF_SUFFIX :=
 else
 BUILD := $(GRADE_BUILD)/$(REVISION)
-REVISION_ECO := $(REVISION)
+REVISION_ECO := $(revision_sets.$(REVISION))
+ifeq ($(REVISION_ECO),)
+$(error REVISION is one of base $(REVISIONS) $(ECO_REVISIONS))
+endif
 SIGNOFF_DIR := signoff/$(REVISION)
 SIGNOFF_SUFFIX := -$(REVISION)
 endif
@@ -89,8 +96,8 @@ BENCH := tb/kingfisher_bin_tb.sv
 -include checks/checks.mk
 -include flow/handoff.mk
 
-.PHONY: flat-timing signoff help cases cases-check ci ci-functions ci-function ci-function-drop ci-function-1ghz \
-  ci-function-1ghz-drop ci-early-1ghz ci-early-drop ci-design-slice ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
+.PHONY: flat-timing signoff help cases cases-check ci ci-step ci-rtl rtl-copy ci-function ci-function-drop ci-function-1ghz \
+  ci-function-1ghz-drop ci-function-eco1 ci-function-1ghz-eco1 ci-early-1ghz ci-early-drop ci-design-slice ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
 
 help:
 	@echo "make ci            the checks that CI runs"
@@ -114,40 +121,88 @@ cases-check:
 	python3 model/make_cases.py --revision drop --check
 
 # continuous integration
+# The steps run in five lanes side by side, each lane in order, with the
+# cores shared out: the base's function with its mutants, the longest, takes
+# six; the other configurations' function checks three; the slice's flow to
+# placement and each set of early checks on netlists two to four. The patched
+# copies of the RTL are made first, because several lanes read them.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := cases-check ci-design-slice ci-functions place-bin_slice check-floorplan-bin_slice \
-  ci-equiv ci-early-bin_slice ci-early-kingfisher_bin ci-early-drop ci-early-1ghz
+CI_JOBS_FUNCTION := 6
+CI_JOBS_VARIANTS := 3
+CI_JOBS_EARLY := 2
+CI_LANES := function variants slice netlists_drop netlists_1ghz
+CI_LANE.function := ci-function
+CI_LANE.variants := ci-function-drop ci-function-1ghz ci-function-1ghz-drop ci-function-eco1 ci-function-1ghz-eco1
+CI_LANE.slice := cases-check ci-design-slice place-bin_slice check-floorplan-bin_slice ci-equiv ci-early-bin_slice \
+  ci-early-kingfisher_bin
+CI_LANE.netlists_drop := ci-early-drop
+CI_LANE.netlists_1ghz := ci-early-1ghz
+CI_STEPS := ci-rtl $(foreach lane,$(CI_LANES),$(CI_LANE.$(lane)))
+CI_COPIES := REVISION=drop REVISION=drop-eco1 GRADE=1ghz "GRADE=1ghz REVISION=drop" "GRADE=1ghz REVISION=drop-eco1"
 
 ci:
-	@passed=0; failed=0; failures=; \
+	@rm -rf $(CI_OUT)/steps && mkdir -p $(CI_OUT)/steps
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-step STEP=ci-rtl; \
+	$(MAKE) --no-print-directory -j$(words $(CI_LANES)) $(CI_LANES:%=ci-lane-%); \
+	passed=0; failed=0; failures=; \
 	for step in $(CI_STEPS); do \
-	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if grep -q '^pass' $(CI_OUT)/steps/$$step 2>/dev/null; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "ci: failed:$$failures"; fi; \
-	echo "ci: $$passed passed, $$failed failed"; \
+	echo "ci: $$passed passed, $$failed failed in $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
-# the function of both revisions of both grades, side by side
-ci-functions:
-	$(MAKE) --no-print-directory -j4 ci-function ci-function-drop ci-function-1ghz ci-function-1ghz-drop
+# a lane runs its steps in order and goes on after a failure
+ci-lane-%:
+	@for step in $(CI_LANE.$*); do $(MAKE) --no-print-directory ci-step STEP=$$step; done
 
+# one step, its log in the step's file, its verdict and time on the console
+ci-step:
+	@mkdir -p $(CI_OUT)/steps $(CI_OUT)/logs
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(STEP) > $(CI_OUT)/logs/$(STEP).log 2>&1; then verdict=pass; else verdict=fail; fi; \
+	echo "$$verdict $$(( $$(date +%s) - start ))" > $(CI_OUT)/steps/$(STEP); \
+	echo "ci: $(STEP) $$verdict in $$(( $$(date +%s) - start )) s"; \
+	if [ $$verdict = fail ]; then tail -n 20 $(CI_OUT)/logs/$(STEP).log; fi
+
+ci-rtl:
+	@for copy in $(CI_COPIES); do $(MAKE) --no-print-directory $$copy rtl-copy || exit 1; done
+
+rtl-copy: $(if $(ECO_SETS),$(RTL_DIR)/.applied)
+
+# The base's function checks are those that the specification names. The
+# other configurations run their bench in CI and their coverage and mutants
+# in their whole sign-off, which make signoff runs.
 ci-function:
-	signoff run signoff/kingfisher_bin.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function
+	signoff run -j $(CI_JOBS_FUNCTION) signoff/kingfisher_bin.toml --only lock,design,bench,mutants,coverage \
+	  --out $(CI_OUT)/function
 
 ci-function-drop:
-	$(MAKE) --no-print-directory REVISION=drop build/drop/rtl/.applied
-	signoff run signoff/drop/kingfisher_bin.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function_drop
+	$(MAKE) --no-print-directory REVISION=drop rtl-copy
+	signoff run -j $(CI_JOBS_VARIANTS) signoff/drop/kingfisher_bin.toml --only lock,design,bench,coverage \
+	  --out $(CI_OUT)/function_drop
 
 ci-function-1ghz:
-	$(MAKE) --no-print-directory GRADE=1ghz build/1ghz/rtl/.applied
-	signoff run signoff/kingfisher_bin_1ghz.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/function_1ghz
+	$(MAKE) --no-print-directory GRADE=1ghz rtl-copy
+	signoff run -j $(CI_JOBS_VARIANTS) signoff/kingfisher_bin_1ghz.toml --only lock,design,bench \
+	  --out $(CI_OUT)/function_1ghz
 
 ci-function-1ghz-drop:
-	$(MAKE) --no-print-directory GRADE=1ghz REVISION=drop build/1ghz/drop/rtl/.applied
-	signoff run signoff/drop/kingfisher_bin_1ghz.toml --only lock,design,bench,mutants,coverage \
+	$(MAKE) --no-print-directory GRADE=1ghz REVISION=drop rtl-copy
+	signoff run -j $(CI_JOBS_VARIANTS) signoff/drop/kingfisher_bin_1ghz.toml --only lock,design,bench \
 	  --out $(CI_OUT)/function_1ghz_drop
+
+ci-function-eco1:
+	$(MAKE) --no-print-directory REVISION=drop-eco1 rtl-copy
+	signoff run -j $(CI_JOBS_VARIANTS) signoff/drop-eco1/kingfisher_bin.toml --only lock,design,bench \
+	  --out $(CI_OUT)/function_eco1
+
+ci-function-1ghz-eco1:
+	$(MAKE) --no-print-directory GRADE=1ghz REVISION=drop-eco1 rtl-copy
+	signoff run -j $(CI_JOBS_VARIANTS) signoff/drop-eco1/kingfisher_bin_1ghz.toml --only lock,design,bench \
+	  --out $(CI_OUT)/function_1ghz_eco1
 
 # the 1 GHz grade's netlists of both revisions against the early checks of both levels
 ci-early-1ghz:
@@ -157,28 +212,29 @@ ci-early-1ghz:
 	for config in bin_slice_1ghz kingfisher_bin_1ghz drop/bin_slice_1ghz drop/kingfisher_bin_1ghz; do \
 	  build_dir=build/1ghz/$$(dirname $$config | sed 's/^\.$$//'); \
 	  level=$$(basename $$config _1ghz); \
-	  signoff run signoff/$$config.toml --early $$build_dir/synth/$$level/$$level.v \
+	  signoff run -j $(CI_JOBS_EARLY) signoff/$$config.toml --early $$build_dir/synth/$$level/$$level.v \
 	    --out $(CI_OUT)/early_1ghz_$$(echo $$config | tr / _) || status=1; \
 	done; exit $$status
 
 # the drop's netlists against the early checks of both levels
 ci-early-drop:
 	$(MAKE) --no-print-directory REVISION=drop synth-bin_slice synth-kingfisher_bin
-	signoff run signoff/drop/bin_slice.toml --early build/drop/synth/bin_slice/bin_slice.v --out $(CI_OUT)/early_drop_bin_slice
-	signoff run signoff/drop/kingfisher_bin.toml --early build/drop/synth/kingfisher_bin/kingfisher_bin.v \
+	signoff run -j $(CI_JOBS_EARLY) signoff/drop/bin_slice.toml --early build/drop/synth/bin_slice/bin_slice.v \
+	  --out $(CI_OUT)/early_drop_bin_slice
+	signoff run -j $(CI_JOBS_EARLY) signoff/drop/kingfisher_bin.toml --early build/drop/synth/kingfisher_bin/kingfisher_bin.v \
 	  --out $(CI_OUT)/early_drop_kingfisher_bin
 
 ci-design-slice:
-	signoff run signoff/bin_slice.toml --only lock,design --out $(CI_OUT)/design_slice
+	signoff run -j $(CI_JOBS_EARLY) signoff/bin_slice.toml --only lock,design --out $(CI_OUT)/design_slice
 
 ci-equiv: place-bin_slice
 	$(MAKE) --no-print-directory equiv-bin_slice EQUIV_NETLIST_bin_slice=$(BUILD)/bin_slice/4_place.v
 
 ci-early-bin_slice: place-bin_slice
-	signoff run signoff/bin_slice.toml --early $(BUILD)/bin_slice/4_place.def --out $(CI_OUT)/early_bin_slice
+	signoff run -j $(CI_JOBS_EARLY) signoff/bin_slice.toml --early $(BUILD)/bin_slice/4_place.def --out $(CI_OUT)/early_bin_slice
 
 ci-early-kingfisher_bin: synth-kingfisher_bin
-	signoff run signoff/kingfisher_bin.toml --early $(BUILD)/synth/kingfisher_bin/kingfisher_bin.v \
+	signoff run -j $(CI_JOBS_EARLY) signoff/kingfisher_bin.toml --early $(BUILD)/synth/kingfisher_bin/kingfisher_bin.v \
 	  --out $(CI_OUT)/early_kingfisher_bin
 
 # flat timing of both routed levels, each slice with its own parasitics
