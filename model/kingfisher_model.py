@@ -39,6 +39,11 @@ COUNTER_NAMES = (
     + ["CLOSE_FULL", "CLOSE_FLUSH", "CLOSE_STATE"]
 )
 
+# register file, by offset
+ID_VALUE = 0x4B464231
+REGISTERS = {0x000: "ID", 0x004: "STATUS", 0x008: "CONTROL", 0x040: "STALL"}
+REGISTERS.update({0x010 + 4 * index: name for index, name in enumerate(COUNTER_NAMES)})
+
 
 def window_depth(package=PACKAGE):
     text = Path(package).read_text()
@@ -56,6 +61,18 @@ def request_cycles(core_period_ns, hclk_period_ns, at_release):
     whole_periods = math.floor(5 * core_period_ns / hclk_period_ns)
     leaves = SETTLE_CYCLES if at_release else 2
     return leaves + (whole_periods + 4) + (whole_periods + 3)
+
+
+def register_read(offset, revision="base"):
+    # any access size reads the aligned word, and haddr has 12 bits
+    if revision not in REVISIONS:
+        raise ValueError(f"unknown revision {revision!r}")
+    name = REGISTERS.get(offset & 0xFFC)
+    if name is None:
+        return 0
+    if name != "ID":
+        raise ValueError(f"{name} follows the traffic")
+    return ID_VALUE
 
 
 # record fields
@@ -334,6 +351,19 @@ def self_test():
            HRESET_REQUEST_CYCLES)
     expect("request after the settle wait", request_cycles(CORE_PERIOD_NS, HCLK_PERIOD_NS, False), REQUEST_CYCLES)
     expect("request at the release with core_clk at 400 MHz", request_cycles(2.5, 2.5, True), 24)
+
+    # register reads
+    unlisted = (0x00C, 0x044, 0x048, 0x080, 0x7FC, 0xFFC)
+    for revision in REVISIONS:
+        expect(f"ID in the {revision}", register_read(0x000, revision), 0x4B464231)
+        expect(f"ID by a byte read in the {revision}", register_read(0x003, revision), 0x4B464231)
+        expect(f"unlisted offsets in the {revision}", [register_read(offset, revision) for offset in unlisted],
+               [0] * len(unlisted))
+    expect("0x050 in the base", register_read(0x050), 0)
+    expect("0x050 in the drop", register_read(0x050, "drop"), 0)
+    expect("STATUS not modelled", refused(lambda: register_read(0x004)), True)
+    expect("STALL not modelled", refused(lambda: register_read(0x040, "drop")), True)
+    expect("register read of an unknown revision", refused(lambda: register_read(0x000, "final")), True)
 
     # record encoding
     prim_a = primitive([(8, 8), (40, 8), (8, 40)], pointer=0x00ABC)
