@@ -21,6 +21,15 @@ rm -rf "$dest"
 mkdir -p "$dest"
 cp "$eco"/../rtl/*.sv "$dest"/
 
+# a set may also patch the model, which is then copied to DEST/model
+for set_name in "$@"; do
+  if grep -qs '^--- model/' "$eco/$set_name"/*.patch; then
+    mkdir -p "$dest/model"
+    cp "$eco"/../model/*.py "$dest/model"/
+    break
+  fi
+done
+
 # sets in the order given, each with exact context only and no reject files:
 # any hunk that does not apply stops the build
 for set_name in "$@"; do
@@ -28,7 +37,15 @@ for set_name in "$@"; do
 
   for file in "$set_dir"/*.patch; do
     [ -e "$file" ] || continue
-    if ! patch -p1 -d "$dest" --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- --quiet < "$file"; then
+    case $(sed -n 's|^--- \([^/]*\)/.*|\1|p' "$file" | head -n 1) in
+      rtl) target=$dest ;;
+      model) target=$dest/model ;;
+      *)
+        echo "apply: $file patches neither rtl/ nor model/" >&2
+        exit 1
+        ;;
+    esac
+    if ! patch -p1 -d "$target" --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- --quiet < "$file"; then
       echo "apply: $file does not apply" >&2
       exit 1
     fi
