@@ -288,10 +288,10 @@ Final RTL drop
 The final RTL drop, revision ``drop``, lets a window span up to eight state
 changes, and marks each change inside a tile's records with a state token.
 Ports, pin positions, ``CREDIT_POOL``, ``EAST_CREDITS``, both latency bounds
-and every register are as in the base. Everything above holds for the drop
-except the close rule on ``state_change`` and the records of a drained window,
-which change as follows. The token format awaits the approval of the driver
-team, so both revisions are delivered.
+and every register but ``REVISION`` are as in the base. Everything above
+holds for the drop except the close rule on ``state_change`` and the records
+of a drained window, which change as follows. The token format awaits the
+approval of the driver team, so both revisions are delivered.
 
 Each open window has a change count, 0 when the window opens. Each slice
 follows these rules for every record, in stream order:
@@ -417,6 +417,13 @@ returns zero, and writing it has no effect.
      - RO
      - 0
      - cycles in which the issue stage held a record for lack of a window
+   * - 0x050
+     - ``REVISION``
+     - RO
+     - 0x00000101
+     - ``REV`` (bits 7:0) is the RTL revision, 0x01 for the final RTL drop.
+       ``ECO`` (bits 15:8) is the metal ECO level, 0x01 for ECO 1. Bits 31:16
+       are zero. Only in the drop after ECO 1.
 
 The counters count in the core domain, are 32 bits wide and wrap. A window
 that fills on a record that also has ``flush`` counts as closed on full. The
@@ -433,6 +440,11 @@ edge, so the snapshot holds the counts just before the clear.
 
 No register access waits on the core domain, and none changes core-domain
 state except through these two requests.
+
+``REVISION`` is added to the drop by metal ECO 1 in release 1.3. The base,
+and the drop of releases 1.0 to 1.2, read zero at 0x050 as at any unlisted
+address. Like ``ID``, it reads zero when the address phase of the read falls
+while ``hresetn`` is low, and ``core_rst_n`` does not affect it.
 
 Resets
 ------

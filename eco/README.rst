@@ -9,7 +9,7 @@ which copies ``rtl/`` to ``DEST``, applies the sets in the order given with
 exact context, copies their new modules, and fails on any hunk that does not
 apply. Synthesis and simulation then read ``DEST``.
 
-There are two kinds of set:
+There are three kinds of set:
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +23,31 @@ There are two kinds of set:
    * - ``1ghz``
      - speed grade, 1 GHz
      - after the revision's set, for ``GRADE=1ghz``
+   * - ``eco1``
+     - metal ECO 1 of the drop, release 1.3
+     - after ``drop``, before or after ``1ghz``
 
 A grade's set is applied on top of either revision, so it patches only files
 that no revision set patches, and its context is that of ``rtl/``. The
 ``1ghz`` set changes ``east_stage.sv`` and ``event_counters.sv``. Neither
 changes what is seen at a port or a register.
+
+An ECO set holds only what spare cells can make in the layout of its
+revision. The ``eco1`` set adds the ``REVISION`` register to
+``ahb_regfile.sv`` (one flag register, its decode, and an OR into ``hrdata``
+bits 0 and 8). Neither ``drop`` nor ``1ghz`` patches that file, so the set's
+context is that of ``rtl/`` and it applies before or after ``1ghz``.
+
+Model patches
+-------------
+
+A set may also patch the reference model, with headers ``model/FILE`` and
+``SET/FILE``. When any set given has such a patch, ``apply.sh`` copies
+``model/`` to ``DEST/model`` and applies it there, in the same order and with
+the same rules. A patch with any other header stops the
+build. The ``eco1`` set gives the model the value of ``REVISION``, and the
+copy's self-test checks it.
+
+The patched copy of the model takes ``WINDOW_DEPTH`` from ``rtl/kfb_pkg.sv``
+beside ``model/``, which the copy under ``DEST`` does not have, so cases are
+generated from ``model/`` alone.
