@@ -237,3 +237,12 @@ signoff-revision: grade-reference final-bin_slice abstract-bin_slice final-kingf
 	exit $$status
 
 .PHONY: signoff-revision release grade-reference
+
+# release 1.3: the drop after ECO 1 at both grades, not yet a revision of its own
+eco1-rtl:
+	bash eco/apply.sh build/drop-eco1/rtl drop eco1
+	bash eco/apply.sh build/1ghz/drop-eco1/rtl drop eco1 1ghz
+	python3 build/drop-eco1/rtl/model/kingfisher_model.py --self-test
+	python3 build/1ghz/drop-eco1/rtl/model/kingfisher_model.py --self-test
+
+.PHONY: eco1-rtl

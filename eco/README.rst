@@ -51,3 +51,17 @@ copy's self-test checks it.
 The patched copy of the model takes ``WINDOW_DEPTH`` from ``rtl/kfb_pkg.sv``
 beside ``model/``, which the copy under ``DEST`` does not have, so cases are
 generated from ``model/`` alone.
+
+Release 1.3
+-----------
+
+The drop after ECO 1 is not yet a revision of the ``Makefile``. Its copies
+at both grades are made, and the copies of the model checked, with
+
+.. code-block:: sh
+
+   make eco1-rtl
+
+which runs ``eco/apply.sh build/drop-eco1/rtl drop eco1`` and
+``eco/apply.sh build/1ghz/drop-eco1/rtl drop eco1 1ghz``. The sign-off
+configurations in ``signoff/drop-eco1/`` read these copies.
