@@ -161,7 +161,7 @@ foreach {region patterns excludes groups clock} $spare_regions {
     # cells side by side on the anchor's row, then legalized
     set prefix "spare_${region}_$group"
     set tie [odb::dbInst_create $block $tie_master "${prefix}_tie"]
-    set tie_net [odb::dbNet_create $block "${prefix}_tie"]
+    set tie_net [odb::dbNet_create $block "${prefix}_tie_low"]
     [$tie findITerm $tie_pin] connect $tie_net
     set placed [list $tie]
     foreach {kind cell} $spare_group {
