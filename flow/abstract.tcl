@@ -70,6 +70,34 @@ if {$corner eq "ss"} {
       }
     }
   }
+  # A connection that reaches the pin over another track of the pin's layer
+  # stays an obstruction, because the macro placer aligns the whole pin to
+  # one track.
+  set pin_boxes [dict create]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend pin_boxes [$bterm getName] [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  proc on_pin_track {pin layer x0 y0 x1 y1} {
+    global core pin_boxes
+    set across_y [expr {$x0 < [$core xMin] || $x1 > [$core xMax]}]
+    foreach box [dict get $pin_boxes $pin] {
+      lassign $box pin_layer px0 py0 px1 py1
+      if {$pin_layer ne [$layer getName]} {
+        continue
+      }
+      if {$across_y && $y0 < $py1 && $py0 < $y1} {
+        return 1
+      }
+      if {!$across_y && $x0 < $px1 && $px0 < $x1} {
+        return 1
+      }
+    }
+    return 0
+  }
   proc add_margin_shape {pin layer x0 y0 x1 y1} {
     global core die obstruction_shapes pin_shapes pin_layers
     if {$x0 >= [$core xMin] && $y0 >= [$core yMin] && $x1 <= [$core xMax] && $y1 <= [$core yMax]} {
@@ -79,7 +107,7 @@ if {$corner eq "ss"} {
     set y0 [expr {max($y0, [$die yMin])}]
     set x1 [expr {min($x1, [$die xMax])}]
     set y1 [expr {min($y1, [$die yMax])}]
-    if {$pin eq "" || [$layer getName] ni [dict get $pin_layers $pin]} {
+    if {$pin eq "" || [$layer getName] ni [dict get $pin_layers $pin] || ![on_pin_track $pin $layer $x0 $y0 $x1 $y1]} {
       dict lappend obstruction_shapes [$layer getName] [list $x0 $y0 $x1 $y1]
       return
     }
