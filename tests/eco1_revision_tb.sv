@@ -150,7 +150,7 @@ module kingfisher_bin_eco1_tb;
   logic hresetn_next;
   logic core_rst_n_next;
   bit pending_read;
-  bit pending_untaken;
+  bit pending_hidden;
   bit pending_write;
   logic [31:0] pending_value;
   logic [31:0] pending_write_data;
@@ -158,9 +158,10 @@ module kingfisher_bin_eco1_tb;
   string pending_what;
   logic [31:0] bus_data;
   int revision_reads;
-  int revision_reads_in_reset;
+  int revision_reads_in_hreset;
+  int revision_reads_in_core_reset;
   int id_reads;
-  int untaken_phases;
+  int hidden_phases;
 
   // random streams, one per consumer so both simulators draw alike
   localparam int SENDER_STREAM = PORTS;
@@ -185,7 +186,7 @@ module kingfisher_bin_eco1_tb;
   task automatic fail(string reason);
     if (!failed) begin
       failed = 1;
-      $display("BENCH FAIL %s (step %s, case %s, core cycle %0d, %0t)", reason, step, case_name, cycle, $realtime);
+      $display("BENCH FAIL %s (case %s, core cycle %0d, %0t)", reason, case_name, cycle, $realtime);
       $error("%s", reason);
     end
     $finish;
@@ -406,13 +407,15 @@ module kingfisher_bin_eco1_tb;
                        pending_value));
       end
     end
-    if (pending_untaken && hrdata === pending_value) begin
-      fail($sformatf("%s: the data phase after an untaken read of 0x%03h shows its value %h", pending_what,
+    if (pending_hidden && hrdata === pending_value) begin
+      fail($sformatf("%s: the data phase of an untaken read or a write of 0x%03h shows the value %h", pending_what,
                      pending_address, hrdata));
     end
   endtask
 
-  // value is what a taken read returns with hresetn high, or what an untaken one must not show
+  // Value is what a taken read returns with hresetn high. The data phase of an untaken read or of a write must
+  // not show it, which is stricter than AHB-Lite asks, so that a decode that ignores hsel, htrans, hready or
+  // hwrite is seen.
   task automatic bus_phase(bit select, logic [1:0] trans, bit ready, logic [11:0] address, bit write,
                            logic [2:0] size, logic [31:0] write_data, logic [31:0] value, string what);
     bit taken;
@@ -429,22 +432,25 @@ module kingfisher_bin_eco1_tb;
     taken = select && trans[1] && ready;
     pending_read = taken && !write;
     pending_write = taken && write;
-    pending_untaken = !taken && !write && value != 0;
+    pending_hidden = (!taken || write) && value != 0;
     pending_write_data = write_data;
     pending_address = address;
     pending_what = $sformatf("%s, %s", step, what);
     pending_value = pending_read && hresetn !== 1'b1 ? 32'd0 : value;
     if (pending_read && address[11:2] == REVISION_ADDRESS[11:2]) begin
       revision_reads++;
-      if (hresetn !== 1'b1 || core_rst_n !== 1'b1) begin
-        revision_reads_in_reset++;
+      if (hresetn !== 1'b1) begin
+        revision_reads_in_hreset++;
+      end
+      if (core_rst_n !== 1'b1) begin
+        revision_reads_in_core_reset++;
       end
     end
     if (pending_read && address[11:2] == ID_ADDRESS[11:2]) begin
       id_reads++;
     end
-    if (pending_untaken) begin
-      untaken_phases++;
+    if (pending_hidden) begin
+      hidden_phases++;
     end
   endtask
 
@@ -467,7 +473,8 @@ module kingfisher_bin_eco1_tb;
 
   task automatic write(logic [11:0] address, logic [31:0] data, string what);
     bus_edge();
-    bus_phase(1'b1, NONSEQ, 1'b1, address, 1'b1, WORD, data, '0, what);
+    bus_phase(1'b1, NONSEQ, 1'b1, address, 1'b1, WORD, data, address == REVISION_ADDRESS ? REVISION_VALUE : 32'd0,
+              what);
   endtask
 
   task automatic idle();
@@ -668,7 +675,7 @@ module kingfisher_bin_eco1_tb;
     end
 
     // the register file reset alone, with traffic running
-    step = "traffic, hresetn low";
+    step = "hresetn in traffic";
     alternate(2, "before hresetn falls");
     hresetn_next = 1'b0;
     alternate(5, "hresetn low");
@@ -746,16 +753,17 @@ module kingfisher_bin_eco1_tb;
     stall_port = -1;
     records_total = 0;
     pending_read = 0;
-    pending_untaken = 0;
+    pending_hidden = 0;
     pending_write = 0;
     pending_value = '0;
     pending_write_data = '0;
     pending_address = '0;
     pending_what = "none";
     revision_reads = 0;
-    revision_reads_in_reset = 0;
+    revision_reads_in_hreset = 0;
+    revision_reads_in_core_reset = 0;
     id_reads = 0;
-    untaken_phases = 0;
+    hidden_phases = 0;
     step = "none";
     for (int port = 0; port < PORTS; port++) begin
       ready_percent[port] = 100;
@@ -805,8 +813,9 @@ module kingfisher_bin_eco1_tb;
     check_counters();
     core_reset();
 
-    $display("REVISION reads %0d (%0d in a reset), ID reads %0d, untaken phases %0d, records %0d, core cycles %0d",
-             revision_reads, revision_reads_in_reset, id_reads, untaken_phases, records_total, cycle);
+    $display("REVISION reads %0d (%0d with hresetn low, %0d with core_rst_n low), ID reads %0d, untaken or write phases %0d",
+             revision_reads, revision_reads_in_hreset, revision_reads_in_core_reset, id_reads, hidden_phases);
+    $display("records %0d, core cycles %0d", records_total, cycle);
     $display("BENCH PASS");
     $finish;
   end
