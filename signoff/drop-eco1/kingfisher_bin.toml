@@ -105,3 +105,9 @@ reason = "only word accesses are defined and any size acts on the aligned word, 
 [[goal]]
 figure = "bench_state_span_pct"
 min = 90
+
+# the REVISION register of ECO 1, which the locked bench never reads
+[[extra_bench]]
+top = "kingfisher_bin_eco1_tb"
+files = ["tests/eco1_revision_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
