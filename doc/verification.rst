@@ -9,6 +9,9 @@ bit and in order, with the stream that the reference model computes for the
 same primitives. The bench runs in Verilator (``--binary --timing``) and in the
 four-state simulator, and takes no parameter override, DPI or file output.
 
+The drop after metal ECO 1 has a second bench for its ``REVISION`` register,
+which the locked bench never reads (ECO 1 bench).
+
 The same bench serves the base and the final RTL drop. ``+revision=drop``
 selects the drop, whose state tokens (record kind 2) are then taken as records
 like any other, and reads its cases from ``tests/cases/drop`` unless
@@ -564,3 +567,239 @@ above, neither of them in the grade's new logic. Since the bench is locked for
 the grade, a survivor there would stand with its argument and not get a
 better test. The event counters' low part is 7 bits wide so that the cases
 carry out of it into the upper bits.
+
+ECO 1 bench
+-----------
+
+Metal ECO 1 adds the read-only register ``REVISION`` at offset 0x050 to the
+drop (Kingfisher-BIN interface, Register file). It is checked by
+``kingfisher_bin_eco1_tb`` in ``tests/eco1_revision_tb.sv``, which
+instantiates the design as ``dut`` and reaches it only through its ports.
+Its clocks, reset sequence, setup-unit model and raster engine models are
+those of the locked bench. Every read of ``REVISION`` expects 0x00000101, so
+the bench passes only on the drop after ECO 1.
+
+The bench's AHB-Lite master drives an address phase in every ``hclk`` cycle
+and checks each data phase in the following cycle, so reads can run back to
+back. ``hresetn`` and ``core_rst_n`` change only 0.1 ns after an ``hclk``
+edge, together with the address phase of that cycle. A read taken at an edge
+that samples ``hresetn`` low must return zero. Every other read of
+``REVISION`` must return 0x00000101, and of ``ID`` 0x4B464231.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - Reads and checks
+   * - Start-up
+     - Both resets are low from time zero. ``hresetn`` rises with a
+       ``REVISION`` address phase in the same cycle, while ``core_rst_n`` is
+       still low. ``REVISION`` and ``ID`` are then read in alternate cycles
+       until the core reset has lasted 24 ``core_clk`` edges, and
+       ``core_rst_n`` rises with a ``REVISION`` address phase in the same
+       cycle.
+   * - Register checks
+     - ``REVISION``, ``ID`` and ``REVISION`` in consecutive address phases.
+       Writes of all ones, all zeros and 0xFFFFFEFE to 0x050, each followed by
+       a read of ``REVISION``, after which ``STATUS`` and ``CONTROL`` must read
+       zero. Byte reads at 0x050 to 0x053 and halfword reads at 0x050 and
+       0x052, which must return the word. Reads of 0x04C, 0x054 and of the
+       unlisted words one address bit away from 0x050 (0x058, 0x070, 0x0D0,
+       0x150, 0x250, 0x450 and 0x850), which must return zero, each followed
+       by a read of ``REVISION``. An incrementing burst over 0x04C, 0x050 and
+       0x054 with SEQ transfers. Untaken phases at 0x050 with ``hsel`` low,
+       ``htrans`` IDLE, ``htrans`` BUSY and ``hready`` low, each after a read
+       of ``REVISION`` and again after no transfer.
+   * - Traffic
+     - The drop's case ``edges``, with a ready density of 30 to 100% drawn
+       for each port, stalls of 50 to 400 cycles on one port and idle cycles
+       at the sender in 10% of the cycles. Every record is compared with the
+       case's streams. The patterns of the register checks are drawn at
+       random until the case has drained. After a third of the primitives,
+       ``hresetn`` is held low for five cycles with ``REVISION`` and ``ID``
+       read in every cycle, and rises with a ``REVISION`` address phase in
+       the same cycle. The case must not yet be sent whole at that point.
+   * - Counters
+     - A snapshot after the drain, whose 12 counters must equal the case's,
+       with a read of ``REVISION`` after each counter.
+   * - Core reset
+     - With ``hresetn`` high and the traffic drained, ``core_rst_n`` is held
+       low for 24 ``core_clk`` edges while ``REVISION`` and ``ID`` are read in
+       alternate cycles, and rises with a ``REVISION`` address phase in the
+       same cycle. The setup unit must then hold its 12 credits again.
+
+The data phase of an untaken read of 0x050, or of a write to it, must not
+show 0x00000101. AHB-Lite leaves ``hrdata`` undefined in those phases, so this
+rule is stricter than the protocol. The design drives zero there, and the rule
+lets a decode that ignores ``hsel``, ``htrans``, ``hready`` or ``hwrite``
+fail. Every phase must also have ``hreadyout`` high and an OKAY response, and
+no read may return unknown bits. The run ends at the first failed check with
+a ``BENCH FAIL`` line, and its watchdog fails it after 200,000 ``core_clk``
+cycles, or after 10,000 cycles without an accepted primitive or a transfer
+while the case runs.
+
+Runs of the ECO 1 bench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both sign-off configurations of the drop after ECO 1,
+``signoff/drop-eco1/kingfisher_bin.toml`` and
+``signoff/drop-eco1/kingfisher_bin_1ghz.toml``, list the bench as an extra
+bench with the runs ``+seed=1`` and ``+seed=2``, to which the sign-off adds
+``+period_ns``. The seed draws the ready densities, the stalled port, the
+sender's idle cycles and the order of the read patterns. ``+cases=DIR`` and
+``+case=NAME`` select another case. The sign-off's bench check runs the locked
+bench alone, and the extra bench is run by the mutant and coverage checks,
+which need every run to pass with no mutant in place.
+
+Each run took 0.6 s in Verilator and 1.7 s in the four-state simulator. Both
+simulators printed the same counts at 1.176 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``REVISION`` reads
+     - with ``hresetn`` low
+     - with ``core_rst_n`` low
+     - ``ID`` reads
+     - Untaken or write phases
+     - Records
+   * - ``+seed=1``
+     - 250
+     - 3
+     - 9
+     - 96
+     - 48
+     - 991
+   * - ``+seed=2``
+     - 257
+     - 3
+     - 9
+     - 90
+     - 57
+     - 991
+
+Results of the ECO 1 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``+period_ns``
+     - Simulators
+     - Both runs
+   * - drop after ECO 1
+     - 1.176 and 1.000
+     - Verilator and the four-state simulator
+     - ``BENCH PASS``
+   * - drop after ECO 1 at 1 GHz (sets ``drop``, ``eco1`` and ``1ghz``)
+     - 1.000
+     - the four-state simulator
+     - ``BENCH PASS``
+   * - drop without ECO 1
+     - 1.176
+     - Verilator and the four-state simulator
+     - ``BENCH FAIL``
+   * - base
+     - 1.176
+     - Verilator and the four-state simulator
+     - ``BENCH FAIL``
+
+The drop without ECO 1 and the base fail at the first read of ``REVISION``:
+
+.. code-block:: text
+
+   BENCH FAIL start-up, first cycle after hresetn rises: read of 0x050 returned 00000000, expected 00000101
+
+Copies of the patched register file with one fault each were made outside
+the repository and run in the four-state simulator. Every copy failed both
+runs, at the first failure below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault in ``ahb_regfile``
+     - First failure
+   * - decode of ``REVISION`` without ``hsel``
+     - untaken read with ``hsel`` low shows 0x00000101
+   * - decode without ``hready``
+     - untaken read with ``hready`` low shows 0x00000101
+   * - ``htrans[0]`` in place of ``htrans[1]``
+     - first read after ``hresetn`` rises returns zero
+   * - decode without ``hwrite``
+     - data phase of the write of ones shows 0x00000101
+   * - decode of word bits 4:0 alone
+     - 0x0D0 reads 0x00000101
+   * - decode of word 0x015 (0x054)
+     - first read after ``hresetn`` rises returns zero
+   * - read flag that never clears
+     - ``ID`` reads 0x4B464331 in the second cycle after ``hresetn`` rises
+   * - ``ECO`` field 0x00
+     - first read returns 0x00000001
+   * - ``hrdata`` term gated by the ``ID`` flag
+     - first read after ``hresetn`` rises returns zero
+   * - read flag without the ``hresetn`` reset
+     - read with ``hresetn`` low in traffic returns 0x00000101
+   * - read flag held low in the first cycle after ``hresetn`` rises
+     - first read after ``hresetn`` rises returns zero
+   * - ``hrdata`` term gated by the core domain's reset
+     - first read after ``hresetn`` rises, with the core in reset, returns
+       zero
+
+With ``+cases=tests/cases``, the base's streams, the drop after ECO 1 failed
+the record compare at ``rast3`` record 2, a state token in place of a pair.
+
+Both configurations were run with ``--only
+lock,design,bench,mutants,coverage`` on the merge of the ECO's RTL set with
+this bench, with their output in ``build/eco1_function`` and
+``build/eco1_function_1ghz``. Each ended in ``SIGNOFF PARTIAL`` with all five
+groups passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 850 MHz
+     - 1 GHz
+   * - bench, the locked bench's ten runs
+     - passed, ``state_span_pct`` 99.8
+     - passed, ``state_span_pct`` 99.8
+   * - coverage, lines
+     - 757 of 757
+     - 775 of 775
+   * - coverage, branches
+     - 251 of 251
+     - 254 of 254
+   * - mutants, all
+     - 29 of 30 caught
+     - 29 of 30 caught
+   * - mutants, control
+     - 19 of 20 caught
+     - 19 of 20 caught
+   * - extra bench with no mutant
+     - ``+seed=1`` and ``+seed=2`` passed in both checks
+     - ``+seed=1`` and ``+seed=2`` passed in both checks
+
+At both grades the two survivors are those that stay in the drop (Mutants):
+the clock of a range array entry's clock gate inverted (survivors 18 and 17)
+and the core reset lost from an open-window count in the top's window model
+(survivor 104). No mutant of either draw fell in the ``REVISION`` decode or
+its ``hrdata`` term, so the faulty copies above are the only test of the bench
+there.
+
+These are not covered by the ECO 1 bench:
+
+* ``hresetn`` falling at any moment other than just after an ``hclk`` edge,
+* a core reset during traffic with ``REVISION`` read, since the core reset
+  here falls after the drain (the locked bench's ``core_reset`` run resets
+  in traffic but never reads 0x050),
+* the zero that the base and the drop of releases 1.0 to 1.2 read at 0x050,
+  which shows only as this bench's failure,
+* the value of ``hrdata`` in an untaken or write data phase, beyond its not
+  being 0x00000101,
+* narrow writes, and bursts other than one incrementing burst of three words,
+* gate-level simulation of the patched netlists and every layout check of
+  the ECO, which were not run with this bench.
