@@ -403,3 +403,52 @@ the grade's limits were corrected for each.
      - the 850 MHz grade's sign-off of every level after the change, with
        the record's figures unchanged (base slice +93.1 ps, base top
        +51.2 ps)
+   * - 19
+     - Every obvious place for the drop's revision (spare bits of ``ID`` or
+       ``STATUS``, the hole at 0x00C, the word after ``STALL``) fails the
+       locked testbench, which reads them as zero or as released.
+     - high
+     - ``REVISION`` lies at 0x050, which the locked testbench never
+       accesses, and the ECO's test is an added bench run of its own.
+     - the locked testbench unchanged on the drop after ECO 1 (bench check of
+       ``kingfisher_bin-drop-eco1`` and ``kingfisher_bin_1ghz-drop-eco1``),
+       and ``tests/eco1_revision_tb.sv`` as an extra bench there
+   * - 20
+     - A plain incremental route of the new nets moves neighbouring wires
+       and the clock trunks on M4 to M7, which a frozen table holding those
+       layers fails, and a trunk moved by 3 ps can turn the drop's flat hold
+       at FF negative.
+     - high
+     - The changed nets are routed with every other net held as special
+       wiring and spliced into the layout. The frozen table holds every
+       layer that the change does not use, and flat timing runs on the
+       changed layout.
+     - the frozen check of the ECO's configurations and
+       ``make REVISION=drop-eco1 flat-timing`` at both grades
+       (``runs/r17_eco1.rst``)
+   * - 21
+     - The kit has AO22 but no two-input mux, and tying every input of a
+       spare flip-flop ties ``SE`` and leaves ``QN`` open, which fails the
+       floorplan check.
+     - medium
+     - A select is an AO22 and an inverter. A spare flip-flop has only ``D``
+       tied, with ``SE`` on ``scan_en`` and ``SI`` and ``QN`` in a chain.
+     - ``make check-floorplan-LEVEL`` on the release 1.2 layouts, which
+       counts the groups and traces every spare flip-flop through a chain
+   * - 22
+     - A configuration's name defaults to its file's, so the ECO's
+       ``kingfisher_bin.toml`` would empty the base top's report folder, and
+       the IR split check would read the ECO's figures.
+     - medium
+     - The ECO's configurations are named ``kingfisher_bin-drop-eco1`` and
+       ``kingfisher_bin_1ghz-drop-eco1``, each with its report in its own
+       folder.
+     - ``make signoff`` of every configuration, each report under
+       ``build/signoff/NAME``
+   * - 23
+     - Release 1.2 adds no register, so a drop part made with its metal
+       would read zero at 0x050, like the base, while it sends state tokens.
+     - low
+     - For the drop, release 1.2 is a base-layer release only, and its metal
+       is the ECO's (release 1.3).
+     - none, the release notes state it
