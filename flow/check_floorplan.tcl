@@ -312,8 +312,8 @@ proc source_of {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master -> kind]} {
-      if {$kind eq "INV"} {
+    if {[regexp {^(BUF|INV|CKINV)} $master -> kind]} {
+      if {$kind ne "BUF"} {
         incr inversions
       }
       set net [[$inst getFirstInput] getNet]
