@@ -89,6 +89,11 @@ TOP_RTL := $(COMMON_RTL) $(SLICE_UNITS) $(TOP_UNITS)
 SIM_MODELS := sim/fakeregfile_128x64.sv sim/ICGx1_ASAP7_75t_L.sv
 BENCH := tb/kingfisher_bin_tb.sv
 
+# An ECO revision changes the routed top of another revision in metal alone,
+# by the rules of flow/eco.mk in place of the flow's stages.
+ECO_SOURCE.drop-eco1 := drop
+-include flow/eco.mk
+
 -include tools/sim.mk
 -include tools/synth.mk
 -include tools/equiv.mk
@@ -250,8 +255,8 @@ flat-timing:
 
 # sign-off of every level of both revisions, the base first, and in each the
 # slice first, since the top reads its report
-SIGNOFF_LEVELS := bin_slice kingfisher_bin
-SIGNOFF_CHECKS := checks check-floorplan-bin_slice check-floorplan-kingfisher_bin flat-timing
+SIGNOFF_LEVELS := $(or $(ECO_SIGNOFF_LEVELS),bin_slice kingfisher_bin)
+SIGNOFF_CHECKS := $(or $(ECO_SIGNOFF_CHECKS),checks check-floorplan-bin_slice check-floorplan-kingfisher_bin flat-timing)
 REVISION_CHECKS.base :=
 REVISION_CHECKS.drop := check-origins
 GRADE_CHECKS.850mhz :=

@@ -51,11 +51,13 @@ $(FLOW_BUILD)/$(1)/$(2).odb: $(FLOW_BUILD)/$(1)/$(2).sum
 	  || { tail -n 5 $(FLOW_BUILD)/$(1)/logs/$(2).log; exit 1; }
 endef
 
-# the floorplan check reads each level once its chains are stitched
+# the floorplan check reads each level once its chains are stitched, and the
+# top of an ECO revision as changed
 CHECK_STAGE_bin_slice = 5_1_stitch
-CHECK_STAGE_kingfisher_bin = 5_1_stitch
+CHECK_STAGE_kingfisher_bin = $(if $(ECO_SOURCE),6_final,5_1_stitch)
 
 define flow_level
+ifeq ($(ECO_SOURCE),)
 $(call flow_stage,$(1),1_floorplan,flow/floorplan.tcl,$(NETLIST_$(1)) $(VIEWS_$(1)) $(PIN_SOURCE_$(1)))
 $(call flow_stage,$(1),2_pdn,flow/pdn.tcl,$(FLOW_BUILD)/$(1)/1_floorplan.odb)
 $(call flow_stage,$(1),3_scan,flow/scan_swap.tcl,$(FLOW_BUILD)/$(1)/2_pdn.odb)
@@ -72,6 +74,7 @@ pdn-$(1): $(FLOW_BUILD)/$(1)/2_pdn.odb
 scan-$(1): $(FLOW_BUILD)/$(1)/3_scan.odb
 place-$(1): $(FLOW_BUILD)/$(1)/4_place.odb $(FLOW_BUILD)/$(1)/$(1).png
 spares-$(1): $(FLOW_BUILD)/$(1)/4_1_spares.odb
+endif
 
 check-floorplan-$(1): $(FLOW_BUILD)/$(1)/$(CHECK_STAGE_$(1)).odb
 	env $$(call flow_env,$(1)) CHECK_DEF=$$(or $$(CHECK_DEF),$(FLOW_BUILD)/$(1)/$(CHECK_STAGE_$(1)).def) \
@@ -89,6 +92,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 slice_build = $(FLOW_BUILD)/bin_slice
 slice_sdc = $(SDC_bin_slice) $(SHIFT_SDC_bin_slice)
 FLOW_ROUTE_THREADS ?= 8
+ifeq ($(ECO_SOURCE),)
 $(eval $(call flow_stage,bin_slice,5_1_stitch,flow/stitch.tcl,$(slice_build)/4_1_spares.odb))
 $(eval $(call flow_stage,bin_slice,5_2_cts,flow/cts.tcl,$(slice_build)/5_1_stitch.odb $(slice_sdc) $(PNR_HOOKS)))
 $(eval $(call flow_stage,bin_slice,5_3_grt,flow/global_route.tcl,$(slice_build)/5_2_cts.odb $(slice_sdc) $(PNR_HOOKS)))
@@ -109,11 +113,13 @@ route-bin_slice: $(slice_build)/5_4_route.odb
 final-bin_slice: $(slice_build)/6_final.odb $(slice_build)/bin_slice_final.png
 
 .PHONY: stitch-bin_slice cts-bin_slice grt-bin_slice route-bin_slice final-bin_slice
+endif
 
 # top from placement to GDS, with the slice's views and GDS
 top_build = $(FLOW_BUILD)/kingfisher_bin
 top_sdc = $(SDC_kingfisher_bin) $(SHIFT_SDC_kingfisher_bin)
 top_views = $(VIEWS_kingfisher_bin) $(slice_views)/bin_slice_ff.lib
+ifeq ($(ECO_SOURCE),)
 $(eval $(call flow_stage,kingfisher_bin,5_1_stitch,flow/stitch.tcl,$(top_build)/4_1_spares.odb))
 $(eval $(call flow_stage,kingfisher_bin,5_2_cts,flow/cts.tcl,$(top_build)/5_1_stitch.odb $(top_sdc) $(top_views) \
   $(PNR_HOOKS)))
@@ -137,6 +143,7 @@ route-kingfisher_bin: $(top_build)/5_4_route.odb
 final-kingfisher_bin: $(top_build)/6_final.odb $(top_build)/kingfisher_bin_final.png
 
 .PHONY: stitch-kingfisher_bin cts-kingfisher_bin grt-kingfisher_bin route-kingfisher_bin final-kingfisher_bin
+endif
 
 # congestion and placement density at the end of global routing, as tables and pictures
 define flow_maps
@@ -162,6 +169,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_maps,$(level))))
 # an earlier stage: one session a corner, so that no view takes another
 # corner's delays
 ABSTRACT_SOURCE ?= 6_final
+ifeq ($(ECO_SOURCE),)
 $(eval $(call flow_inputs,bin_slice,5_abstract,flow/abstract.tcl,$(slice_build)/$(ABSTRACT_SOURCE).odb $(SDC_bin_slice)))
 $(slice_views)/bin_slice.lef $(slice_views)/bin_slice_ss.lib $(slice_views)/bin_slice_tt.lib \
     $(slice_views)/bin_slice_ff.lib &: \
@@ -175,6 +183,7 @@ $(slice_views)/bin_slice.lef $(slice_views)/bin_slice_ss.lib $(slice_views)/bin_
 
 abstract-bin_slice: $(slice_views)/bin_slice.lef $(slice_views)/bin_slice_ss.lib $(slice_views)/bin_slice_tt.lib \
   $(slice_views)/bin_slice_ff.lib
+endif
 
 # abstract of the top for chip integration, from its routed database
 $(eval $(call flow_inputs,kingfisher_bin,6_abstract,flow/abstract.tcl,$(top_build)/6_final.odb \
