@@ -8,11 +8,12 @@ synth = "build/drop-eco1/synth/kingfisher_bin/kingfisher_bin.v"
 def = "build/drop-eco1/kingfisher_bin/6_final.def"
 gds = "build/drop-eco1/kingfisher_bin/6_final.gds"
 
-# the drop is built on the base's floorplan, pins and slice placement
+# ECO 1 changes the routed top of the 1.2 drop in metal alone
 [frozen]
-start = "build/kingfisher_bin/6_final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the final RTL drop keeps the base's outline and every pin position"
+start = "build/drop/kingfisher_bin/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "ECO 1 reconnects spare cells of the 1.2 drop's routed top and routes only the nets that it changes. Their new wires lie on M2 to M5, with the vias down to the cells' pins on M1, and two of the nets that it routes again had wires up to M7 (the buffered haddr[9] on an M7 trunk, and the net into hrdata[0]'s output buffer with an M6 jog), so M1 to M7 and V1 to V6 change. Every other layer is held."
 
 [[mode]]
 name = "func"
@@ -111,3 +112,18 @@ min = 90
 top = "kingfisher_bin_eco1_tb"
 files = ["tests/eco1_revision_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# a metal-only change adds and removes no cell, and routes again only the
+# 40 nets that the ECO report lists: the 18 that it makes, the 16 that only
+# gain pins and the 6 that lose one
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
