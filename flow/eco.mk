@@ -7,8 +7,8 @@ ECO_SOURCE := $(ECO_SOURCE.$(REVISION))
 ifneq ($(ECO_SOURCE),)
 ECO_SCRIPT.drop-eco1 := flow/eco1.tcl
 ECO_SCRIPT := $(ECO_SCRIPT.$(REVISION))
-# The new wiring stays on M2 to M5, so that the sign-off can hold the layers
-# above unchanged.
+# The changed nets are routed on M2 to M5 only, so that no layer above changes
+# but where their old wires lay.
 ECO_LAYERS := M2-M5
 ECO_PYTHON ?= python3
 
@@ -57,7 +57,8 @@ $(eco_build)/5_4_route.odb: $(eco_build)/eco.sum | $(BUILD)/bin_slice
 	@env $(eco_env) $(call pnr,$(eco_build)/logs/eco_load.log,flow/eco_load.tcl) > /dev/null \
 	  || { tail -n 5 $(eco_build)/logs/eco_load.log; exit 1; }
 
-$(eco_build)/6_final.odb: $(eco_build)/5_4_route.odb flow/finish.tcl flow/merge_gds.py
+$(eco_build)/6_final.odb: $(eco_build)/5_4_route.odb flow/finish.tcl flow/merge_gds.py \
+    constraints/kingfisher_bin.func.sdc constraints/kingfisher_bin.shift.sdc
 	@echo "6_final $(REVISION) kingfisher_bin"
 	@env $(call flow_env,kingfisher_bin) $(call pnr,$(eco_build)/logs/6_final.log,flow/finish.tcl) > /dev/null \
 	  || { tail -n 5 $(eco_build)/logs/6_final.log; exit 1; }
