@@ -751,3 +751,15 @@ the figures of that stage.
      - 0
      - 3,076, 6,137; drop slice 3,439, top 6,303
      - ``r16_1ghz_closure.rst``
+   * - eco1-850
+     - ``kingfisher_bin``
+     - drop after ECO 1 at 850 MHz, 19 spare cells used and 40 nets routed
+       again on M2 to M5; ``--only`` structure, equiv, rtl, frozen,
+       placement, slack and routing passed
+     - +124.5
+     - 0
+     - +11.9
+     - n/a
+     - 0
+     - 6,157 (unchanged)
+     - ``r17_eco1.rst``
