@@ -8,11 +8,12 @@ synth = "build/1ghz/drop-eco1/synth/kingfisher_bin/kingfisher_bin.v"
 def = "build/1ghz/drop-eco1/kingfisher_bin/6_final.def"
 gds = "build/1ghz/drop-eco1/kingfisher_bin/6_final.gds"
 
-# the grade keeps the 850 MHz grade's outline and pins
+# ECO 1 changes the routed top of the 1.2 drop at 1 GHz in metal alone
 [frozen]
-start = "build/drop/kingfisher_bin/6_final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the 1 GHz speed grade keeps the outline and every pin position of the 850 MHz grade, so that the GPU top takes either grade without change"
+start = "build/1ghz/drop/kingfisher_bin/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "ECO 1 reconnects spare cells of the 1.2 drop's routed top at 1 GHz and routes only the nets that it changes. Their new wires lie on M2 to M5, with the vias down to the cells' pins on M1, and two of the nets that it routes again had wires on M6 and M7, so M1 to M7 and V1 to V6 change. Every other layer is held."
 
 [[mode]]
 name = "func"
@@ -113,3 +114,17 @@ min = 90
 top = "kingfisher_bin_eco1_tb"
 files = ["tests/eco1_revision_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# a metal-only change adds and removes no cell, and routes again only the
+# 40 nets that the ECO report lists
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 40
