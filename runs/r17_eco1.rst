@@ -218,6 +218,19 @@ to the base layers, pins, pin order, outline or the held layers, and its
 figures met the configuration's goals (no cell added or removed, 40 nets
 rerouted).
 
+The 1 GHz grade
+---------------
+
+``make GRADE=1ghz REVISION=drop-eco1 final-kingfisher_bin`` makes the
+grade's ECO top in ``build/1ghz/drop-eco1`` from the 1 GHz drop, and
+``signoff/drop-eco1/kingfisher_bin_1ghz.toml`` freezes it against that
+drop's routed DEF. The grade's drop with spares had not been routed again
+after 20:39, so neither that layout nor its sign-off was made. The stage's
+scripts were run by hand on the drop routed at 20:39, into a folder outside
+the build: they used 14 decode gates and no inverter, changed 40 nets, and
+left the same layers unchanged as at 850 MHz, with no wiring fault and no
+rule marker.
+
 Wires kept on nets that only gain pins
 --------------------------------------
 
