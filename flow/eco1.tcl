@@ -36,7 +36,7 @@ proc distance {a b} {
 set spares {}
 set spare_points {}
 foreach inst [$block getInsts] {
-  if {[regexp "^spare_${region}_(\[0-9\]+)_(\[a-z0-9\]+)\$" [$inst getName] -> group kind] && $kind ne "tie"} {
+  if {[regexp "^spare_${region}_\[0-9\]+_(\[a-z0-9\]+)\$" [$inst getName] -> kind] && $kind ne "tie"} {
     dict lappend spares $kind $inst
     lappend spare_points [centre [$inst getBBox]]
   }
@@ -53,8 +53,8 @@ proc tie_net_of {inst} {
   return [$::block findNet ${prefix}_tie_low]
 }
 
-# A spare is free while every input it has, or the flop's D, is on its
-# group's tie net.
+# A spare is free while its inputs, or the flop's D alone, are on its group's
+# tie net.
 proc free_spare {inst} {
   set tie [tie_net_of $inst]
   foreach iterm [$inst getITerms] {
