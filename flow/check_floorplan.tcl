@@ -529,13 +529,61 @@ if {[info exists spare_regions]} {
     "no spare in a macro halo, pin channel or placement blockage ([llength $keep_outs] areas) [lrange $blocked 0 3]"
 
   # inputs tied low, flops in a chain
+  # A spare that a metal ECO has taken drives a load other than a scan input,
+  # and its inputs are then the ECO's.
+  # The chain from a spare flop may pass buffers and inverters of hold repair
+  # before the next SI or scan_out, and that alone is no use.
+  proc reaches_function {net depth} {
+    if {$depth > 8} {
+      return 1
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set master [[[$load getInst] getMaster] getName]
+      if {[[$load getMTerm] getName] eq "SI"} {
+        continue
+      }
+      if {[regexp {^(BUF|INV|CKINV)} $master]} {
+        foreach output [[$load getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_function [$output getNet] [expr {$depth + 1}]]} {
+            return 1
+          }
+        }
+        continue
+      }
+      return 1
+    }
+    foreach bterm [$net getBTerms] {
+      if {![string match scan_out* [$bterm getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  proc spare_in_use {inst} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [reaches_function [$iterm getNet] 0]} {
+        return 1
+      }
+    }
+    return 0
+  }
   set loose_inputs {}
   set spare_flops {}
+  set taken 0
   dict for {region groups_list} $spares {
     foreach {group item} $groups_list {
       lassign $item kind inst
       if {[string match SDFH* [[$inst getMaster] getName]]} {
         lappend spare_flops [$inst getName]
+      }
+      if {$kind ne "tie" && [spare_in_use $inst]} {
+        incr taken
+        continue
+      }
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
         set inputs [list [$inst findITerm D]]
       } else {
         set inputs {}
@@ -554,7 +602,8 @@ if {[info exists spare_regions]} {
       }
     }
   }
-  check [expr {[llength $loose_inputs] == 0}] "every spare input tied low, flops by D alone [lrange $loose_inputs 0 3]"
+  check [expr {[llength $loose_inputs] == 0}] \
+    "every free spare input tied low, flops by D alone, $taken spares in use [lrange $loose_inputs 0 3]"
   set chained {}
   if {$scan_stitched} {
     dict for {port flops} $order {
