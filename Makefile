@@ -262,9 +262,10 @@ REVISION_CHECKS.drop := check-origins
 GRADE_CHECKS.850mhz :=
 GRADE_CHECKS.1ghz := check-origins
 
+# the ECO revisions last, since each changes the layout of a revision before it
 signoff:
 	@status=0; failures=; \
-	for revision in $(REVISIONS); do \
+	for revision in $(REVISIONS) $(ECO_REVISIONS); do \
 	  $(MAKE) --no-print-directory REVISION=$$revision signoff-revision || { status=1; failures="$$failures $$revision"; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "signoff: not signed off:$$failures"; else echo "signoff: every level of every revision passed"; fi; \
@@ -299,7 +300,7 @@ signoff-revision: grade-reference final-bin_slice abstract-bin_slice final-kingf
 
 .PHONY: signoff-revision release grade-reference
 
-# release 1.3: the drop after ECO 1 at both grades, not yet a revision of its own
+# the drop after ECO 1 at both grades, with the model copies' self-tests
 eco1-rtl:
 	bash eco/apply.sh build/drop-eco1/rtl drop eco1
 	bash eco/apply.sh build/1ghz/drop-eco1/rtl drop eco1 1ghz

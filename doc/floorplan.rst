@@ -629,6 +629,13 @@ content of one of its inputs changes.
      - ``stitch-LEVEL`` to ``final-LEVEL``
      - ``5_1_stitch`` to ``6_final``, and for the top
        ``kingfisher_bin_final.png``
+   * - Metal-only ECO of an ECO revision (``drop-eco1``): the netlist change
+       on the source revision's routed top, the changed nets routed with every
+       other net held, the splice, then the finishing stage
+     - ``flow/eco1.tcl``, ``flow/eco_route.tcl``, ``flow/eco_splice.py``,
+       ``flow/eco_load.tcl``, ``flow/finish.tcl``
+     - ``final-kingfisher_bin`` with ``REVISION=drop-eco1``
+     - ``5_4_route`` and ``6_final`` under ``build/drop-eco1/``
    * - Abstract of the slice, from the routed database unless
        ``ABSTRACT_SOURCE`` names an earlier stage: LEF, and Liberty at the
        slow, typical and fast corners

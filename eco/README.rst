@@ -55,13 +55,11 @@ generated from ``model/`` alone.
 Release 1.3
 -----------
 
-The drop after ECO 1 is not yet a revision of the ``Makefile``. Its copies
-at both grades are made, and the copies of the model checked, with
-
-.. code-block:: sh
-
-   make eco1-rtl
-
-which runs ``eco/apply.sh build/drop-eco1/rtl drop eco1`` and
-``eco/apply.sh build/1ghz/drop-eco1/rtl drop eco1 1ghz``. The sign-off
-configurations in ``signoff/drop-eco1/`` read these copies.
+The drop after ECO 1 is the revision ``drop-eco1``. Its RTL is the copy made
+by ``eco/apply.sh DEST drop eco1`` (with ``1ghz`` last at the 1 GHz grade),
+which ``make REVISION=drop-eco1 rtl-copy`` writes, and ``make eco1-rtl``
+makes the copies of both grades and runs the self-tests of their models.
+Its layout is not built by the flow's stages. ``make REVISION=drop-eco1
+final-kingfisher_bin`` changes the drop's routed top in metal alone
+(``flow/eco.mk``, ``runs/r17_eco1.rst``), and the sign-off configurations in
+``signoff/drop-eco1/`` judge it.
