@@ -126,18 +126,20 @@ cases-check:
 	python3 model/make_cases.py --revision drop --check
 
 # continuous integration
-# The steps run in five lanes side by side, each lane in order, with the
+# The steps run in six lanes side by side, each lane in order, with the
 # cores shared out: the base's function with its mutants, the longest, takes
-# six; the other configurations' function checks three; the slice's flow to
-# placement and each set of early checks on netlists two to four. The patched
-# copies of the RTL are made first, because several lanes read them.
+# six; the other configurations' function checks two lanes of three; the
+# slice's flow to placement and each set of early checks on netlists two to
+# four. The patched copies of the RTL are made first, because several lanes
+# read them.
 CI_OUT := $(BUILD)/ci
 CI_JOBS_FUNCTION := 6
 CI_JOBS_VARIANTS := 3
 CI_JOBS_EARLY := 2
-CI_LANES := function variants slice netlists_drop netlists_1ghz
+CI_LANES := function revisions grade slice netlists_drop netlists_1ghz
 CI_LANE.function := ci-function
-CI_LANE.variants := ci-function-drop ci-function-1ghz ci-function-1ghz-drop ci-function-eco1 ci-function-1ghz-eco1
+CI_LANE.revisions := ci-function-drop ci-function-eco1
+CI_LANE.grade := ci-function-1ghz ci-function-1ghz-drop ci-function-1ghz-eco1
 CI_LANE.slice := cases-check ci-design-slice place-bin_slice check-floorplan-bin_slice ci-equiv ci-early-bin_slice \
   ci-early-kingfisher_bin
 CI_LANE.netlists_drop := ci-early-drop
@@ -178,8 +180,10 @@ ci-rtl:
 rtl-copy: $(if $(ECO_SETS),$(RTL_DIR)/.applied)
 
 # The base's function checks are those that the specification names. The
-# other configurations run their bench in CI and their coverage and mutants
-# in their whole sign-off, which make signoff runs.
+# other configurations run their bench in CI, and the drop and ECO 1 at
+# 850 MHz their coverage too, which is where ECO 1's added bench runs. The
+# rest of their coverage and their mutants run in their whole sign-off,
+# which make signoff runs.
 ci-function:
 	signoff run -j $(CI_JOBS_FUNCTION) signoff/kingfisher_bin.toml --only lock,design,bench,mutants,coverage \
 	  --out $(CI_OUT)/function
@@ -201,7 +205,7 @@ ci-function-1ghz-drop:
 
 ci-function-eco1:
 	$(MAKE) --no-print-directory REVISION=drop-eco1 rtl-copy
-	signoff run -j $(CI_JOBS_VARIANTS) signoff/drop-eco1/kingfisher_bin.toml --only lock,design,bench \
+	signoff run -j $(CI_JOBS_VARIANTS) signoff/drop-eco1/kingfisher_bin.toml --only lock,design,bench,coverage \
 	  --out $(CI_OUT)/function_eco1
 
 ci-function-1ghz-eco1:
