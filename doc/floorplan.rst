@@ -569,8 +569,10 @@ level's cells are spares.
      - 3 each
      - ``core_clk``
 
-That gives 176 spare cells in the slice, against about 17,300 other placed
-cells, and 396 at the top, against about 39,700. The groups are made after
+That gives 176 spare cells in the slice, against 17,366 other placed cells
+in the routed base (1.01%) and 19,379 in the drop (0.91%), and 396 at the top,
+against 39,031 in the base (1.01%) and 39,164 in the drop, at 850 MHz (run
+spares-850). The groups are made after
 placement by the spares stage, which reads the placed units by name and puts
 the groups at the medians of equal shares of each unit's cells, taken along
 the unit's longer side, so they follow the unit's own placement and need no
