@@ -270,3 +270,73 @@ Two mutants of the top survive the testbench, which is locked for the grade
 (``doc/verification.rst``). ``make ci`` took 50 minutes against its aim of
 20, beside a whole sign-off of the grade on the same machine, and was not
 timed alone.
+
+Release 1.2
+-----------
+
+Release 1.2 places spare cells in every layout, so that a change found after
+the base layers are released can be made in metal alone. Each level carries
+about 1% of its cells as spares (176 in the slice, 396 at the top), in groups
+of eleven at the window control and output stage of the slice, and at the
+register file, the issue stage and each east stage of the top
+(``doc/floorplan.rst``, Spare cells). The RTL, synthesis, outline, pins,
+slice origins and placement are those of release 1.1. The spares are made
+after placement, so every later stage was run again, and the sign-off
+figures move.
+
+For the drop, release 1.2 is a base-layer release only. Its metal is that of
+release 1.3, because a drop part made with release 1.2's metal would read
+zero at ``REVISION`` like the base while it sends state tokens.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz, base
+     - 850 MHz, drop
+   * - Setup at SS, slice and top
+     - +96.4 and +85.6 ps
+     - +84.8 and +124.4 ps
+   * - Hold at FF, slice and top
+     - +9.4 and +13.1 ps
+     - +6.2 and +11.9 ps
+   * - Flat timing, setup at SS and hold at FF
+     - +77.6 and +8.2 ps
+     - +95.7 and +9.9 ps
+   * - Power at TT on the workload, top with its slices
+     - 274.12 mW
+     - 276.00 mW
+   * - Slice utilization, without spares
+     - 50.05%, 49.82%
+     - 54.50%, 54.26%
+   * - Placed cells, spares among them
+     - 179,763, 1,804
+     - 196,000, 1,804
+   * - Static IR drop over both levels
+     - 1.27% (VSS)
+     - 1.27% (VSS)
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit effb42b
+with an empty build folder (run clean-1.2-850) built both revisions at
+850 MHz to GDS and ended in SIGNOFF PASS at every level, with every project
+check, ``check-origins`` for the drop, and flat timing met at SS and FF. The
+drop's flat hold at FF, +2.6 ps in release 1.1, is +9.9 ps. ``make handoff``
+and ``make check-handoff`` passed 10 of 10 for both revisions on layouts
+equal to that run's. ``runs/r18_spares.rst`` gives the runs.
+
+At 1 GHz both revisions are built with the spares (run spares-1ghz), with
+flat timing met at SS and FF and the hand-off of the base checked 10 of 10,
+but ``make GRADE=1ghz signoff`` was not run, so release 1.2 is not signed
+off at 1 GHz.
+
+Open
+~~~~
+
+The global route after repair leaves 1 track of overflow on 1 gcell edge at
+the base top, above ``u_slice2``'s north-east corner, where release 1.1 had
+none, and at the drop top on the same gcell as in release 1.1. The detailed
+router clears both. Each is a project row in ``signoff/pending``.
+

@@ -751,6 +751,41 @@ the figures of that stage.
      - 0
      - 3,076, 6,137; drop slice 3,439, top 6,303
      - ``r16_1ghz_closure.rst``
+   * - spares-850
+     - ``bin_slice``, ``kingfisher_bin``
+     - both revisions at 850 MHz with the spare cells of release 1.2, routed in
+       the working build with the scripts of effb42b (layouts equal to
+       clean-1.2-850's)
+     - as clean-1.2-850
+     - 0
+     - as clean-1.2-850
+     - slices 0; base top and drop top 1 track on 1 edge
+     - 0
+     - as clean-1.2-850
+     - ``r18_spares.rst``
+   * - spares-1ghz
+     - ``bin_slice``, ``kingfisher_bin``
+     - both revisions at 1 GHz with the spare cells of release 1.2, routed;
+       flat +29.7 and +9.7 at FF in the base, +18.9 and +8.6 in the drop; not
+       signed off
+     - flow's own only
+     - 0
+     - flat timing only
+     - base 0; drop slice 0, drop top 1 track on 1 edge
+     - 0
+     - not measured
+     - ``r18_spares.rst``
+   * - clean-1.2-850
+     - ``bin_slice``, ``kingfisher_bin``
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of effb42b:
+       every level of both revisions SIGNOFF PASS with every project check
+     - base slice +96.4, top +85.6; drop slice +84.8, top +124.4
+     - 0
+     - base slice +9.4, top +13.1; drop slice +6.2, top +11.9
+     - n/a
+     - 0
+     - 3,083, 6,167; drop slice 3,460, top 6,157
+     - ``r18_spares.rst``
    * - eco1-850
      - ``kingfisher_bin``
      - drop after ECO 1 at 850 MHz, 19 spare cells used and 40 nets routed

@@ -221,15 +221,15 @@ rerouted).
 The 1 GHz grade
 ---------------
 
-``make GRADE=1ghz REVISION=drop-eco1 final-kingfisher_bin`` makes the
-grade's ECO top in ``build/1ghz/drop-eco1`` from the 1 GHz drop, and
-``signoff/drop-eco1/kingfisher_bin_1ghz.toml`` freezes it against that
-drop's routed DEF. The grade's drop with spares had not been routed again
-after 20:39, so neither that layout nor its sign-off was made. The stage's
-scripts were run by hand on the drop routed at 20:39, into a folder outside
-the build: they used 14 decode gates and no inverter, changed 40 nets, and
-left the same layers unchanged as at 850 MHz, with no wiring fault and no
-rule marker.
+``make GRADE=1ghz REVISION=drop-eco1 final-kingfisher_bin`` made the grade's
+ECO top in ``build/1ghz/drop-eco1`` from the 1 GHz drop with spares (run
+spares-1ghz). The script used 14 decode gates in 5 levels, the flop, the
+inverter and the two ORs, cut 44 connections and made 61, and routed 40 nets
+again with no wiring fault and no rule marker. A sign-off run with ``--only
+structure,equiv,rtl,frozen,placement,slack,routing`` passed all seven, and
+flat timing of the changed layout reads +18.8 ps of setup at SS and +8.6 ps
+of hold at FF, against +18.9 and +8.6 ps for the grade's drop. The floorplan
+check passed 60 of 60. The whole sign-off was not run at this grade.
 
 Wires kept on nets that only gain pins
 --------------------------------------
@@ -246,10 +246,10 @@ whole instead.
 Open and unchecked
 ------------------
 
-- ``make REVISION=drop-eco1 check-floorplan-kingfisher_bin`` fails one item,
-  ``every spare input tied low``, on the spares that the ECO uses, and
-  passes the other 59. The check does not yet know spares that an ECO has
-  taken.
+- The floorplan check first failed one item, ``every spare input tied
+  low``, on the spares that the ECO uses. It now counts a spare whose output
+  reaches a load other than a scan input as taken, and reads 19 spares in use
+  on this layout and none on the 1.2 drop, with 60 of 60 passed.
 - ASAP7's LEF has no antenna rules, so ``check_antennas`` in the stage and
   the sign-off's ``antenna`` judge nothing. No diode can be added, and none
   was.

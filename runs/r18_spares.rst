@@ -1,0 +1,146 @@
+Spare cells in every layout
+===========================
+
+Release 1.2 adds the spare cells of ``doc/floorplan.rst`` (Spare cells) to
+both levels of both revisions at both grades, on the frozen outline, pins and
+slice origins. The spares stage runs after placement, so synthesis, the
+floorplan and the placement itself are those of release 1.1, and every later
+stage is run again. Each level carries 176 (slice) or 396 (top) spare cells.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+   * - ``spares-850``
+     - both revisions at 850 MHz to GDS in the working build, 4 threads in the
+       flow and 8 in the detailed router, with the scripts of commit effb42b
+   * - ``spares-1ghz``
+     - the same at 1 GHz
+   * - ``clean-1.2-850``
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of effb42b
+       with an empty build folder: every level of both revisions
+
+Faults found on the way
+-----------------------
+
+The first slice with spares failed the sign-off's structure check, because
+each group's tie cell and its net had one name, which the written netlist
+cannot hold::
+
+   ERROR: Cannot add cell `\spare_output_0_tie' because a signal with the same
+   name was already created
+
+The tie nets are now named ``spare_REGION_GROUP_tie_low``.
+
+With the spares in, the slice's router reached ``out_data[44]`` over an M4
+track 0.72 um below the pin, and the abstract joined that wire to the pin.
+The top's macro placement then stopped::
+
+   [ERROR MPL-0005] Couldn't align pin u_slice0/out_data[44] from the
+   RightWayOnGridOnly layer M4 with the track-grid.
+
+A margin wire on the pin's layer now joins the pin only where it lies on the
+pin's own track, and any other stays an obstruction.
+
+On the routed base top, timing repair had put a pair of ``CKINVDCx16`` cells
+on two chain links, so the floorplan check of ``6_final.def`` lost chain 34.
+The check now traces links through clock inverters as well. It reads the
+stitched database in the flow, which was never affected.
+
+The spare check was seen to fail on two bad inputs made from the stitched
+slice: a spare NAND moved into a pin channel (``FAIL no spare in a macro
+halo, pin channel or placement blockage``) and a group with one cell renamed
+(``FAIL spare region output: 8 whole groups of 11 cells, planned 8 {output
+3}``).
+
+Results at 850 MHz
+------------------
+
+Figures of the whole sign-off, setup at SS and hold at FF in ps. Release 1.1
+is the record of release-2 and signoff-top-10 in ``runs/signoff.csv`` before
+this run renewed it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, 1.1
+     - Setup, 1.2
+     - Hold, 1.1
+     - Hold, 1.2
+     - Placed cells, 1.2
+     - Power at TT (mW), 1.2
+   * - base slice
+     - +93.1
+     - +96.4
+     - +10.2
+     - +9.4
+     - 17,542 (176 spares)
+     - 32.65
+   * - base top
+     - +51.2
+     - +85.6
+     - +15.2
+     - +13.1
+     - 39,427 (396 spares)
+     - 274.12
+   * - base, flat timing
+     - +51.8
+     - +77.6
+     - +10.6
+     - +8.2
+     -
+     -
+   * - drop slice
+     - +90.9
+     - +84.8
+     - +6.7
+     - +6.2
+     - 19,555 (176 spares)
+     - 32.92
+   * - drop top
+     - +47.1
+     - +124.4
+     - +8.4
+     - +11.9
+     - 39,560 (396 spares)
+     - 276.00
+   * - drop, flat timing
+     - +59.8
+     - +95.7
+     - +2.6
+     - +9.9
+     -
+     -
+
+Every level of both revisions ended in SIGNOFF PASS in run clean-1.2-850,
+with every project check, ``check-origins`` for the drop, and flat timing
+met at SS and FF. The run took 2 h 39 min and renewed the record. The slice's
+utilization is 50.05% in the base and 54.50% in the drop, and 49.82% and
+54.26% without the 176 spare cells, which take 20.1 um2. The SLVT share is
+0.43% and 0.58%.
+
+The drop's flat hold at FF, +2.6 ps in release 1.1, reads +9.9 ps, so it did
+not fall. Its worst link moved with the new placement of the top, which the
+spares' legalization and the repair after it change throughout.
+
+Global routing after repair leaves no overflow in either slice. The base top
+leaves 1 track on 1 gcell edge at (378.48, 85.5) um, in the spine above
+``u_slice2``'s north-east corner, where release 1.1 had none, and the drop
+top 1 track on the same gcell as in release 1.1. The detailed router clears
+both, and both stand as project rows in ``signoff/pending``. No cause was
+traced beyond the spares' legalization moving cells in the spine.
+
+Results at 1 GHz
+----------------
+
+Run ``spares-1ghz`` built every level. Flat timing of the routed layouts
+(``make GRADE=1ghz flat-timing``) reads +29.7 ps setup at SS and +9.7 ps hold
+at FF in the base, and +18.9 and +8.6 ps in the drop. The drop top's global
+route leaves 1 track on 1 gcell edge at (417.81, 111.15) um, in the spine
+over ``u_slice3``, and the base none. The grade's whole sign-off was not run
+with the spares.
