@@ -340,3 +340,69 @@ the base top, above ``u_slice2``'s north-east corner, where release 1.1 had
 none, and at the drop top on the same gcell as in release 1.1. The detailed
 router clears both. Each is a project row in ``signoff/pending``.
 
+Release 1.3
+-----------
+
+Release 1.3 is ECO 1 of the drop: a read-only register ``REVISION`` at
+0x050 that reads 0x00000101 (``REV`` 0x01 for the final RTL drop in bits
+7:0, ``ECO`` 0x01 in bits 15:8), so that software can tell the drop, which
+sends state tokens, from the base, which reads zero there
+(``doc/interface.rst``). The locked testbench never accesses 0x050 and
+passes unchanged on the changed drop. The RTL and model change is the patch
+set ``eco/eco1``, applied after the drop's. The layout change is made in
+metal alone on release 1.2's routed drop top, with 19 of the register
+file's spare cells and the nets already there, so the base layers, the
+slices, the pins and the outline are those of release 1.2
+(``runs/r17_eco1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz
+     - 1 GHz
+   * - Sign-off
+     - SIGNOFF PASS of ``kingfisher_bin-drop-eco1`` (run clean-1.3-850), with flat timing, the floorplan check and the hand-off
+     - not run whole; structure, equiv, rtl, frozen, placement, slack and
+       routing pass
+   * - Setup at SS and hold at FF, top
+     - +124.5 and +11.9 ps (1.2 drop +124.4 and +11.9 ps)
+     - flat timing only
+   * - Flat timing, setup at SS and hold at FF
+     - +95.7 and +9.9 ps, as the 1.2 drop
+     - +18.8 and +8.6 ps (1.2 drop +18.9 and +8.6 ps)
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - Nets routed again
+     - 40
+     - 40
+   * - Layers held by the frozen check
+     - V0, V7, M8, V8, M9, V9, Pad
+     - V0, V7, M8, V8, M9, V9, Pad
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   make REVISION=drop-eco1 signoff-revision
+   make GRADE=1ghz REVISION=drop-eco1 signoff-revision
+
+``make signoff`` runs the same after the base and the drop. The ECO's
+configurations ``signoff/drop-eco1/kingfisher_bin.toml`` and
+``kingfisher_bin_1ghz.toml`` include the locked limits of the top, are
+named ``kingfisher_bin-drop-eco1`` and ``kingfisher_bin_1ghz-drop-eco1`` so
+that their reports stand apart, and take the ECO's added bench
+``tests/eco1_revision_tb.sv`` as an extra bench. Equivalence is proved
+against the resynthesized patched RTL. Their frozen tables start from the
+1.2 drop top of the same grade and hold its base layers, pins, pin order,
+outline, and every layer that the change leaves.
+
+Open
+~~~~
+
+Two of the 40 nets that the ECO routes again had wires on M6 and M7, which
+go with their old wiring, so the frozen table holds V0, V7 and M8 upward
+only. Keeping the old wires of the nets that only gain pins failed in the
+router (``runs/r17_eco1.rst``).

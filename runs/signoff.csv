@@ -2,34 +2,34 @@ name,figure,value
 bin_slice,bench_accept_pct,100
 bin_slice,bench_release_pct,99.63
 bin_slice,bench_state_close_pct,97.56
-bin_slice,cell_area_um2,3059.42
+bin_slice,cell_area_um2,3082.81
 bin_slice,core_area_um2,8494.05
 bin_slice,die_area_um2,8903.1
 bin_slice,excepted_endpoints,0
 bin_slice,exceptions,2
-bin_slice,hold_slack_ns,0.01024
+bin_slice,hold_slack_ns,0.009403
 bin_slice,period_ns,1.176
-bin_slice,power_mw,32.6418
-bin_slice,setup_slack_ns,0.093102
+bin_slice,power_mw,32.6467
+bin_slice,setup_slack_ns,0.096364
 bin_slice,synth_cells,13986
-bin_slice,timed_endpoints,21440
-bin_slice,wire_length_um,104506
+bin_slice,timed_endpoints,21472
+bin_slice,wire_length_um,104642
 bin_slice-drop,bench_accept_pct,100
 bin_slice-drop,bench_release_pct,99.63
 bin_slice-drop,bench_state_close_pct,52.82
 bin_slice-drop,bench_state_span_pct,99.8
-bin_slice-drop,cell_area_um2,3436.54
+bin_slice-drop,cell_area_um2,3460.13
 bin_slice-drop,core_area_um2,8494.05
 bin_slice-drop,die_area_um2,8903.1
 bin_slice-drop,excepted_endpoints,0
 bin_slice-drop,exceptions,2
-bin_slice-drop,hold_slack_ns,0.006667
+bin_slice-drop,hold_slack_ns,0.006229
 bin_slice-drop,period_ns,1.176
-bin_slice-drop,power_mw,32.8719
-bin_slice-drop,setup_slack_ns,0.090861
+bin_slice-drop,power_mw,32.9246
+bin_slice-drop,setup_slack_ns,0.084785
 bin_slice-drop,synth_cells,15637
-bin_slice-drop,timed_endpoints,23540
-bin_slice-drop,wire_length_um,119814
+bin_slice-drop,timed_endpoints,23572
+bin_slice-drop,wire_length_um,120073
 bin_slice_1ghz,bench_accept_pct,100
 bin_slice_1ghz,bench_release_pct,99.63
 bin_slice_1ghz,bench_state_close_pct,97.56
@@ -64,36 +64,53 @@ bin_slice_1ghz-drop,wire_length_um,119081
 kingfisher_bin,bench_accept_pct,100
 kingfisher_bin,bench_release_pct,99.63
 kingfisher_bin,bench_state_close_pct,97.56
-kingfisher_bin,cell_area_um2,6136.17
+kingfisher_bin,cell_area_um2,6166.83
 kingfisher_bin,core_area_um2,107965
 kingfisher_bin,die_area_um2,109554
 kingfisher_bin,excepted_endpoints,1728
 kingfisher_bin,exceptions,14
-kingfisher_bin,hold_slack_ns,0.015177
+kingfisher_bin,hold_slack_ns,0.013089
 kingfisher_bin,max_delays_ns,1.176
 kingfisher_bin,period_ns,1.176
-kingfisher_bin,power_mw,273.577
-kingfisher_bin,setup_slack_ns,0.051169
+kingfisher_bin,power_mw,274.118
+kingfisher_bin,setup_slack_ns,0.085565
 kingfisher_bin,synth_cells,21252
-kingfisher_bin,timed_endpoints,44210
-kingfisher_bin,wire_length_um,562620
+kingfisher_bin,timed_endpoints,44282
+kingfisher_bin,wire_length_um,563919
 kingfisher_bin-drop,bench_accept_pct,100
 kingfisher_bin-drop,bench_release_pct,99.63
 kingfisher_bin-drop,bench_state_close_pct,52.82
 kingfisher_bin-drop,bench_state_span_pct,99.8
-kingfisher_bin-drop,cell_area_um2,6166.1
+kingfisher_bin-drop,cell_area_um2,6156.68
 kingfisher_bin-drop,core_area_um2,107965
 kingfisher_bin-drop,die_area_um2,109554
 kingfisher_bin-drop,excepted_endpoints,1728
 kingfisher_bin-drop,exceptions,14
-kingfisher_bin-drop,hold_slack_ns,0.008448
+kingfisher_bin-drop,hold_slack_ns,0.01194
 kingfisher_bin-drop,max_delays_ns,1.176
 kingfisher_bin-drop,period_ns,1.176
-kingfisher_bin-drop,power_mw,275.65
-kingfisher_bin-drop,setup_slack_ns,0.047135
+kingfisher_bin-drop,power_mw,275.997
+kingfisher_bin-drop,setup_slack_ns,0.124441
 kingfisher_bin-drop,synth_cells,21421
-kingfisher_bin-drop,timed_endpoints,44338
-kingfisher_bin-drop,wire_length_um,559804
+kingfisher_bin-drop,timed_endpoints,44410
+kingfisher_bin-drop,wire_length_um,561161
+kingfisher_bin-drop-eco1,bench_accept_pct,100
+kingfisher_bin-drop-eco1,bench_release_pct,99.63
+kingfisher_bin-drop-eco1,bench_state_close_pct,52.82
+kingfisher_bin-drop-eco1,bench_state_span_pct,99.8
+kingfisher_bin-drop-eco1,cell_area_um2,6156.68
+kingfisher_bin-drop-eco1,core_area_um2,107965
+kingfisher_bin-drop-eco1,die_area_um2,109554
+kingfisher_bin-drop-eco1,excepted_endpoints,1728
+kingfisher_bin-drop-eco1,exceptions,14
+kingfisher_bin-drop-eco1,hold_slack_ns,0.01194
+kingfisher_bin-drop-eco1,max_delays_ns,1.176
+kingfisher_bin-drop-eco1,period_ns,1.176
+kingfisher_bin-drop-eco1,power_mw,275.997
+kingfisher_bin-drop-eco1,setup_slack_ns,0.124538
+kingfisher_bin-drop-eco1,synth_cells,21359
+kingfisher_bin-drop-eco1,timed_endpoints,44412
+kingfisher_bin-drop-eco1,wire_length_um,561324
 kingfisher_bin_1ghz,bench_accept_pct,100
 kingfisher_bin_1ghz,bench_release_pct,99.63
 kingfisher_bin_1ghz,bench_state_close_pct,97.56
