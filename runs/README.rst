@@ -798,3 +798,15 @@ the figures of that stage.
      - 0
      - 6,157 (unchanged)
      - ``r17_eco1.rst``
+   * - clean-1.3-850
+     - ``kingfisher_bin``
+     - ``make REVISION=drop-eco1 signoff-revision SIGNOFF_FLAGS=--record`` in
+       the checkout of clean-1.2-850 at 7418fec: the ECO'd drop top SIGNOFF
+       PASS with flat timing, the floorplan check and the hand-off
+     - +124.5
+     - 0
+     - +11.9
+     - n/a
+     - 0
+     - 6,157 (unchanged)
+     - ``r17_eco1.rst``

@@ -218,6 +218,31 @@ to the base layers, pins, pin order, outline or the held layers, and its
 figures met the configuration's goals (no cell added or removed, 40 nets
 rerouted).
 
+Whole sign-off at 850 MHz
+-------------------------
+
+Run clean-1.3-850 was ``make REVISION=drop-eco1 signoff-revision
+SIGNOFF_FLAGS=--record`` in the checkout of run clean-1.2-850, brought to
+commit 7418fec. It made the ECO top again from that run's 1.2 drop, equal DEF
+for DEF to the one above, and signed it off whole, with flat timing, the
+floorplan check (60 of 60) and the hand-off (10 of 10), in 53 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 365 s
+   PASS  equiv        6 of 6 items passed, 210 s
+   PASS  rtl          6 of 6 items passed, 257 s
+   PASS  mutants      2 of 2 items passed, 1007 s
+   PASS  lvs          7 of 7 items passed, 1010 s
+   PASS  drc          3 of 3 items passed, 1909 s
+   SIGNOFF PASS kingfisher_bin-drop-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+   signoff drop-eco1: every level passed
+
+The sign-off's figures are +124.5 ps of setup and +11.9 ps of hold, 0 cells
+added, removed, resized or moved, 40 nets routed again, and 276.00 mW at TT,
+as the 1.2 drop. The mutant draw caught 29 of 30 and 19 of 20, and the
+coverage of the locked and the added bench reached every line and branch.
+
 The 1 GHz grade
 ---------------
 
@@ -253,7 +278,6 @@ Open and unchecked
 - ASAP7's LEF has no antenna rules, so ``check_antennas`` in the stage and
   the sign-off's ``antenna`` judge nothing. No diode can be added, and none
   was.
-- ``drc`` and ``lvs`` were not run, because a whole sign-off was running
-  beside these runs.
+- The whole sign-off at 1 GHz was not run.
 - The hand-off of the revision writes the slice's reference registers and
   logs through the link into the drop's slice folder.

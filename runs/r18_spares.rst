@@ -124,6 +124,20 @@ utilization is 50.05% in the base and 54.50% in the drop, and 49.82% and
 54.26% without the 176 spare cells, which take 20.1 um2. The SLVT share is
 0.43% and 0.58%.
 
+The run's verdicts, from its log:
+
+.. code-block:: text
+
+   SIGNOFF PASS bin_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kingfisher_bin: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   checks: 8 passed, 0 failed
+   signoff base: every level passed
+   SIGNOFF PASS bin_slice-drop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kingfisher_bin-drop: 30 passed; not applicable: antenna, rebuilt, faults, record
+   checks: 8 passed, 0 failed
+   signoff drop: every level passed
+   signoff: every level of every revision passed
+
 The drop's flat hold at FF, +2.6 ps in release 1.1, reads +9.9 ps, so it did
 not fall. Its worst link moved with the new placement of the top, which the
 spares' legalization and the repair after it change throughout.
