@@ -652,6 +652,34 @@ about 1.7 ps of setup at SS on the same paths, so the grade's top repairs
 hold with the slice's margin of 12 ps instead of 20 ps
 (``flow/settings/1ghz/kingfisher_bin.tcl``).
 
+Spare cells and a metal-only ECO
+--------------------------------
+
+From release 1.2 every layout carries spare cells, about 1% of each level's
+cells, so that a change found after the base layers are released can be made
+in metal alone. They stand at the units whose logic is the likeliest to
+change: the window control and the output stage's record select in the
+slice, and the register file, the issue stage and each east stage at the
+top. The groups, their cells and the check that holds each layout to them
+are given in ``doc/floorplan.rst`` (Spare cells). Release 1.2 re-implements
+every level on the frozen outline, pins and slice origins. For the drop it is
+a base-layer release only, because its metal is that of release 1.3.
+
+Release 1.3 adds the read-only register ``REVISION`` to the drop, at 0x050,
+which the locked testbench never accesses, so that software can tell the
+drop from the base (``doc/interface.rst``). The RTL and model change is the
+patch set ``eco/eco1``, applied after the drop's, and its test is an added
+bench that reads the register in traffic, during each reset alone and in the
+first cycle after each reset. The layout change is a scripted stage on the
+1.2 drop's routed top at each grade, with the register file's spare cells
+and nets found by query. The changed nets are routed with every other net
+held as special wiring and spliced in, because a plain incremental route also
+moves neighbouring wires and clock trunks, and the drop's flat hold at FF has
+only a few ps. No cell is added or removed, the slices are those of 1.2, and
+each grade's ECO has a sign-off configuration of its own, named
+``kingfisher_bin-drop-eco1`` and ``kingfisher_bin_1ghz-drop-eco1``, with a
+frozen table that starts from the 1.2 database (``runs/r17_eco1.rst``).
+
 Floorplan
 ---------
 
