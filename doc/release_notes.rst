@@ -327,6 +327,12 @@ drop's flat hold at FF, +2.6 ps in release 1.1, is +9.9 ps. ``make handoff``
 and ``make check-handoff`` passed 10 of 10 for both revisions on layouts
 equal to that run's. ``runs/r18_spares.rst`` gives the runs.
 
+``make ci`` now runs its steps in six lanes with the cores shared out, and
+the mutants of every configuration but the base run in ``make signoff``
+(README, Test command). Timed alone on a clean clone with an empty HOME, it
+took 2,032 s at commit 12d5398 and 602 s at commit 48221b7, ECO 1's
+configurations included, with 16 of 16 steps passed.
+
 At 1 GHz both revisions are built with the spares (run spares-1ghz), with
 flat timing met at SS and FF and the hand-off of the base checked 10 of 10,
 but ``make GRADE=1ghz signoff`` was not run, so release 1.2 is not signed
