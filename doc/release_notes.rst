@@ -334,9 +334,9 @@ took 2,032 s at commit 12d5398 and 602 s at commit 48221b7, ECO 1's
 configurations included, with 16 of 16 steps passed.
 
 At 1 GHz both revisions are built with the spares (run spares-1ghz), with
-flat timing met at SS and FF and the hand-off of the base checked 10 of 10,
-but ``make GRADE=1ghz signoff`` was not run, so release 1.2 is not signed
-off at 1 GHz.
+flat timing met at SS and FF and the hand-off of both revisions and of ECO 1
+checked 10 of 10 each, but no whole sign-off of them has ended, so release
+1.2 is not signed off at 1 GHz.
 
 Open
 ~~~~
