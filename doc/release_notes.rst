@@ -335,8 +335,11 @@ configurations included, with 16 of 16 steps passed.
 
 At 1 GHz both revisions are built with the spares (run spares-1ghz), with
 flat timing met at SS and FF and the hand-off of both revisions and of ECO 1
-checked 10 of 10 each, but no whole sign-off of them has ended, so release
-1.2 is not signed off at 1 GHz.
+checked 10 of 10 each. Both levels of the drop ended in SIGNOFF PASS with
+every project check, flat timing and ``check-origins`` (run clean-1.2-1ghz):
+slice +31.3 and +9.0 ps, top +16.7 and +8.1 ps, flat +18.9 ps at SS and
++8.6 ps at FF. The base's whole sign-off has not ended, so release 1.2 is
+not yet signed off at 1 GHz.
 
 Open
 ~~~~

@@ -810,3 +810,16 @@ the figures of that stage.
      - 0
      - 6,157 (unchanged)
      - ``r17_eco1.rst``
+   * - clean-1.2-1ghz
+     - ``bin_slice``, ``kingfisher_bin``
+     - ``make GRADE=1ghz REVISION=drop signoff-revision SIGNOFF_FLAGS=--record``
+       in the checkout of clean-1.2-850 at 48221b7: drop slice and top SIGNOFF
+       PASS with every project check; the ECO and the base had not ended
+     - drop slice +31.3, top +16.7
+     - 0
+     - drop slice +9.0, top +8.1
+     - drop top 1 track on 1 edge
+     - 0
+     - not read
+     - ``r18_spares.rst``
+

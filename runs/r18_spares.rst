@@ -156,5 +156,55 @@ Run ``spares-1ghz`` built every level. Flat timing of the routed layouts
 (``make GRADE=1ghz flat-timing``) reads +29.7 ps setup at SS and +9.7 ps hold
 at FF in the base, and +18.9 and +8.6 ps in the drop. The drop top's global
 route leaves 1 track on 1 gcell edge at (417.81, 111.15) um, in the spine
-over ``u_slice3``, and the base none. The grade's whole sign-off was not run
-with the spares.
+over ``u_slice3``, and the base none.
+
+Run clean-1.2-1ghz is ``make GRADE=1ghz REVISION=REV signoff-revision
+SIGNOFF_FLAGS=--record`` for the drop, then the drop after ECO 1, then the
+base, in the checkout of clean-1.2-850 brought to commit 48221b7, with the
+grade's builds made from an empty folder. Its layouts of the drop are equal,
+DEF for DEF, to those of spares-1ghz. Both levels of the drop ended in
+SIGNOFF PASS, with every project check, flat timing and ``check-origins``:
+
+.. code-block:: text
+
+   SIGNOFF PASS bin_slice_1ghz-drop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kingfisher_bin_1ghz-drop: 30 passed; not applicable: antenna, rebuilt, faults, record
+   checks: 8 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, 1.1
+     - Setup, 1.2
+     - Hold, 1.1
+     - Hold, 1.2
+     - Placed cells, 1.2
+     - Power at TT (mW), 1.2
+   * - drop slice
+     - +33.6
+     - +31.3
+     - +6.4
+     - +9.0
+     - 19,706 (176 spares)
+     - 36.82
+   * - drop top
+     - +41.0
+     - +16.7
+     - +9.9
+     - +8.1
+     - 38,440 (396 spares)
+     - 310.40
+   * - drop, flat timing
+     - +35.6
+     - +18.9
+     - +8.2
+     - +8.6
+     -
+     -
+
+The slice's utilization is 54.85%, 54.61% without spares, and the SLVT
+share 2.02%. The drop top's setup fell from +41.0 to +16.7 ps and flat
+setup from +35.6 to +18.9 ps, and no path was traced for the cause. The base
+and the ECO's sign-offs of this run had not ended when this record was
+written.

@@ -49,18 +49,18 @@ bin_slice_1ghz-drop,bench_accept_pct,100
 bin_slice_1ghz-drop,bench_release_pct,99.63
 bin_slice_1ghz-drop,bench_state_close_pct,52.82
 bin_slice_1ghz-drop,bench_state_span_pct,99.8
-bin_slice_1ghz-drop,cell_area_um2,3439.22
+bin_slice_1ghz-drop,cell_area_um2,3490.06
 bin_slice_1ghz-drop,core_area_um2,8494.05
 bin_slice_1ghz-drop,die_area_um2,8903.1
 bin_slice_1ghz-drop,excepted_endpoints,0
 bin_slice_1ghz-drop,exceptions,2
-bin_slice_1ghz-drop,hold_slack_ns,0.006354
+bin_slice_1ghz-drop,hold_slack_ns,0.008963
 bin_slice_1ghz-drop,period_ns,1
-bin_slice_1ghz-drop,power_mw,36.6055
-bin_slice_1ghz-drop,setup_slack_ns,0.033587
+bin_slice_1ghz-drop,power_mw,36.8248
+bin_slice_1ghz-drop,setup_slack_ns,0.031276
 bin_slice_1ghz-drop,synth_cells,15854
-bin_slice_1ghz-drop,timed_endpoints,23540
-bin_slice_1ghz-drop,wire_length_um,119081
+bin_slice_1ghz-drop,timed_endpoints,23572
+bin_slice_1ghz-drop,wire_length_um,120243
 kingfisher_bin,bench_accept_pct,100
 kingfisher_bin,bench_release_pct,99.63
 kingfisher_bin,bench_state_close_pct,97.56
@@ -131,16 +131,16 @@ kingfisher_bin_1ghz-drop,bench_accept_pct,100
 kingfisher_bin_1ghz-drop,bench_release_pct,99.63
 kingfisher_bin_1ghz-drop,bench_state_close_pct,52.82
 kingfisher_bin_1ghz-drop,bench_state_span_pct,99.8
-kingfisher_bin_1ghz-drop,cell_area_um2,6303.34
+kingfisher_bin_1ghz-drop,cell_area_um2,6286.2
 kingfisher_bin_1ghz-drop,core_area_um2,107965
 kingfisher_bin_1ghz-drop,die_area_um2,109554
 kingfisher_bin_1ghz-drop,excepted_endpoints,1728
 kingfisher_bin_1ghz-drop,exceptions,14
-kingfisher_bin_1ghz-drop,hold_slack_ns,0.00993
+kingfisher_bin_1ghz-drop,hold_slack_ns,0.008108
 kingfisher_bin_1ghz-drop,max_delays_ns,1
 kingfisher_bin_1ghz-drop,period_ns,1
-kingfisher_bin_1ghz-drop,power_mw,308.097
-kingfisher_bin_1ghz-drop,setup_slack_ns,0.04104
+kingfisher_bin_1ghz-drop,power_mw,310.401
+kingfisher_bin_1ghz-drop,setup_slack_ns,0.016729
 kingfisher_bin_1ghz-drop,synth_cells,23749
-kingfisher_bin_1ghz-drop,timed_endpoints,44470
-kingfisher_bin_1ghz-drop,wire_length_um,574782
+kingfisher_bin_1ghz-drop,timed_endpoints,44542
+kingfisher_bin_1ghz-drop,wire_length_um,586768
