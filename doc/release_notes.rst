@@ -372,11 +372,10 @@ slices, the pins and the outline are those of release 1.2
      - 1 GHz
    * - Sign-off
      - SIGNOFF PASS of ``kingfisher_bin-drop-eco1`` (run clean-1.3-850), with flat timing, the floorplan check and the hand-off
-     - not run whole; structure, equiv, rtl, frozen, placement, slack and
-       routing pass
+     - SIGNOFF PASS of ``kingfisher_bin_1ghz-drop-eco1`` (run clean-1.2-1ghz), with flat timing, the floorplan check and the hand-off
    * - Setup at SS and hold at FF, top
      - +124.5 and +11.9 ps (1.2 drop +124.4 and +11.9 ps)
-     - flat timing only
+     - +17.0 and +8.1 ps (1.2 drop +16.7 and +8.1 ps)
    * - Flat timing, setup at SS and hold at FF
      - +95.7 and +9.9 ps, as the 1.2 drop
      - +18.8 and +8.6 ps (1.2 drop +18.9 and +8.6 ps)

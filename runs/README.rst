@@ -814,7 +814,8 @@ the figures of that stage.
      - ``bin_slice``, ``kingfisher_bin``
      - ``make GRADE=1ghz REVISION=drop signoff-revision SIGNOFF_FLAGS=--record``
        in the checkout of clean-1.2-850 at 48221b7: drop slice and top SIGNOFF
-       PASS with every project check; the ECO and the base had not ended
+       PASS with every project check, then the drop after ECO 1 SIGNOFF PASS
+       (+17.0, +8.1); the base had not ended
      - drop slice +31.3, top +16.7
      - 0
      - drop slice +9.0, top +8.1

@@ -254,7 +254,21 @@ again with no wiring fault and no rule marker. A sign-off run with ``--only
 structure,equiv,rtl,frozen,placement,slack,routing`` passed all seven, and
 flat timing of the changed layout reads +18.8 ps of setup at SS and +8.6 ps
 of hold at FF, against +18.9 and +8.6 ps for the grade's drop. The floorplan
-check passed 60 of 60. The whole sign-off was not run at this grade.
+check passed 60 of 60.
+
+Run clean-1.2-1ghz then made the grade's ECO top again in the checkout of
+clean-1.2-850 at 48221b7, from that run's 1 GHz drop, and signed it off
+whole with flat timing, the floorplan check and the hand-off:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 544 s
+   PASS  drc          3 of 3 items passed, 2228 s
+   SIGNOFF PASS kingfisher_bin_1ghz-drop-eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its figures are +17.0 ps of setup and +8.1 ps of hold, against +16.7 and
++8.1 ps for the grade's drop, with 0 cells added, removed, resized or moved
+and 40 nets routed again.
 
 Wires kept on nets that only gain pins
 --------------------------------------
@@ -278,6 +292,5 @@ Open and unchecked
 - ASAP7's LEF has no antenna rules, so ``check_antennas`` in the stage and
   the sign-off's ``antenna`` judge nothing. No diode can be added, and none
   was.
-- The whole sign-off at 1 GHz was not run.
 - The hand-off of the revision writes the slice's reference registers and
   logs through the link into the drop's slice folder.

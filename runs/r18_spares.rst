@@ -205,6 +205,6 @@ SIGNOFF PASS, with every project check, flat timing and ``check-origins``:
 
 The slice's utilization is 54.85%, 54.61% without spares, and the SLVT
 share 2.02%. The drop top's setup fell from +41.0 to +16.7 ps and flat
-setup from +35.6 to +18.9 ps, and no path was traced for the cause. The base
-and the ECO's sign-offs of this run had not ended when this record was
-written.
+setup from +35.6 to +18.9 ps, and no path was traced for the cause. The run
+then signed off the drop after ECO 1 (``r17_eco1.rst``). Its base had not
+ended when this record was written.

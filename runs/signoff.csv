@@ -144,3 +144,20 @@ kingfisher_bin_1ghz-drop,setup_slack_ns,0.016729
 kingfisher_bin_1ghz-drop,synth_cells,23749
 kingfisher_bin_1ghz-drop,timed_endpoints,44542
 kingfisher_bin_1ghz-drop,wire_length_um,586768
+kingfisher_bin_1ghz-drop-eco1,bench_accept_pct,100
+kingfisher_bin_1ghz-drop-eco1,bench_release_pct,99.63
+kingfisher_bin_1ghz-drop-eco1,bench_state_close_pct,52.82
+kingfisher_bin_1ghz-drop-eco1,bench_state_span_pct,99.8
+kingfisher_bin_1ghz-drop-eco1,cell_area_um2,6286.2
+kingfisher_bin_1ghz-drop-eco1,core_area_um2,107965
+kingfisher_bin_1ghz-drop-eco1,die_area_um2,109554
+kingfisher_bin_1ghz-drop-eco1,excepted_endpoints,1728
+kingfisher_bin_1ghz-drop-eco1,exceptions,14
+kingfisher_bin_1ghz-drop-eco1,hold_slack_ns,0.008108
+kingfisher_bin_1ghz-drop-eco1,max_delays_ns,1
+kingfisher_bin_1ghz-drop-eco1,period_ns,1
+kingfisher_bin_1ghz-drop-eco1,power_mw,310.401
+kingfisher_bin_1ghz-drop-eco1,setup_slack_ns,0.017003
+kingfisher_bin_1ghz-drop-eco1,synth_cells,24137
+kingfisher_bin_1ghz-drop-eco1,timed_endpoints,44544
+kingfisher_bin_1ghz-drop-eco1,wire_length_um,586913
