@@ -299,7 +299,10 @@ mode at 10,000 ps, and their hold check does not depend on the period. Since
 the slice's scan ports take 75% of the period in both modes, the path from a
 ``scan_in`` port to the first flop of its chain is the slice's worst setup
 path at both grades (``scan_in[3]`` to ``u_intake.intake_box[6]``, +41.8 ps
-at 1 GHz in the base, run clean-1ghz).
+at 1 GHz in the base of release 1.1, run clean-1ghz, and +46.3 ps in
+release 1.2, run clean-1.2-1ghz-base, whose worst functional path,
+``u_compare.compare_select[12]`` to ``u_compare.next_hit[49]``, has
++92.3 ps).
 
 A false path on the SI pins in the functional mode would be correct only
 while ``scan_en`` is 0 at every flop, which the case analysis assumes and

@@ -294,27 +294,46 @@ zero at ``REVISION`` like the base while it sends state tokens.
    * - Figure
      - 850 MHz, base
      - 850 MHz, drop
+     - 1 GHz, base
+     - 1 GHz, drop
    * - Setup at SS, slice and top
      - +96.4 and +85.6 ps
      - +84.8 and +124.4 ps
+     - +46.3 and +11.2 ps
+     - +31.3 and +16.7 ps
    * - Hold at FF, slice and top
      - +9.4 and +13.1 ps
      - +6.2 and +11.9 ps
+     - +9.9 and +9.0 ps
+     - +9.0 and +8.1 ps
    * - Flat timing, setup at SS and hold at FF
      - +77.6 and +8.2 ps
      - +95.7 and +9.9 ps
+     - +29.7 and +9.7 ps
+     - +18.9 and +8.6 ps
    * - Power at TT on the workload, top with its slices
      - 274.12 mW
      - 276.00 mW
+     - 308.15 mW
+     - 310.40 mW
    * - Slice utilization, without spares
      - 50.05%, 49.82%
      - 54.50%, 54.26%
+     - 50.17%, 49.93%
+     - 54.85%, 54.61%
    * - Placed cells, spares among them
      - 179,763, 1,804
      - 196,000, 1,804
+     - 176,551, 1,804
+     - 196,088, 1,804
    * - Static IR drop over both levels
      - 1.27% (VSS)
      - 1.27% (VSS)
+     - 1.42% (VSS)
+     - 1.42% (VSS)
+
+The runs are clean-1.2-850 at 850 MHz, and clean-1.2-1ghz-base and
+clean-1.2-1ghz at 1 GHz.
 
 Build and sign-off
 ~~~~~~~~~~~~~~~~~~
@@ -333,13 +352,18 @@ the mutants of every configuration but the base run in ``make signoff``
 took 2,032 s at commit 12d5398 and 602 s at commit 48221b7, ECO 1's
 configurations included, with 16 of 16 steps passed.
 
-At 1 GHz both revisions are built with the spares (run spares-1ghz), with
-flat timing met at SS and FF and the hand-off of both revisions and of ECO 1
-checked 10 of 10 each. Both levels of the drop ended in SIGNOFF PASS with
-every project check, flat timing and ``check-origins`` (run clean-1.2-1ghz):
-slice +31.3 and +9.0 ps, top +16.7 and +8.1 ps, flat +18.9 ps at SS and
-+8.6 ps at FF. The base's whole sign-off has not ended, so release 1.2 is
-not yet signed off at 1 GHz.
+At 1 GHz, ``make GRADE=1ghz REVISION=REV signoff-revision
+SIGNOFF_FLAGS=--record`` for each revision, in the checkout of clean-1.2-850
+with the grade's builds made from an empty folder, ended in SIGNOFF PASS at
+both levels of both revisions, with every project check, flat timing and
+``check-origins``: the drop at commit 48221b7 (run clean-1.2-1ghz) and the
+base at commit 4010fc7, which changed only records since (run
+clean-1.2-1ghz-base). Both tops lost setup against release 1.1 (the base
+from +41.1 to +11.2 ps, the drop from +41.0 to +16.7 ps). In both the worst
+path is ``rast2_ready`` into ``g_east[2].u_east.buffer_empty``, whose
+register is now clocked 43 to 53 ps before the mean clock arrival from which
+the ready's budget counts, and which still carries four hold buffers
+(``runs/r18_spares.rst``).
 
 Open
 ~~~~

@@ -815,12 +815,24 @@ the figures of that stage.
      - ``make GRADE=1ghz REVISION=drop signoff-revision SIGNOFF_FLAGS=--record``
        in the checkout of clean-1.2-850 at 48221b7: drop slice and top SIGNOFF
        PASS with every project check, then the drop after ECO 1 SIGNOFF PASS
-       (+17.0, +8.1); the base had not ended
+       (+17.0, +8.1); the base, next, was cut by the session's end
      - drop slice +31.3, top +16.7
      - 0
      - drop slice +9.0, top +8.1
      - drop top 1 track on 1 edge
      - 0
-     - not read
+     - drop slice 3,490, top 6,286
+     - ``r18_spares.rst``
+   * - clean-1.2-1ghz-base
+     - ``bin_slice``, ``kingfisher_bin``
+     - ``make GRADE=1ghz REVISION=base signoff-revision SIGNOFF_FLAGS=--record``
+       in the same checkout at 4010fc7: base slice and top SIGNOFF PASS with
+       every project check, flat timing and ``check-origins``
+     - slice +46.3, top +11.2
+     - 0
+     - slice +9.9, top +9.0
+     - 0
+     - 0
+     - slice 3,092, top 6,144
      - ``r18_spares.rst``
 

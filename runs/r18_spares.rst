@@ -160,8 +160,8 @@ over ``u_slice3``, and the base none.
 
 Run clean-1.2-1ghz is ``make GRADE=1ghz REVISION=REV signoff-revision
 SIGNOFF_FLAGS=--record`` for the drop, then the drop after ECO 1, then the
-base, in the checkout of clean-1.2-850 brought to commit 48221b7, with the
-grade's builds made from an empty folder. Its layouts of the drop are equal,
+base (cut, see below), in the checkout of clean-1.2-850 brought to commit
+48221b7, with the grade's builds made from an empty folder. Its layouts of the drop are equal,
 DEF for DEF, to those of spares-1ghz. Both levels of the drop ended in
 SIGNOFF PASS, with every project check, flat timing and ``check-origins``:
 
@@ -205,6 +205,118 @@ SIGNOFF PASS, with every project check, flat timing and ``check-origins``:
 
 The slice's utilization is 54.85%, 54.61% without spares, and the SLVT
 share 2.02%. The drop top's setup fell from +41.0 to +16.7 ps and flat
-setup from +35.6 to +18.9 ps, and no path was traced for the cause. The run
-then signed off the drop after ECO 1 (``r17_eco1.rst``). Its base had not
-ended when this record was written.
+setup from +35.6 to +18.9 ps. The run then signed off the drop after ECO 1
+(``r17_eco1.rst``).
+
+The worst path of both the top's sign-off and flat timing is the same ready
+input, read from the sign-off's ``timing/func/SS/setup.rpt`` and from
+``make GRADE=1ghz REVISION=drop flat-timing`` of run clean-1.2-1ghz:
+
+.. code-block:: text
+
+   Startpoint: rast2_ready (input port clocked by core_clk)
+   Endpoint: g_east[2].u_east.buffer_empty$_DFF_P_
+    381.90  381.90   clock network delay (propagated)
+    590.00  971.90 v input external delay
+     19.70  994.62 v input17855/Y (BUFx3_ASAP7_75t_SL)
+     40.43 1035.05 v hold21148/Y (BUFx4_ASAP7_75t_R)
+     43.36 1078.40 v hold21149/Y (BUFx4_ASAP7_75t_R)
+    ...
+     46.18 1206.14 ^ _35177_/Y (AO221x1_ASAP7_75t_R)
+     30.98 1237.11 ^ hold25054/Y (BUFx2_ASAP7_75t_R)
+     24.72 1261.83 ^ hold25055/Y (BUFx2_ASAP7_75t_R)
+    338.96 1338.96   clock network delay (propagated)
+     18.87   slack (MET)
+
+Two things take the slack. The ready's budget counts from the mean clock
+arrival of the top's registers, 381.9 ps at SS, and this stage's register is
+clocked at 339.0 ps, 42.9 ps before it; in release 1.1 the east stages'
+registers were clocked after the reference (``r16_1ghz_closure.rst``). And
+the path still carries four hold buffers, 139.5 ps at SS, from the hold
+repair, so at FF it holds +48.8 ps where the top repairs to 12 ps. The next
+four flat paths, ``rast6_ready`` into ``g_east[6].u_east.held_data``
+(+20.3 to +23.6 ps), have five hold buffers each. In the top's sign-off every
+ready path holds +28.6 ps or more at FF. No change was made for it, since
+every level met its limits.
+
+The base at 1 GHz
+~~~~~~~~~~~~~~~~~
+
+Run clean-1.2-1ghz-base is ``make GRADE=1ghz REVISION=base signoff-revision
+SIGNOFF_FLAGS=--record`` in the same checkout, brought to commit 4010fc7,
+which changed only records after 48221b7. Clean-1.2-1ghz had started it and
+was cut when the session ended, during the top's flow. The base's layouts
+are equal, DEF for DEF, to those of spares-1ghz. Both levels ended in
+SIGNOFF PASS, with every project check, flat timing and ``check-origins``,
+in 67 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS bin_slice_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kingfisher_bin_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+   checks: 8 passed, 0 failed
+   ORIGINS PASS
+   signoff base: every level passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup, 1.1
+     - Setup, 1.2
+     - Hold, 1.1
+     - Hold, 1.2
+     - Placed cells, 1.2
+     - Power at TT (mW), 1.2
+   * - base slice
+     - +41.8
+     - +46.3
+     - +4.7
+     - +9.9
+     - 17,471 (176 spares)
+     - 36.59
+   * - base top
+     - +41.1
+     - +11.2
+     - +9.5
+     - +9.0
+     - 36,783 (396 spares)
+     - 308.15
+   * - base, flat timing
+     - +31.4
+     - +29.7
+     - +5.2
+     - +9.7
+     -
+     -
+
+The slice's utilization is 50.17%, 49.93% without spares, the SLVT share
+2.40% (slice 0.14%, top 10.99%), and the static drop 1.42% on VSS over both
+levels (slice 0.36%, top 1.06%). The top's global route after repair leaves
+no overflow.
+
+The top's setup fell from +41.1 to +11.2 ps, on the same path as the drop's,
+from the sign-off's ``timing/func/SS/setup.rpt``:
+
+.. code-block:: text
+
+   Startpoint: rast2_ready (input port clocked by core_clk)
+   Endpoint: g_east[2].u_east.buffer_empty$_DFF_P_
+    0.3828 ^ g_east[0].u_east.held_data[109]$_DFF_P_/CLK (the reference)
+    0.5900    0.9728 v input external delay
+    0.0285    1.0227 v hold20927/Y (BUFx2_ASAP7_75t_R)
+    0.0392    1.0620 v hold23313/Y (BUFx4_ASAP7_75t_R)
+    0.0367    1.0987 v hold20928/Y (BUFx2_ASAP7_75t_R)
+    ...
+    0.0494    1.2322 ^ _34911_/Y (AO221x1_ASAP7_75t_R)
+    0.0276    1.2597 ^ hold23256/Y (BUFx2_ASAP7_75t_R)
+              1.3297 ^ g_east[2].u_east.buffer_empty$_DFF_P_/CLK
+    0.0112   slack (MET)
+
+The register is clocked 53.1 ps before the reference register, and the four
+hold buffers take 132.0 ps at SS; at FF the path holds +54.7 ps. The
+next path, ``rast3_ready`` into ``g_east[3].u_east.held_data[70]``, has
++13.0 ps, and every other path +29.1 ps or more. Flat timing, which times the
+slice's registers in place of its model, reads +29.7 ps. The top's worst
+hold at FF is a scan link into ``g_east[4].u_east.held_data[112]``
+(+9.0 ps).

@@ -33,18 +33,18 @@ bin_slice-drop,wire_length_um,120073
 bin_slice_1ghz,bench_accept_pct,100
 bin_slice_1ghz,bench_release_pct,99.63
 bin_slice_1ghz,bench_state_close_pct,97.56
-bin_slice_1ghz,cell_area_um2,3076.02
+bin_slice_1ghz,cell_area_um2,3092.42
 bin_slice_1ghz,core_area_um2,8494.05
 bin_slice_1ghz,die_area_um2,8903.1
 bin_slice_1ghz,excepted_endpoints,0
 bin_slice_1ghz,exceptions,2
-bin_slice_1ghz,hold_slack_ns,0.004694
+bin_slice_1ghz,hold_slack_ns,0.009875
 bin_slice_1ghz,period_ns,1
-bin_slice_1ghz,power_mw,36.5567
-bin_slice_1ghz,setup_slack_ns,0.041816
+bin_slice_1ghz,power_mw,36.5876
+bin_slice_1ghz,setup_slack_ns,0.046298
 bin_slice_1ghz,synth_cells,14091
-bin_slice_1ghz,timed_endpoints,21440
-bin_slice_1ghz,wire_length_um,106911
+bin_slice_1ghz,timed_endpoints,21472
+bin_slice_1ghz,wire_length_um,106927
 bin_slice_1ghz-drop,bench_accept_pct,100
 bin_slice_1ghz-drop,bench_release_pct,99.63
 bin_slice_1ghz-drop,bench_state_close_pct,52.82
@@ -114,19 +114,19 @@ kingfisher_bin-drop-eco1,wire_length_um,561324
 kingfisher_bin_1ghz,bench_accept_pct,100
 kingfisher_bin_1ghz,bench_release_pct,99.63
 kingfisher_bin_1ghz,bench_state_close_pct,97.56
-kingfisher_bin_1ghz,cell_area_um2,6136.78
+kingfisher_bin_1ghz,cell_area_um2,6143.56
 kingfisher_bin_1ghz,core_area_um2,107965
 kingfisher_bin_1ghz,die_area_um2,109554
 kingfisher_bin_1ghz,excepted_endpoints,1728
 kingfisher_bin_1ghz,exceptions,14
-kingfisher_bin_1ghz,hold_slack_ns,0.009471
+kingfisher_bin_1ghz,hold_slack_ns,0.00899
 kingfisher_bin_1ghz,max_delays_ns,1
 kingfisher_bin_1ghz,period_ns,1
-kingfisher_bin_1ghz,power_mw,307.372
-kingfisher_bin_1ghz,setup_slack_ns,0.041107
+kingfisher_bin_1ghz,power_mw,308.152
+kingfisher_bin_1ghz,setup_slack_ns,0.011246
 kingfisher_bin_1ghz,synth_cells,23596
-kingfisher_bin_1ghz,timed_endpoints,44342
-kingfisher_bin_1ghz,wire_length_um,570573
+kingfisher_bin_1ghz,timed_endpoints,44414
+kingfisher_bin_1ghz,wire_length_um,570873
 kingfisher_bin_1ghz-drop,bench_accept_pct,100
 kingfisher_bin_1ghz-drop,bench_release_pct,99.63
 kingfisher_bin_1ghz-drop,bench_state_close_pct,52.82
