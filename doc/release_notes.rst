@@ -343,8 +343,9 @@ with an empty build folder (run clean-1.2-850) built both revisions at
 850 MHz to GDS and ended in SIGNOFF PASS at every level, with every project
 check, ``check-origins`` for the drop, and flat timing met at SS and FF. The
 drop's flat hold at FF, +2.6 ps in release 1.1, is +9.9 ps. ``make handoff``
-and ``make check-handoff`` passed 10 of 10 for both revisions on layouts
-equal to that run's. ``runs/r18_spares.rst`` gives the runs.
+and ``make check-handoff`` passed 10 of 10 for both revisions at both grades
+in the checkout of clean-1.2-850 at commit 4010fc7 (run clean-1.2-handoff).
+``runs/r18_spares.rst`` gives the runs.
 
 ``make ci`` now runs its steps in six lanes with the cores shared out, and
 the mutants of every configuration but the base run in ``make signoff``

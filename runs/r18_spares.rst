@@ -320,3 +320,12 @@ next path, ``rast3_ready`` into ``g_east[3].u_east.held_data[70]``, has
 slice's registers in place of its model, reads +29.7 ps. The top's worst
 hold at FF is a scan link into ``g_east[4].u_east.held_data[112]``
 (+9.0 ps).
+
+Hand-off
+~~~~~~~~
+
+Run clean-1.2-handoff is ``make handoff check-handoff`` for both revisions
+at both grades (``REVISION=drop``, ``GRADE=1ghz``) in the checkout of
+clean-1.2-850 at commit 4010fc7, on the layouts that the runs above signed
+off, in two lanes side by side (850 MHz and 1 GHz), 44 minutes in all. Each
+ended in ``check-handoff: 10 passed, 0 failed``.
