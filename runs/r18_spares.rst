@@ -329,3 +329,11 @@ at both grades (``REVISION=drop``, ``GRADE=1ghz``) in the checkout of
 clean-1.2-850 at commit 4010fc7, on the layouts that the runs above signed
 off, in two lanes side by side (850 MHz and 1 GHz), 44 minutes in all. Each
 ended in ``check-handoff: 10 passed, 0 failed``.
+
+The timing views of each level are written in one session a corner
+(``flow/flow.mk``, ``5_abstract`` and ``6_abstract``), from a copy of the
+constraints without ``set_driving_cell``, so that the fast view cannot take
+the slow corner's delays. In the 850 MHz base slice's views of this release
+the first clock-to-output entry of ``out_valid`` reads 145.65 ps at FF,
+191.09 ps at TT and 271.72 ps at SS, in the Liberty files of run
+clean-1.2-850 (equal, byte for byte, to the working build's).
