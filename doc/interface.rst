@@ -420,10 +420,12 @@ returns zero, and writing it has no effect.
    * - 0x050
      - ``REVISION``
      - RO
-     - 0x00000101
-     - ``REV`` (bits 7:0) is the RTL revision, 0x01 for the final RTL drop.
-       ``ECO`` (bits 15:8) is the metal ECO level, 0x01 for ECO 1. Bits 31:16
-       are zero. Only in the drop after ECO 1.
+     - see below
+     - ``REV`` (bits 7:0) is the RTL revision: 0x00 for the base, 0x01 for
+       the final RTL drop. ``ECO`` (bits 15:8) is the metal ECO level on the
+       base layers. ``LAYERS`` (bits 23:16) is the base-layer release, its
+       major number in bits 23:20 and its minor number in bits 19:16. Bits
+       31:24 are zero.
 
 The counters count in the core domain, are 32 bits wide and wrap. A window
 that fills on a record that also has ``flush`` counts as closed on full. The
@@ -441,10 +443,29 @@ edge, so the snapshot holds the counts just before the clear.
 No register access waits on the core domain, and none changes core-domain
 state except through these two requests.
 
-``REVISION`` is added to the drop by metal ECO 1 in release 1.3. The base,
-and the drop of releases 1.0 to 1.2, read zero at 0x050 as at any unlisted
-address. Like ``ID``, it reads zero when the address phase of the read falls
-while ``hresetn`` is low, and ``core_rst_n`` does not affect it.
+``REVISION`` reads as follows on each part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``REVISION``
+   * - base, releases 1.0 to 1.2
+     - 0x00000000
+   * - drop, releases 1.0 to 1.2
+     - 0x00000000
+   * - drop after metal ECO 1, release 1.3
+     - 0x00000101
+   * - base, release 1.4
+     - 0x00140000
+   * - drop, release 1.4
+     - 0x00140001
+
+A part that reads zero has no ``REVISION`` register, as at any unlisted
+address. A later metal ECO on the 1.4 base layers raises ``ECO`` and keeps
+``LAYERS``. Like ``ID``, ``REVISION`` reads zero when the address phase of
+the read falls while ``hresetn`` is low, and ``core_rst_n`` does not affect
+it.
 
 Resets
 ------

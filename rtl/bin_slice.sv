@@ -257,6 +257,7 @@ module bin_slice #(
   payload_ram u_payload (
     .core_clk      (core_clk),
     .rst_n         (unit_rst_n[7]),
+    .scan_en       (scan_en),
     .write_valid   (insert_valid),
     .write_window  (insert_window),
     .write_entry   (insert_entry),

@@ -23,4 +23,9 @@ package kfb_pkg;
   parameter int BFLAG_CLOSE = 1;
   parameter int BFLAG_FLUSH = 2;
 
+  // REVISION at 0x050: base-layer release, metal ECO level, RTL revision
+  parameter logic [7:0] LAYER_RELEASE = 8'h14;
+  parameter logic [7:0] ECO_LEVEL = 8'h00;
+  parameter logic [7:0] RTL_REVISION = 8'h00;
+
 endpackage

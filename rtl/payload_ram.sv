@@ -1,6 +1,7 @@
 module payload_ram (
   input  logic            core_clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic            write_valid,
   input  logic            write_window,
@@ -36,6 +37,8 @@ module payload_ram (
 
   sram_2p_128x64 u_low (
     .clk     (core_clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .wr_en   (write_valid),
     .wr_addr (write_address),
     .wr_data (write_payload[63:0]),
@@ -46,6 +49,8 @@ module payload_ram (
 
   sram_2p_128x64 u_high (
     .clk     (core_clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .wr_en   (write_valid),
     .wr_addr (write_address),
     .wr_data ({3'b000, write_payload[124:64]}),

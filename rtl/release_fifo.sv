@@ -83,6 +83,8 @@ module release_fifo (
 
   sram_2p_128x64 u_low (
     .clk     (core_clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .wr_en   (write_issue),
     .wr_addr (write_pointer),
     .wr_data (write_word[63:0]),
@@ -93,6 +95,8 @@ module release_fifo (
 
   sram_2p_128x64 u_high (
     .clk     (core_clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
     .wr_en   (write_issue),
     .wr_addr (write_pointer),
     .wr_data (write_word[127:64]),

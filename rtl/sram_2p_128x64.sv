@@ -1,5 +1,7 @@
 module sram_2p_128x64 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [6:0]  wr_addr,
   input  logic [63:0] wr_data,
@@ -8,10 +10,30 @@ module sram_2p_128x64 (
   output logic [63:0] rd_data
 );
 
-  // write mask tied on, both ports on one clock
+  logic read_clock;
+  logic write_clock;
+
+  // Each port's clock runs only in cycles that read or write, since the
+  // register file spends its clock pins' energy on every edge, enabled or
+  // not. Read data holds between reads, so nothing changes at the outputs.
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (rd_en | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wr_en | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  // write mask tied on
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clock),
+    .wclk      (write_clock),
     .ren_in    (rd_en),
     .raddr_in  (rd_addr),
     .rdata_out (rd_data),

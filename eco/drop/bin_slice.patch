@@ -64,7 +64,7 @@
      .pick_window      (pick_window),
      .pick_entry       (pick_entry),
      .pick_tile_end    (pick_tile_end)
-@@ -261,8 +269,10 @@
+@@ -262,8 +270,10 @@
      .write_window  (insert_window),
      .write_entry   (insert_entry),
      .write_payload (insert_payload),

@@ -8,3 +8,11 @@
  
    // west port credits and east stage credits
    parameter int CREDIT_POOL = 12;
+@@ -26,6 +27,6 @@
+   // REVISION at 0x050: base-layer release, metal ECO level, RTL revision
+   parameter logic [7:0] LAYER_RELEASE = 8'h14;
+   parameter logic [7:0] ECO_LEVEL = 8'h00;
+-  parameter logic [7:0] RTL_REVISION = 8'h00;
++  parameter logic [7:0] RTL_REVISION = 8'h01;
+ 
+ endpackage

@@ -1,6 +1,6 @@
 --- rtl/payload_ram.sv
 +++ drop/payload_ram.sv
-@@ -6,9 +6,11 @@
+@@ -7,9 +7,11 @@
    input  logic            write_window,
    input  logic [5:0]      write_entry,
    input  logic [124:0]    write_payload,
@@ -12,7 +12,7 @@
    input  logic            read_window,
    input  logic [5:0]      read_entry,
    input  logic            read_tile_end,
-@@ -27,8 +29,11 @@
+@@ -28,8 +30,11 @@
  
    logic         stage_valid;
    logic         stage_header;
@@ -24,7 +24,7 @@
  
    assign write_address = {write_window, write_entry};
    assign read_enable = read_valid & ~read_header;
-@@ -44,11 +49,13 @@
+@@ -47,13 +52,15 @@
      .rd_data (read_low)
    );
  
@@ -32,6 +32,8 @@
 +  // epoch 8 stored as 0.
    sram_2p_128x64 u_high (
      .clk     (core_clk),
+     .rst_n   (rst_n),
+     .scan_en (scan_en),
      .wr_en   (write_valid),
      .wr_addr (write_address),
 -    .wr_data ({3'b000, write_payload[124:64]}),
@@ -39,7 +41,7 @@
      .rd_en   (read_enable),
      .rd_addr (read_address),
      .rd_data (read_high)
-@@ -59,20 +66,26 @@
+@@ -64,20 +71,26 @@
      if (!rst_n) begin
        stage_valid <= 1'b0;
        stage_header <= 1'b0;
