@@ -9,10 +9,11 @@ SHELL := /bin/bash
 # build/GRADE or build/GRADE/REVISION otherwise.
 REVISION ?= base
 REVISIONS := base drop
-# drop-eco1 is the drop changed in metal alone by ECO 1 on the drop's layout
-ECO_REVISIONS := drop-eco1
+# A metal ECO revision, made from another revision's routed top by
+# flow/eco.mk, is listed here with its sets and ECO_SOURCE.REVISION. Release
+# 1.4 has none.
+ECO_REVISIONS :=
 revision_sets.drop := drop
-revision_sets.drop-eco1 := drop eco1
 GRADE ?= 850mhz
 GRADES := 850mhz 1ghz
 
@@ -91,7 +92,6 @@ BENCH := tb/kingfisher_bin_tb.sv
 
 # An ECO revision changes the routed top of another revision in metal alone,
 # by the rules of flow/eco.mk in place of the flow's stages.
-ECO_SOURCE.drop-eco1 := drop
 -include flow/eco.mk
 
 -include tools/sim.mk
@@ -102,7 +102,7 @@ ECO_SOURCE.drop-eco1 := drop
 -include flow/handoff.mk
 
 .PHONY: flat-timing signoff help cases cases-check ci ci-step ci-rtl rtl-copy ci-function ci-function-drop ci-function-1ghz \
-  ci-function-1ghz-drop ci-function-eco1 ci-function-1ghz-eco1 ci-early-1ghz ci-early-drop ci-design-slice ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
+  ci-function-1ghz-drop ci-early-1ghz ci-early-drop ci-design-slice ci-equiv ci-early-bin_slice ci-early-kingfisher_bin
 
 help:
 	@echo "make ci            the checks that CI runs"
@@ -138,14 +138,14 @@ CI_JOBS_VARIANTS := 3
 CI_JOBS_EARLY := 2
 CI_LANES := function revisions grade slice netlists_drop netlists_1ghz
 CI_LANE.function := ci-function
-CI_LANE.revisions := ci-function-drop ci-function-eco1
-CI_LANE.grade := ci-function-1ghz ci-function-1ghz-drop ci-function-1ghz-eco1
+CI_LANE.revisions := ci-function-drop
+CI_LANE.grade := ci-function-1ghz ci-function-1ghz-drop
 CI_LANE.slice := cases-check ci-design-slice place-bin_slice check-floorplan-bin_slice ci-equiv ci-early-bin_slice \
   ci-early-kingfisher_bin
 CI_LANE.netlists_drop := ci-early-drop
 CI_LANE.netlists_1ghz := ci-early-1ghz
 CI_STEPS := ci-rtl $(foreach lane,$(CI_LANES),$(CI_LANE.$(lane)))
-CI_COPIES := REVISION=drop REVISION=drop-eco1 GRADE=1ghz "GRADE=1ghz REVISION=drop" "GRADE=1ghz REVISION=drop-eco1"
+CI_COPIES := REVISION=drop GRADE=1ghz "GRADE=1ghz REVISION=drop"
 
 ci:
 	@rm -rf $(CI_OUT)/steps && mkdir -p $(CI_OUT)/steps
@@ -180,8 +180,8 @@ ci-rtl:
 rtl-copy: $(if $(ECO_SETS),$(RTL_DIR)/.applied)
 
 # The base's function checks are those that the specification names. The
-# other configurations run their bench in CI, and the drop and ECO 1 at
-# 850 MHz their coverage too, which is where ECO 1's added bench runs. The
+# other configurations run their bench in CI, and the drop at 850 MHz its
+# coverage too. The
 # rest of their coverage and their mutants run in their whole sign-off,
 # which make signoff runs.
 ci-function:
@@ -202,16 +202,6 @@ ci-function-1ghz-drop:
 	$(MAKE) --no-print-directory GRADE=1ghz REVISION=drop rtl-copy
 	signoff run -j $(CI_JOBS_VARIANTS) signoff/drop/kingfisher_bin_1ghz.toml --only lock,design,bench \
 	  --out $(CI_OUT)/function_1ghz_drop
-
-ci-function-eco1:
-	$(MAKE) --no-print-directory REVISION=drop-eco1 rtl-copy
-	signoff run -j $(CI_JOBS_VARIANTS) signoff/drop-eco1/kingfisher_bin.toml --only lock,design,bench,coverage \
-	  --out $(CI_OUT)/function_eco1
-
-ci-function-1ghz-eco1:
-	$(MAKE) --no-print-directory GRADE=1ghz REVISION=drop-eco1 rtl-copy
-	signoff run -j $(CI_JOBS_VARIANTS) signoff/drop-eco1/kingfisher_bin_1ghz.toml --only lock,design,bench \
-	  --out $(CI_OUT)/function_1ghz_eco1
 
 # the 1 GHz grade's netlists of both revisions against the early checks of both levels
 ci-early-1ghz:
@@ -304,11 +294,3 @@ signoff-revision: grade-reference final-bin_slice abstract-bin_slice final-kingf
 
 .PHONY: signoff-revision release grade-reference
 
-# the drop after ECO 1 at both grades, with the model copies' self-tests
-eco1-rtl:
-	bash eco/apply.sh build/drop-eco1/rtl drop eco1
-	bash eco/apply.sh build/1ghz/drop-eco1/rtl drop eco1 1ghz
-	python3 build/drop-eco1/rtl/model/kingfisher_model.py --self-test
-	python3 build/1ghz/drop-eco1/rtl/model/kingfisher_model.py --self-test
-
-.PHONY: eco1-rtl

@@ -5,7 +5,8 @@
 ECO_SOURCE := $(ECO_SOURCE.$(REVISION))
 
 ifneq ($(ECO_SOURCE),)
-ECO_SCRIPT.drop-eco1 := flow/eco1.tcl
+# The revision's change is a script of its own, ECO_SCRIPT.REVISION, which
+# writes the changed netlist and the list of changed nets.
 ECO_SCRIPT := $(ECO_SCRIPT.$(REVISION))
 # The changed nets are routed on M2 to M5 only, so that no layer above changes
 # but where their old wires lay.

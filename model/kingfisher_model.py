@@ -44,6 +44,10 @@ ID_VALUE = 0x4B464231
 REGISTERS = {0x000: "ID", 0x004: "STATUS", 0x008: "CONTROL", 0x040: "STALL"}
 REGISTERS.update({0x010 + 4 * index: name for index, name in enumerate(COUNTER_NAMES)})
 
+# REVISION: base-layer release in bits 23:16, metal ECO level in bits 15:8, RTL revision in bits 7:0
+REVISION_OFFSET = 0x050
+REVISION_VALUES = {"base": 0x00140000, "drop": 0x00140001}
+
 
 def window_depth(package=PACKAGE):
     text = Path(package).read_text()
@@ -67,6 +71,8 @@ def register_read(offset, revision="base"):
     # any access size reads the aligned word, and haddr has 12 bits
     if revision not in REVISIONS:
         raise ValueError(f"unknown revision {revision!r}")
+    if offset & 0xFFC == REVISION_OFFSET:
+        return REVISION_VALUES[revision]
     name = REGISTERS.get(offset & 0xFFC)
     if name is None:
         return 0
@@ -359,8 +365,9 @@ def self_test():
         expect(f"ID by a byte read in the {revision}", register_read(0x003, revision), 0x4B464231)
         expect(f"unlisted offsets in the {revision}", [register_read(offset, revision) for offset in unlisted],
                [0] * len(unlisted))
-    expect("0x050 in the base", register_read(0x050), 0)
-    expect("0x050 in the drop", register_read(0x050, "drop"), 0)
+    expect("REVISION in the base", register_read(0x050), 0x00140000)
+    expect("REVISION in the drop", register_read(0x050, "drop"), 0x00140001)
+    expect("REVISION by a byte read", register_read(0x053, "drop"), 0x00140001)
     expect("STATUS not modelled", refused(lambda: register_read(0x004)), True)
     expect("STALL not modelled", refused(lambda: register_read(0x040, "drop")), True)
     expect("register read of an unknown revision", refused(lambda: register_read(0x000, "final")), True)
