@@ -38,11 +38,15 @@ foreach blockage [$block getBlockages] {
 }
 
 # register file clocks off the tree
-# The registers on the same clock net, clock gates aside, are kept as the
-# places where the pins join the tree again, so that no register file ends up
-# behind a clock gate.
-set sram_pins {}
-set sram_clock_net {}
+# Each register file pin has a clock gate of its own. The gates' clock pins
+# leave the net for the tree build and join the tree again beside the leaf of
+# the nearest register on the same clock, so that the tree builder neither
+# balances the register files on a tree of their own nor leaves a gate to
+# drive its pin's 25 fF alone. The registers on that clock, clock gates
+# aside, are those places.
+set gate_pins {}
+set gate_clock_net {}
+set gate_macro_pin {}
 set siblings {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
@@ -50,11 +54,21 @@ foreach inst [$block getInsts] {
   }
   foreach pin $sram_clock_pins {
     set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
+    set gated_net [$iterm getNet]
+    if {$gated_net eq "NULL"} {
       continue
     }
-    lappend sram_pins $iterm
+    set gate NULL
+    foreach driver [$gated_net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [$driver getInst]
+      }
+    }
+    if {$gate eq "NULL"} {
+      error "[$inst getName]/$pin is not behind a clock gate"
+    }
+    set clock_iterm [$gate findITerm CLK]
+    set net [$clock_iterm getNet]
     if {![dict exists $siblings [$net getName]]} {
       set registers {}
       foreach load [$net getITerms] {
@@ -66,27 +80,27 @@ foreach inst [$block getInsts] {
       }
       dict set siblings [$net getName] $registers
     }
-    dict set sram_clock_net $iterm [$net getName]
+    lappend gate_pins $clock_iterm
+    dict set gate_clock_net $clock_iterm [$net getName]
+    dict set gate_macro_pin $clock_iterm "[$inst getName]/$pin"
   }
 }
-foreach iterm $sram_pins {
+foreach iterm $gate_pins {
   $iterm disconnect
 }
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}[clock_tree_limits]
 
 # register file clocks onto the tree
-# Each macro gets a buffer of its own beside the leaf buffer of its nearest
-# register, because its two clock pins load 25 fF each.
-set macro_pins {}
-foreach iterm $sram_pins {
-  dict lappend macro_pins [[$iterm getInst] getName] $iterm
-}
-dict for {name iterms} $macro_pins {
-  lassign [[lindex $iterms 0] getAvgXY] found x y
+# The gate and a clock buffer beside the macro, which drives the pin, take
+# the place of two levels of the tree.
+set dbu [$block getDbUnitsPerMicron]
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
   set nearest NULL
   set best 0
-  foreach clock_pin [dict get $siblings [dict get $sram_clock_net [lindex $iterms 0]]] {
+  foreach clock_pin [dict get $siblings [dict get $gate_clock_net $iterm]] {
     lassign [$clock_pin getAvgXY] found px py
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$nearest eq "NULL" || $distance < $best} {
@@ -95,7 +109,7 @@ dict for {name iterms} $macro_pins {
     }
   }
   if {$nearest eq "NULL"} {
-    error "no register shares the clock of $name"
+    error "no register shares the clock of [$gate getName]"
   }
   set leaf_net [$nearest getNet]
   set parent_net $leaf_net
@@ -104,16 +118,22 @@ dict for {name iterms} $macro_pins {
       set parent_net [[[$load getInst] getFirstInput] getNet]
     }
   }
-  set pins {}
-  foreach iterm $iterms {
-    $iterm connect $parent_net
-    lappend pins "$name/[[$iterm getMTerm] getName]"
+  # One level above the leaves, so that the gate and the buffer after it
+  # take the place of a level of the tree and not add to it
+  set tap_net $parent_net
+  foreach load [$parent_net getITerms] {
+    if {[$load isOutputSignal] && [string match clkbuf* [[$load getInst] getName]]} {
+      set tap_net [[[$load getInst] getFirstInput] getNet]
+    }
   }
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins $pins] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+  $iterm connect $tap_net
+  set macro_pin [dict get $gate_macro_pin $iterm]
+  set macro [$block findInst [lindex [split $macro_pin /] 0]]
+  lassign [[$macro findITerm [lindex [split $macro_pin /] 1]] getAvgXY] found mx my
+  insert_buffer -buffer_cell [lindex $clock_buffers 1] -load_pins [get_pins $macro_pin] \
+    -location [list [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}]] \
     -buffer_name clkbuf_regfile -net_name clknet_regfile
-  puts "$name clocked from [$parent_net getName], beside the leaf of [[$nearest getInst] getName]"
+  puts "[$gate getName] clocked from [$tap_net getName], above the leaf of [[$nearest getInst] getName]"
 }
 detailed_placement
 
