@@ -139,6 +139,53 @@ worst-paths:
 	done
 	@cat $(WORST_PATHS)
 
+# power by unit and kind of cell, from each level's sign-off report folder
+POWER_REPORT_bin_slice ?= build/signoff/bin_slice$(SIGNOFF_GRADE)$(SIGNOFF_SUFFIX)
+POWER_REPORT_kingfisher_bin ?= build/signoff/kingfisher_bin$(SIGNOFF_GRADE)$(SIGNOFF_SUFFIX)
+POWER_LIBERTY_DIR ?= $(PLATFORM_DIR)/lib/NLDM
+POWER_MACRO_MW ?= fakeregfile_128x64=2.5
+POWER_ARGS_bin_slice =
+POWER_ARGS_kingfisher_bin = --block bin_slice=$(POWER_REPORT_bin_slice)
+power_breakdown = python3 checks/power_breakdown.py $(1) --out $(2) --liberty-dir $(POWER_LIBERTY_DIR) \
+  $(POWER_MACRO_MW:%=--macro-mw %)
+
+power-breakdown: $(CHECK_LEVELS:%=power-breakdown-%)
+
+$(CHECK_LEVELS:%=power-breakdown-%): power-breakdown-%:
+	@mkdir -p $(CHECKS_BUILD)/power_breakdown/$*
+	@$(call power_breakdown,$(POWER_REPORT_$*),$(CHECKS_BUILD)/power_breakdown/$*) $(POWER_ARGS_$*) \
+	  > $(CHECKS_BUILD)/power_breakdown/$*/run.log 2>&1; \
+	  status=$$?; cat $(CHECKS_BUILD)/power_breakdown/$*/run.log; exit $$status
+
+# The script must fail on each broken copy of the hand-written example and
+# pass on the example itself.
+POWER_EXAMPLE = tests/power_breakdown
+POWER_EXAMPLE_MACRO_MW = regfile_8x4=0.5
+POWER_BREAKS = no_table truncated_row garbled_row no_power_mw sum_off garbled_activity
+power_break.no_table = rm $(1)/power/instances.tsv
+power_break.truncated_row = sed -i '$$ s/\t[^\t]*\t[^\t]*$$//' $(1)/power/instances.tsv
+power_break.garbled_row = sed -i '5 s/\t[^\t]*$$/\t8.001e-6x/' $(1)/power/instances.tsv
+power_break.no_power_mw = sed -i '/"power_mw"/d' $(1)/report.json
+power_break.sum_off = sed -i 's/"power_mw": /"power_mw": 1/' $(1)/report.json
+power_break.garbled_activity = sed -i '3 s/{/(/' $(1)/activity/activity.tcl
+
+check-power-breakdown-fails:
+	@work=$$(mktemp -d); status=0; \
+	for case in good $(POWER_BREAKS); do cp -r $(POWER_EXAMPLE) $$work/$$case; done; \
+	$(foreach break,$(POWER_BREAKS),$(call power_break.$(break),$$work/$(break)) || status=1;) \
+	for case in good $(POWER_BREAKS); do \
+	  python3 checks/power_breakdown.py $$work/$$case --out $$work/$$case/out --liberty-dir $(POWER_LIBERTY_DIR) \
+	    --macro-mw $(POWER_EXAMPLE_MACRO_MW) > $$work/$$case.log 2>&1; result=$$?; \
+	  verdict=$$(tail -n 1 $$work/$$case.log); echo "$$case: $$verdict"; \
+	  if [ $$case = good ]; then \
+	    [ $$result -eq 0 ] && [ "$$verdict" = "POWER-BREAKDOWN PASS" ] || status=1; \
+	  else \
+	    [ $$result -ne 0 ] && echo "$$verdict" | grep -q '^POWER-BREAKDOWN FAIL: ' || status=1; \
+	  fi; \
+	done; \
+	rm -rf $$work; \
+	if [ $$status -eq 0 ]; then echo "POWER-BREAKDOWN-FAILS PASS"; else echo "POWER-BREAKDOWN-FAILS FAIL"; exit 1; fi
+
 # every check, each run to its end
 CHECK_STEPS = check-unknown check-latency $(CHECK_LEVELS:%=check-scan-%) check-slvt check-utilization check-outline \
   check-ir-split
@@ -154,4 +201,5 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+.PHONY: power-breakdown $(CHECK_LEVELS:%=power-breakdown-%) check-power-breakdown-fails
 .PHONY: check-origins checks worst-paths check-unknown check-latency check-slvt check-utilization check-outline check-ir-split
