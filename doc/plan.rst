@@ -679,6 +679,152 @@ only a few ps. No cell is added or removed, the slices are those of 1.2, and
 each grade's ECO has a sign-off configuration of its own, named
 ``kingfisher_bin-drop-eco1`` and ``kingfisher_bin_1ghz-drop-eco1``, with a
 frozen table that starts from the 1.2 database (``runs/r17_eco1.rst``).
+Release 1.4 folds that change into the RTL of both revisions (Power).
+
+Power
+-----
+
+Release 1.4 is a new base-layer release of both revisions at both grades
+that spends less power on the same function, outline, pins, slice origins,
+latency and throughput. Its target, at each revision and grade, is a slice's
+logic power (its sign-off ``power_mw`` less the 10 mW that sign-off assumes
+for its four register files) and the block's logic power (the top's
+``power_mw``, which holds its slices, less 80 mW) each at least 10% below
+release 1.2's, on the locked testbench's workload at the grade's own period.
+
+Breakdown
+~~~~~~~~~
+
+``checks/power_breakdown.py`` splits each sign-off power table by unit and
+kind of cell; ``runs/r19_power_breakdown.rst`` gives release 1.2's. In the
+850 MHz base slice, of 22.65 mW of logic power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - mW
+     - Share
+   * - Register file clock pins
+     - 18.30
+     - 81%
+   * - Flip-flop clock pins
+     - 1.15
+     - 5%
+   * - Clock tree buffers
+     - 1.10
+     - 5%
+   * - Other logic
+     - 0.76
+     - 3%
+   * - Flip-flops otherwise
+     - 0.55
+     - 2%
+   * - Register files otherwise (leakage)
+     - 0.54
+     - 2%
+   * - Hold buffers
+     - 0.15
+     - 1%
+   * - Clock gates
+     - 0.09
+     - 0.4%
+
+The slices hold 93% of the block's logic power (8 x 22.65 of 194.12 mW),
+and the other grade and revision split alike (``runs/r19_power_breakdown.rst``).
+
+The register files' Liberty gives each clock pin 1.345 pJ on every edge,
+rising or falling, whatever the enables, so each ``rclk`` and ``wclk``
+spends 2.69 pJ a cycle: 2.287 mW at 850 MHz and 2.690 mW at 1 GHz. The
+sign-off's 2.5 mW for each register file is an assumption beside this, and
+no change can move it; the clock pins' share can move. Both pins of each
+register file were on the free clock. On the workload the release FIFO's
+register files never read or write (it fills only when an output stalls),
+the payload's read with a duty of 0.629 (0.624 at 1 GHz) and write with a
+duty of 0.315 (0.313).
+
+Levers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever, by the breakdown
+     - Expected saving in a slice, derived before it was built
+     - In 1.4
+   * - Each register file port's clock behind a clock gate of its own,
+       enabled by the port's enable (``sram_2p_128x64``)
+     - release FIFO 4 x 2.287 = 9.15 mW; payload writes 2 x 0.685 x 2.287 =
+       3.13 mW and reads 2 x 0.371 x 2.287 = 1.70 mW; 13.98 mW at 850 MHz
+       (62% of 22.65), 16.48 mW at 1 GHz (62% of 26.59). Eight ``ICGx1`` and
+       eight clock buffers cost under 0.1 mW
+     - built
+   * - Clock tree buffers sized to the slew that the clock pins need
+     - at most a third of 1.10 mW, about 0.3 mW (1.5%)
+     - not built
+   * - Enables on free registers whose value rarely changes (the bitmap's
+       ``occupied``, the compare and scanner queues, the release FIFO's
+       pointers)
+     - their clock pins, under 0.1 mW (0.4%): a register that reloads its
+       own value already leaves its fan-out still
+     - not built
+   * - Cells that repair upsized sized down on the routed layout
+     - a tenth of other logic and rebuffers, under 0.1 mW (0.4%)
+     - not built
+   * - Hold buffers on late paths taken out on the routed layout
+     - for setup, not power: the ready inputs hardly switch
+     - built, ``flow/hold_trim.tcl``
+
+The block's logic power is then expected at 194.12 - 8 x 13.98 = 82.3 mW in
+the 850 MHz base, 58% below release 1.2, and the first lever alone meets the
+target at every revision and grade with room to spare. The levers not built
+would add under 2.5% together, against closure work on every level; they
+stay for a later release.
+
+Register file clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port's gate is the project's clock gate wrapper, with ``scan_en`` as
+its test enable and the unit's reset in its enable, so that the gate passes
+every edge during reset and shift. The read data of a register file holds
+between reads, so a closed read clock changes nothing that a port sees, and
+a closed write clock writes nothing that would not have been written. Each
+new enable is a register file's own enable, which has 530 to 660 ps of setup
+slack at SS at 1 GHz into the register file (release 1.2's 1 GHz slices), so
+the gate's earlier check takes none of the grade's tight paths. The ready-driven
+gates of the east stages and the picker's registers are untouched, as is
+every other gate.
+
+In the layout the gates' clock pins leave the tree while it is built, as the
+register files' own pins did, and join it one level above the leaf of the
+nearest register on the same clock; a clock buffer beside the macro drives
+its 25 fF pin, which an ``ICGx1`` cannot at the slew limit. The register
+files are then clocked as in release 1.2 (``flow/cts.tcl``).
+
+Hold buffers on late paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold repair pads at the corner and mode that it times, on estimated wires,
+so a routed layout can keep padding that a late path then pays for in
+setup: the drop top at 850 MHz routed with seven hold buffers on the path
+from ``rast2_ready`` to ``g_east[2].u_east.buffer_count[2]``, four of them
+shared by every load of the port, with 68 ps of hold at FF to spare on the
+port's paths, and missed setup at SS by 28.7 ps in the flow's final report.
+A scripted stage on the routed layout takes a hold buffer out where a setup
+path through it ends under 50 ps at SS and every hold path through it keeps
+the level's hold margin without it, at SS and FF in ``func`` and in
+``shift``, and routes the changed nets again. No buffer on a scan link comes
+out, since in ``func`` the scan input arc is disabled and such a buffer
+shows no hold path there.
+
+``REVISION``
+~~~~~~~~~~~~
+
+Release 1.3's metal change is folded into the RTL, and both revisions carry
+``REVISION`` at 0x050: 0x00140000 in the base and 0x00140001 in the drop
+(``doc/interface.rst``). Release 1.3's patch set and configurations leave
+the head; the ECO stage's held routing and splice stay in the flow. The
+spares of 1.4 are placed anew and all are free.
 
 Floorplan
 ---------

@@ -61,7 +61,7 @@ $(eco_build)/5_4_route.odb: $(eco_build)/eco.sum | $(BUILD)/bin_slice
 $(eco_build)/6_final.odb: $(eco_build)/5_4_route.odb flow/finish.tcl flow/merge_gds.py \
     constraints/kingfisher_bin.func.sdc constraints/kingfisher_bin.shift.sdc
 	@echo "6_final $(REVISION) kingfisher_bin"
-	@env $(call flow_env,kingfisher_bin) $(call pnr,$(eco_build)/logs/6_final.log,flow/finish.tcl) > /dev/null \
+	@env $(call flow_env,kingfisher_bin) FINISH_SOURCE=5_4_route $(call pnr,$(eco_build)/logs/6_final.log,flow/finish.tcl) > /dev/null \
 	  || { tail -n 5 $(eco_build)/logs/6_final.log; exit 1; }
 	@head -n 1 $(eco_build)/reports/6_final.rpt
 

@@ -5,7 +5,9 @@ source $::env(PNR_HOOKS)
 set results $::env(RESULTS)
 set report_file $results/reports/6_final.rpt
 
-read_db $results/5_4_route.odb
+# the routed layout after the hold trim, or an ECO's spliced one
+set source [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "5_5_trim"}]
+read_db $results/$source.odb
 
 # The views are written ahead of extraction, which drops the router's patches.
 write_db $results/6_final.odb

@@ -97,9 +97,11 @@ $(eval $(call flow_stage,bin_slice,5_1_stitch,flow/stitch.tcl,$(slice_build)/4_1
 $(eval $(call flow_stage,bin_slice,5_2_cts,flow/cts.tcl,$(slice_build)/5_1_stitch.odb $(slice_sdc) $(PNR_HOOKS)))
 $(eval $(call flow_stage,bin_slice,5_3_grt,flow/global_route.tcl,$(slice_build)/5_2_cts.odb $(slice_sdc) $(PNR_HOOKS)))
 $(eval $(call flow_stage,bin_slice,5_4_route,flow/route.tcl,$(slice_build)/5_3_grt.odb $(SDC_bin_slice)))
-$(eval $(call flow_stage,bin_slice,6_final,flow/finish.tcl,$(slice_build)/5_4_route.odb $(slice_sdc) $(PNR_HOOKS) \
+$(eval $(call flow_stage,bin_slice,5_5_trim,flow/hold_trim.tcl,$(slice_build)/5_4_route.odb $(slice_sdc) $(PNR_HOOKS) \
+  flow/settings/hold_trim.tcl))
+$(eval $(call flow_stage,bin_slice,6_final,flow/finish.tcl,$(slice_build)/5_5_trim.odb $(slice_sdc) $(PNR_HOOKS) \
   flow/merge_gds.py))
-$(slice_build)/5_4_route.odb: private PNR_THREADS = $(FLOW_ROUTE_THREADS)
+$(slice_build)/5_4_route.odb $(slice_build)/5_5_trim.odb: private PNR_THREADS = $(FLOW_ROUTE_THREADS)
 
 $(slice_build)/bin_slice_final.png: $(slice_build)/6_final.odb flow/picture.tcl
 	@echo "picture bin_slice 6_final"
@@ -110,9 +112,10 @@ stitch-bin_slice: $(slice_build)/5_1_stitch.odb
 cts-bin_slice: $(slice_build)/5_2_cts.odb
 grt-bin_slice: $(slice_build)/5_3_grt.odb
 route-bin_slice: $(slice_build)/5_4_route.odb
+trim-bin_slice: $(slice_build)/5_5_trim.odb
 final-bin_slice: $(slice_build)/6_final.odb $(slice_build)/bin_slice_final.png
 
-.PHONY: stitch-bin_slice cts-bin_slice grt-bin_slice route-bin_slice final-bin_slice
+.PHONY: stitch-bin_slice cts-bin_slice grt-bin_slice route-bin_slice trim-bin_slice final-bin_slice
 endif
 
 # top from placement to GDS, with the slice's views and GDS
@@ -127,9 +130,11 @@ $(eval $(call flow_stage,kingfisher_bin,5_3_grt,flow/global_route.tcl,$(top_buil
   $(PNR_HOOKS)))
 $(eval $(call flow_stage,kingfisher_bin,5_4_route,flow/route.tcl,$(top_build)/5_3_grt.odb $(SDC_kingfisher_bin) \
   $(top_views)))
-$(eval $(call flow_stage,kingfisher_bin,6_final,flow/finish.tcl,$(top_build)/5_4_route.odb $(top_sdc) $(top_views) \
+$(eval $(call flow_stage,kingfisher_bin,5_5_trim,flow/hold_trim.tcl,$(top_build)/5_4_route.odb $(top_sdc) $(top_views) \
+  $(PNR_HOOKS) flow/settings/hold_trim.tcl))
+$(eval $(call flow_stage,kingfisher_bin,6_final,flow/finish.tcl,$(top_build)/5_5_trim.odb $(top_sdc) $(top_views) \
   $(PNR_HOOKS) flow/merge_gds.py $(slice_views)/6_final.gds))
-$(top_build)/5_4_route.odb: private PNR_THREADS = $(FLOW_ROUTE_THREADS)
+$(top_build)/5_4_route.odb $(top_build)/5_5_trim.odb: private PNR_THREADS = $(FLOW_ROUTE_THREADS)
 
 $(top_build)/kingfisher_bin_final.png: $(top_build)/6_final.odb flow/picture.tcl
 	@echo "picture kingfisher_bin 6_final"
@@ -140,9 +145,10 @@ stitch-kingfisher_bin: $(top_build)/5_1_stitch.odb
 cts-kingfisher_bin: $(top_build)/5_2_cts.odb
 grt-kingfisher_bin: $(top_build)/5_3_grt.odb
 route-kingfisher_bin: $(top_build)/5_4_route.odb
+trim-kingfisher_bin: $(top_build)/5_5_trim.odb
 final-kingfisher_bin: $(top_build)/6_final.odb $(top_build)/kingfisher_bin_final.png
 
-.PHONY: stitch-kingfisher_bin cts-kingfisher_bin grt-kingfisher_bin route-kingfisher_bin final-kingfisher_bin
+.PHONY: stitch-kingfisher_bin cts-kingfisher_bin grt-kingfisher_bin route-kingfisher_bin trim-kingfisher_bin final-kingfisher_bin
 endif
 
 # congestion and placement density at the end of global routing, as tables and pictures
