@@ -1,0 +1,1086 @@
+`timescale 1ns/1ps
+
+module kingfisher_bin_power_tb;
+
+  localparam int PORTS = 8;
+  localparam int CREDIT_POOL = 12;
+  localparam int MAX_ITEMS = 32768;
+  localparam int COUNTERS = 12;
+  localparam int RESET_CYCLES = 24;
+  localparam longint DRAIN_CYCLES = 10000;
+  localparam longint STALL_CYCLES = 300;
+  localparam longint SCAN_CYCLES = 16;
+  localparam int POLL_LIMIT = 40;
+  localparam longint WATCHDOG_CYCLES = 200000;
+  localparam realtime HOLD_NS = 0.1;
+
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h004;
+  localparam logic [11:0] CONTROL_ADDRESS = 12'h008;
+  localparam logic [11:0] COUNTER_BASE = 12'h010;
+  localparam logic [11:0] REVISION_ADDRESS = 12'h050;
+  localparam logic [31:0] ID_VALUE = 32'h4B46_4231;
+  localparam logic [31:0] BASE_REVISION = 32'h0014_0000;
+  localparam logic [31:0] DROP_REVISION = 32'h0014_0001;
+
+  // the word on either side of REVISION, and each word that differs from it in one address bit
+  localparam int EMPTY_WORDS = 9;
+  localparam logic [11:0] EMPTY_ADDRESSES [EMPTY_WORDS] = '{12'h04C, 12'h054, 12'h058, 12'h070, 12'h0D0, 12'h150,
+                                                            12'h250, 12'h450, 12'h850};
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] BUSY = 2'b01;
+  localparam logic [1:0] NONSEQ = 2'b10;
+  localparam logic [1:0] SEQ = 2'b11;
+  localparam logic [2:0] BYTE = 3'b000;
+  localparam logic [2:0] HALFWORD = 3'b001;
+  localparam logic [2:0] WORD = 3'b010;
+
+  // clocks and resets
+  real period_ns;
+  logic core_clk;
+  logic hclk;
+  logic core_rst_n;
+  logic hresetn;
+
+  // west port
+  logic prim_valid;
+  logic [127:0] prim_data;
+  wire prim_credit;
+
+  // east ports
+  wire [PORTS-1:0] rast_valid;
+  wire [PORTS-1:0][139:0] rast_data;
+  logic [PORTS-1:0] rast_ready;
+
+  // ahb-lite
+  logic hsel;
+  logic [11:0] haddr;
+  logic [1:0] htrans;
+  logic hwrite;
+  logic [2:0] hsize;
+  logic [31:0] hwdata;
+  logic hready;
+  wire hreadyout;
+  wire hresp;
+  wire [31:0] hrdata;
+
+  // scan
+  logic scan_en;
+  logic [35:0] scan_in;
+  wire [35:0] scan_out;
+
+  kingfisher_bin dut (
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .prim_valid  (prim_valid),
+    .prim_data   (prim_data),
+    .prim_credit (prim_credit),
+    .rast0_valid (rast_valid[0]),
+    .rast0_data  (rast_data[0]),
+    .rast0_ready (rast_ready[0]),
+    .rast1_valid (rast_valid[1]),
+    .rast1_data  (rast_data[1]),
+    .rast1_ready (rast_ready[1]),
+    .rast2_valid (rast_valid[2]),
+    .rast2_data  (rast_data[2]),
+    .rast2_ready (rast_ready[2]),
+    .rast3_valid (rast_valid[3]),
+    .rast3_data  (rast_data[3]),
+    .rast3_ready (rast_ready[3]),
+    .rast4_valid (rast_valid[4]),
+    .rast4_data  (rast_data[4]),
+    .rast4_ready (rast_ready[4]),
+    .rast5_valid (rast_valid[5]),
+    .rast5_data  (rast_data[5]),
+    .rast5_ready (rast_ready[5]),
+    .rast6_valid (rast_valid[6]),
+    .rast6_data  (rast_data[6]),
+    .rast6_ready (rast_ready[6]),
+    .rast7_valid (rast_valid[7]),
+    .rast7_data  (rast_data[7]),
+    .rast7_ready (rast_ready[7]),
+    .hclk        (hclk),
+    .hresetn     (hresetn),
+    .hsel        (hsel),
+    .haddr       (haddr),
+    .htrans      (htrans),
+    .hwrite      (hwrite),
+    .hsize       (hsize),
+    .hwdata      (hwdata),
+    .hready      (hready),
+    .hreadyout   (hreadyout),
+    .hresp       (hresp),
+    .hrdata      (hrdata),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // register file taps, four in each slice in the order of FILE_NAMES
+  localparam int FILES = 4 * PORTS;
+  localparam string FILE_NAMES [4] = '{"u_payload.u_low", "u_payload.u_high", "u_release.u_low", "u_release.u_high"};
+
+  wire [FILES-1:0] read_clock;
+  wire [FILES-1:0] read_enable;
+  wire [FILES-1:0][63:0] read_data;
+  wire [FILES-1:0] write_clock;
+  wire [FILES-1:0] write_enable;
+  wire [FILES-1:0] unit_rst_n;
+  wire [FILES-1:0] test_enable;
+
+`define REGISTER_FILE_TAP(file, slice, path) \
+  assign read_clock[file] = dut.u_slice``slice.path.u_macro.rclk; \
+  assign read_enable[file] = dut.u_slice``slice.path.u_macro.ren_in; \
+  assign read_data[file] = dut.u_slice``slice.path.u_macro.rdata_out; \
+  assign write_clock[file] = dut.u_slice``slice.path.u_macro.wclk; \
+  assign write_enable[file] = dut.u_slice``slice.path.u_macro.wen_in; \
+  assign unit_rst_n[file] = dut.u_slice``slice.path.rst_n; \
+  assign test_enable[file] = dut.u_slice``slice.path.scan_en;
+
+`define SLICE_TAPS(slice) \
+  `REGISTER_FILE_TAP(4 * slice, slice, u_payload.u_low) \
+  `REGISTER_FILE_TAP(4 * slice + 1, slice, u_payload.u_high) \
+  `REGISTER_FILE_TAP(4 * slice + 2, slice, u_release.u_low) \
+  `REGISTER_FILE_TAP(4 * slice + 3, slice, u_release.u_high)
+
+  `SLICE_TAPS(0)
+  `SLICE_TAPS(1)
+  `SLICE_TAPS(2)
+  `SLICE_TAPS(3)
+  `SLICE_TAPS(4)
+  `SLICE_TAPS(5)
+  `SLICE_TAPS(6)
+  `SLICE_TAPS(7)
+
+`undef SLICE_TAPS
+`undef REGISTER_FILE_TAP
+
+  // run settings
+  int seed;
+  bit drop;
+  string revision;
+  string case_folder;
+  string case_name;
+  string step;
+  bit failed;
+  logic [31:0] revision_value;
+
+  // case data, element 0 holds the count
+  logic [127:0] prim_memory [0:MAX_ITEMS];
+  logic [139:0] load_memory [0:MAX_ITEMS];
+  logic [139:0] expected_memory [PORTS][0:MAX_ITEMS];
+  logic [31:0] counter_memory [0:COUNTERS];
+  int prim_count;
+  int expected_count [PORTS];
+
+  // core side
+  longint cycle;
+  longint last_progress;
+  int edges_in_reset;
+  bit outputs_judged;
+  int credits;
+  bit sender_enabled;
+  int idle_percent;
+  int next_prim;
+  int ready_percent [PORTS];
+  int stall_left [PORTS];
+  int stall_port;
+  bit hold_ready_low;
+  bit scan_request;
+  int received [PORTS];
+  bit held [PORTS];
+  logic [139:0] held_data [PORTS];
+  longint records_total;
+
+  // register file ports: what each edge samples, the gated clock edges since the last falling edge of
+  // core_clk, and the cycles counted by kind
+  bit file_armed [FILES];
+  bit read_due [FILES];
+  bit write_due [FILES];
+  logic sampled_read_enable [FILES];
+  logic sampled_write_enable [FILES];
+  logic sampled_rst_n [FILES];
+  logic sampled_scan_en [FILES];
+  logic [63:0] sampled_read_data [FILES];
+  int read_edges [FILES];
+  int write_edges [FILES];
+  longint read_enabled_cycles [FILES];
+  longint read_idle_cycles [FILES];
+  longint write_enabled_cycles [FILES];
+  longint write_idle_cycles [FILES];
+  longint reset_cycles [FILES];
+  longint scan_cycles [FILES];
+
+  // bus side: the address phase driven last, judged in its data phase
+  logic hresetn_next;
+  logic core_rst_n_next;
+  bit pending_read;
+  bit pending_hidden;
+  bit pending_write;
+  logic [31:0] pending_value;
+  logic [31:0] pending_write_data;
+  logic [11:0] pending_address;
+  string pending_what;
+  logic [31:0] bus_data;
+  int revision_reads;
+  int revision_reads_in_hreset;
+  int revision_reads_in_core_reset;
+  int revision_reads_in_both;
+  int revision_reads_in_scan;
+  int id_reads;
+  int hidden_phases;
+
+  // random streams, one per consumer so both simulators draw alike
+  localparam int SENDER_STREAM = PORTS;
+  localparam int BUS_STREAM = PORTS + 1;
+  logic [31:0] random_state [PORTS+2];
+
+  function automatic logic [31:0] next_random(int stream);
+    logic [31:0] value;
+    value = random_state[stream];
+    value = value ^ (value << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    random_state[stream] = value;
+    return value;
+  endfunction
+
+  function automatic int random_below(int stream, int limit);
+    return int'(next_random(stream) % limit);
+  endfunction
+
+  // verdict
+  task automatic fail(string reason);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL %s (%s, case %s, core cycle %0d, %0t)", reason, revision, case_name, cycle, $realtime);
+      $error("%s", reason);
+    end
+    $finish;
+  endtask
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    core_clk = 1'b0;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // hclk starts at an offset that is no multiple of either period
+  initial begin
+    hclk = 1'b0;
+    #0.413;
+    forever #1.25 hclk = ~hclk;
+  end
+
+  // raster engines
+  function automatic string record_text(logic [139:0] data);
+    return $sformatf("%035h (kind %0d tx %0d ty %0d)", data, data[127:126], data[133:128], data[139:134]);
+  endfunction
+
+  task automatic watch_port(int port);
+    logic valid;
+    logic [139:0] data;
+    logic ready;
+    int index;
+    valid = rast_valid[port];
+    data = rast_data[port];
+    ready = rast_ready[port];
+    if (!outputs_judged) begin
+      return;
+    end
+    if ($isunknown(valid)) begin
+      fail($sformatf("rast%0d_valid is unknown after reset", port));
+    end
+    if (core_rst_n === 1'b1 && held[port] && (valid !== 1'b1 || data !== held_data[port])) begin
+      fail($sformatf("rast%0d dropped or changed a record before its transfer: held %s", port,
+                     record_text(held_data[port])));
+    end
+    if (valid && ready) begin
+      index = received[port] + 1;
+      if (received[port] >= expected_count[port]) begin
+        fail($sformatf("rast%0d sent record %0d beyond the %0d of case %s: %s", port, index, expected_count[port],
+                       case_name, record_text(data)));
+      end else if (data !== expected_memory[port][index]) begin
+        fail($sformatf("rast%0d record %0d of case %s: expected %s, seen %s", port, index, case_name,
+                       record_text(expected_memory[port][index]), record_text(data)));
+      end
+      received[port]++;
+      records_total++;
+      last_progress = cycle;
+    end
+    held[port] = core_rst_n === 1'b1 && valid && !ready;
+    held_data[port] = data;
+  endtask
+
+  task automatic drive_ready(int port);
+    logic value;
+    if (hold_ready_low) begin
+      value = 1'b0;
+    end else if (stall_left[port] > 0) begin
+      value = 1'b0;
+      stall_left[port]--;
+    end else begin
+      if (port == stall_port && random_below(port, 10000) < 10) begin
+        stall_left[port] = 50 + random_below(port, 351);
+      end
+      value = random_below(port, 100) < ready_percent[port];
+    end
+    rast_ready[port] <= value;
+  endtask
+
+  // setup unit
+  task automatic step_setup_unit();
+    logic [127:0] noise;
+    noise = {next_random(SENDER_STREAM), next_random(SENDER_STREAM), next_random(SENDER_STREAM),
+             next_random(SENDER_STREAM)};
+    if (core_rst_n !== 1'b1) begin
+      credits = 0;
+      prim_valid <= 1'b0;
+      prim_data <= noise;
+      return;
+    end
+    if (prim_valid) begin
+      last_progress = cycle;
+    end
+    if (outputs_judged && $isunknown(prim_credit)) begin
+      fail("prim_credit is unknown after reset");
+    end
+    if (prim_credit === 1'b1) begin
+      credits++;
+      if (credits > CREDIT_POOL) begin
+        fail($sformatf("prim_credit returned more than the pool of %0d credits", CREDIT_POOL));
+      end
+    end
+    if (sender_enabled && credits > 0 && next_prim < prim_count && random_below(SENDER_STREAM, 100) >= idle_percent)
+    begin
+      next_prim++;
+      credits--;
+      prim_valid <= 1'b1;
+      prim_data <= prim_memory[next_prim];
+    end else begin
+      prim_valid <= 1'b0;
+      prim_data <= noise;
+    end
+  endtask
+
+  // register file ports
+  function automatic string file_name(int file);
+    return $sformatf("u_slice%0d.%s", file / 4, FILE_NAMES[file % 4]);
+  endfunction
+
+  // Each edge samples the enables and resets as the clock gate's latch holds them, before the edge's own
+  // updates. The gated edges are counted apart and judged at the falling edge of core_clk, so that the order
+  // in which a simulator wakes the gated clocks and this block within one time step does not matter.
+  task automatic sample_file(int file);
+    logic read_now;
+    logic write_now;
+    logic rst_n_now;
+    logic scan_now;
+    logic [63:0] data_now;
+    read_now = read_enable[file];
+    write_now = write_enable[file];
+    rst_n_now = unit_rst_n[file];
+    scan_now = test_enable[file];
+    data_now = read_data[file];
+
+    // the port is judged once the core reset has reached its unit
+    if (!file_armed[file]) begin
+      if (rst_n_now !== 1'b0) begin
+        return;
+      end
+      file_armed[file] = 1;
+    end else if ($isunknown({read_now, write_now, rst_n_now, scan_now})) begin
+      fail($sformatf("%s: ren_in %b, wen_in %b, rst_n %b, scan_en %b after reset", file_name(file), read_now,
+                     write_now, rst_n_now, scan_now));
+    end else if (data_now !== sampled_read_data[file] && sampled_read_enable[file] !== 1'b1) begin
+      fail($sformatf("%s: rdata_out changed from %h to %h at an edge with ren_in %b", file_name(file),
+                     sampled_read_data[file], data_now, sampled_read_enable[file]));
+    end
+
+    read_due[file] = read_now | ~rst_n_now | scan_now;
+    write_due[file] = write_now | ~rst_n_now | scan_now;
+    sampled_read_enable[file] = read_now;
+    sampled_write_enable[file] = write_now;
+    sampled_rst_n[file] = rst_n_now;
+    sampled_scan_en[file] = scan_now;
+    sampled_read_data[file] = data_now;
+
+    if (!rst_n_now) begin
+      reset_cycles[file]++;
+    end else begin
+      if (read_now) begin
+        read_enabled_cycles[file]++;
+      end else if (!scan_now) begin
+        read_idle_cycles[file]++;
+      end
+      if (write_now) begin
+        write_enabled_cycles[file]++;
+      end else if (!scan_now) begin
+        write_idle_cycles[file]++;
+      end
+      if (scan_now) begin
+        scan_cycles[file]++;
+      end
+    end
+  endtask
+
+  for (genvar file = 0; file < FILES; file++) begin : g_file
+    always @(posedge read_clock[file]) begin
+      read_edges[file]++;
+    end
+
+    always @(posedge write_clock[file]) begin
+      write_edges[file]++;
+    end
+  end
+
+  function automatic string cause_text(int file, logic enable, string enable_name);
+    return $sformatf("%s %b, rst_n %b, scan_en %b", enable_name, enable, sampled_rst_n[file], sampled_scan_en[file]);
+  endfunction
+
+  always @(negedge core_clk) begin
+    scan_en = scan_request;
+    for (int file = 0; file < FILES; file++) begin
+      if (file_armed[file]) begin
+        assert (read_edges[file] == int'(read_due[file])) else begin
+          fail($sformatf("%s: rclk rose %0d times at the edge, expected %0d with %s", file_name(file),
+                         read_edges[file], int'(read_due[file]),
+                         cause_text(file, sampled_read_enable[file], "ren_in")));
+        end
+        assert (write_edges[file] == int'(write_due[file])) else begin
+          fail($sformatf("%s: wclk rose %0d times at the edge, expected %0d with %s", file_name(file),
+                         write_edges[file], int'(write_due[file]),
+                         cause_text(file, sampled_write_enable[file], "wen_in")));
+        end
+      end
+      read_edges[file] = 0;
+      write_edges[file] = 0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (cycle > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: the run passed %0d core cycles", WATCHDOG_CYCLES));
+    end
+    edges_in_reset = core_rst_n !== 1'b1 ? edges_in_reset + 1 : 0;
+    if (edges_in_reset == 6) begin
+      outputs_judged = 1;
+    end
+    for (int file = 0; file < FILES; file++) begin
+      sample_file(file);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      watch_port(port);
+    end
+    step_setup_unit();
+    for (int port = 0; port < PORTS; port++) begin
+      drive_ready(port);
+    end
+  end
+
+  // case files
+  task automatic read_count(string path, output int count);
+    int file;
+    int items;
+    string comment;
+    logic [31:0] value;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read case file %s", path));
+    end
+    items = $fgets(comment, file);
+    items = $fscanf(file, "%h", value);
+    $fclose(file);
+    if (items != 1 || $isunknown(value) || value > MAX_ITEMS) begin
+      fail($sformatf("case file %s has no usable element count", path));
+    end
+    count = int'(value);
+  endtask
+
+  task automatic load_case(string name);
+    string stem;
+    int count;
+    stem = {case_folder, "/", name};
+    case_name = name;
+    read_count({stem, ".prim.hex"}, prim_count);
+    $readmemh({stem, ".prim.hex"}, prim_memory, 0, prim_count);
+    for (int port = 0; port < PORTS; port++) begin
+      read_count($sformatf("%s.port%0d.hex", stem, port), count);
+      $readmemh($sformatf("%s.port%0d.hex", stem, port), load_memory, 0, count);
+      for (int index = 0; index <= count; index++) begin
+        expected_memory[port][index] = load_memory[index];
+      end
+      expected_count[port] = count;
+      received[port] = 0;
+    end
+    read_count({stem, ".counters.hex"}, count);
+    if (count != COUNTERS) begin
+      fail($sformatf("%s.counters.hex holds %0d counters, expected %0d", stem, count, COUNTERS));
+    end
+    $readmemh({stem, ".counters.hex"}, counter_memory, 0, COUNTERS);
+    next_prim = 0;
+    last_progress = cycle;
+  endtask
+
+  function automatic bit case_done();
+    if (next_prim < prim_count) begin
+      return 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (received[port] < expected_count[port]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic string progress_text();
+    string text;
+    text = $sformatf("sent %0d of %0d primitives, credits %0d; records", next_prim, prim_count, credits);
+    for (int port = 0; port < PORTS; port++) begin
+      text = {text, $sformatf(" %0d/%0d", received[port], expected_count[port])};
+    end
+    return text;
+  endfunction
+
+  // ahb-lite master, one address phase per hclk cycle. Both resets change only just after an hclk edge, with
+  // the address phase of that cycle, so the edge that takes the phase also samples the new hresetn.
+  task automatic bus_edge();
+    @(posedge hclk);
+    #(HOLD_NS);
+    if (hresetn !== hresetn_next) begin
+      hresetn = hresetn_next;
+    end
+    if (core_rst_n !== core_rst_n_next) begin
+      core_rst_n = core_rst_n_next;
+    end
+  endtask
+
+  task automatic judge_data_phase();
+    if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
+      fail($sformatf("%s: hreadyout %b hresp %b, expected 1 and 0", pending_what, hreadyout, hresp));
+    end
+    bus_data = hrdata;
+    if (pending_read) begin
+      if ($isunknown(hrdata)) begin
+        fail($sformatf("%s: read of 0x%03h returned %h", pending_what, pending_address, hrdata));
+      end
+      if (hrdata !== pending_value) begin
+        fail($sformatf("%s: read of 0x%03h returned %h, expected %h", pending_what, pending_address, hrdata,
+                       pending_value));
+      end
+    end
+    if (pending_hidden && hrdata === pending_value) begin
+      fail($sformatf("%s: the data phase of an untaken read or a write of 0x%03h shows the value %h", pending_what,
+                     pending_address, hrdata));
+    end
+  endtask
+
+  // Value is what a taken read returns with hresetn high. The data phase of an untaken read or of a write must
+  // not show it, which is stricter than AHB-Lite asks, so that a decode that ignores hsel, htrans, hready or
+  // hwrite is seen.
+  task automatic bus_phase(bit select, logic [1:0] trans, bit ready, logic [11:0] address, bit write,
+                           logic [2:0] size, logic [31:0] write_data, logic [31:0] value, string what);
+    bit taken;
+    hwdata = pending_write ? pending_write_data : next_random(BUS_STREAM);
+    hsel = select;
+    htrans = trans;
+    hready = ready;
+    haddr = address;
+    hwrite = write;
+    hsize = size;
+    @(negedge hclk);
+    judge_data_phase();
+
+    taken = select && trans[1] && ready;
+    pending_read = taken && !write;
+    pending_write = taken && write;
+    pending_hidden = (!taken || write) && value != 0;
+    pending_write_data = write_data;
+    pending_address = address;
+    pending_what = $sformatf("%s, %s", step, what);
+    pending_value = pending_read && hresetn !== 1'b1 ? 32'd0 : value;
+    if (pending_read && address[11:2] == REVISION_ADDRESS[11:2]) begin
+      revision_reads++;
+      if (hresetn !== 1'b1 && core_rst_n !== 1'b1) begin
+        revision_reads_in_both++;
+      end else if (hresetn !== 1'b1) begin
+        revision_reads_in_hreset++;
+      end else if (core_rst_n !== 1'b1) begin
+        revision_reads_in_core_reset++;
+      end
+      if (scan_en === 1'b1) begin
+        revision_reads_in_scan++;
+      end
+    end
+    if (pending_read && address[11:2] == ID_ADDRESS[11:2]) begin
+      id_reads++;
+    end
+    if (pending_hidden) begin
+      hidden_phases++;
+    end
+  endtask
+
+  task automatic read_sized(logic [11:0] address, logic [2:0] size, logic [31:0] value, string what);
+    bus_edge();
+    bus_phase(1'b1, NONSEQ, 1'b1, address, 1'b0, size, '0, value, what);
+  endtask
+
+  task automatic read(logic [11:0] address, logic [31:0] value, string what);
+    read_sized(address, WORD, value, what);
+  endtask
+
+  task automatic read_revision(string what);
+    read(REVISION_ADDRESS, revision_value, what);
+  endtask
+
+  task automatic read_id(string what);
+    read(ID_ADDRESS, ID_VALUE, what);
+  endtask
+
+  task automatic write(logic [11:0] address, logic [31:0] data, string what);
+    bus_edge();
+    bus_phase(1'b1, NONSEQ, 1'b1, address, 1'b1, WORD, data, address == REVISION_ADDRESS ? revision_value : 32'd0,
+              what);
+  endtask
+
+  task automatic idle();
+    bus_edge();
+    bus_phase(1'b0, IDLE, 1'b1, 12'(next_random(BUS_STREAM)), 1'b0, WORD, '0, '0, "idle");
+  endtask
+
+  // a REVISION read that must not be taken
+  task automatic untaken(bit select, logic [1:0] trans, bit ready, string what);
+    bus_edge();
+    bus_phase(select, trans, ready, REVISION_ADDRESS, 1'b0, WORD, '0, revision_value, what);
+  endtask
+
+  // a transfer to another slave on the same bus
+  task automatic other_slave();
+    bus_edge();
+    bus_phase(1'b0, NONSEQ, 1'b1, 12'(next_random(BUS_STREAM)), 1'b0, WORD, '0, '0, "transfer to another slave");
+  endtask
+
+  // an unchecked read, whose data is in bus_data after the next phase
+  task automatic fetch(logic [11:0] address, output logic [31:0] data);
+    bus_edge();
+    bus_phase(1'b1, NONSEQ, 1'b1, address, 1'b0, WORD, '0, '0, "poll");
+    pending_read = 0;
+    idle();
+    data = bus_data;
+  endtask
+
+  // an incrementing burst of three words across REVISION, the last two as SEQ
+  task automatic burst();
+    read(REVISION_ADDRESS - 12'd4, 32'd0, "burst, NONSEQ at 0x04C");
+    bus_edge();
+    bus_phase(1'b1, SEQ, 1'b1, REVISION_ADDRESS, 1'b0, WORD, '0, revision_value, "burst, SEQ at 0x050");
+    bus_edge();
+    bus_phase(1'b1, SEQ, 1'b1, REVISION_ADDRESS + 12'd4, 1'b0, WORD, '0, 32'd0, "burst, SEQ at 0x054");
+  endtask
+
+  // patterns
+  task automatic back_to_back();
+    read_revision("back to back, first");
+    read_id("back to back, second");
+    read_revision("back to back, third");
+  endtask
+
+  task automatic untaken_between(int kind);
+    case (kind)
+      0: begin
+        read_revision("before hsel low");
+        untaken(1'b0, NONSEQ, 1'b1, "hsel low");
+        read_id("after hsel low");
+      end
+      1: begin
+        read_revision("before htrans IDLE");
+        untaken(1'b1, IDLE, 1'b1, "htrans IDLE");
+        read_id("after htrans IDLE");
+      end
+      2: begin
+        read_revision("before htrans BUSY");
+        untaken(1'b1, BUSY, 1'b1, "htrans BUSY");
+        read_id("after htrans BUSY");
+      end
+      default: begin
+        other_slave();
+        untaken(1'b1, NONSEQ, 1'b0, "hready low");
+        read_revision("address held until hready is high");
+        read_id("after hready low");
+      end
+    endcase
+  endtask
+
+  task automatic narrow_read(int offset, logic [2:0] size);
+    read_sized(REVISION_ADDRESS + 12'(offset), size, revision_value,
+               $sformatf("%s read at offset %0d", size == BYTE ? "byte" : "halfword", offset));
+  endtask
+
+  task automatic random_pattern();
+    int offset;
+    case (random_below(BUS_STREAM, 9))
+      0: read_revision("single read");
+      1: read_id("single read");
+      2: back_to_back();
+      3: repeat (1 + random_below(BUS_STREAM, 6)) idle();
+      4: burst();
+      5: untaken_between(random_below(BUS_STREAM, 4));
+      6: begin
+        offset = random_below(BUS_STREAM, 4);
+        narrow_read(offset, random_below(BUS_STREAM, 2) == 0 ? BYTE : HALFWORD);
+      end
+      7: begin
+        read_revision("before an empty word");
+        offset = random_below(BUS_STREAM, EMPTY_WORDS);
+        read(EMPTY_ADDRESSES[offset], 32'd0, "empty word");
+        read_revision("after an empty word");
+      end
+      default: begin
+        write(REVISION_ADDRESS, next_random(BUS_STREAM), "write");
+        read_revision("in the data phase of a write");
+      end
+    endcase
+  endtask
+
+  // REVISION and ID in every cycle, starting with REVISION
+  task automatic alternate(int phases, string what);
+    for (int index = 0; index < phases; index++) begin
+      if (index % 2 == 0) begin
+        read_revision(what);
+      end else begin
+        read_id(what);
+      end
+    end
+  endtask
+
+  task automatic patterns_until_sent(int count);
+    while (next_prim < count) begin
+      random_pattern();
+      if (cycle - last_progress > DRAIN_CYCLES) begin
+        fail($sformatf("no progress for %0d cycles: %s", DRAIN_CYCLES, progress_text()));
+      end
+    end
+  endtask
+
+  // steps
+  task automatic start_up();
+    step = "start-up, both resets low";
+    repeat (2) idle();
+    alternate(4, "hresetn and core_rst_n low");
+
+    // hresetn rises with a REVISION address phase in the same cycle, the core still in reset
+    step = "start-up, core reset alone";
+    hresetn_next = 1'b1;
+    read_revision("first cycle after hresetn rises");
+    read_id("second cycle after hresetn rises");
+    while (edges_in_reset < RESET_CYCLES) begin
+      alternate(2, "core_rst_n low");
+    end
+    core_rst_n_next = 1'b1;
+    read_revision("first cycle after core_rst_n rises");
+    alternate(8, "after core_rst_n rises");
+  endtask
+
+  task automatic register_checks();
+    logic [31:0] data;
+    step = "register checks";
+    back_to_back();
+    idle();
+
+    write(REVISION_ADDRESS, 32'hFFFF_FFFF, "write of ones");
+    read_revision("in the data phase of the write of ones");
+    write(REVISION_ADDRESS, 32'h0000_0000, "write of zeros");
+    idle();
+    read_revision("after the write of zeros");
+    write(REVISION_ADDRESS, ~revision_value, "write of the inverse");
+    read(STATUS_ADDRESS, 32'd0, "STATUS after writes to REVISION");
+    read(CONTROL_ADDRESS, 32'd0, "CONTROL after writes to REVISION");
+    read_id("after writes to REVISION");
+    read_revision("after writes to REVISION");
+
+    for (int offset = 0; offset < 4; offset++) begin
+      narrow_read(offset, BYTE);
+    end
+    narrow_read(0, HALFWORD);
+    narrow_read(2, HALFWORD);
+    idle();
+
+    for (int index = 0; index < EMPTY_WORDS; index++) begin
+      read(EMPTY_ADDRESSES[index], 32'd0, "empty word");
+      read_revision("between empty words");
+    end
+    idle();
+
+    burst();
+    idle();
+    for (int kind = 0; kind < 4; kind++) begin
+      untaken_between(kind);
+      if (kind == 3) begin
+        other_slave();
+      end else begin
+        idle();
+      end
+      untaken(kind != 0, kind == 1 ? IDLE : kind == 2 ? BUSY : NONSEQ, kind != 3, "untaken after no transfer");
+      idle();
+    end
+
+    // no request was started
+    fetch(STATUS_ADDRESS, data);
+    if (data !== 32'd0) begin
+      fail($sformatf("STATUS reads %h after the register checks, expected 0", data));
+    end
+  endtask
+
+  task automatic traffic();
+    longint stall_start;
+    step = "traffic";
+    for (int port = 0; port < PORTS; port++) begin
+      ready_percent[port] = 30 + random_below(BUS_STREAM, 71);
+    end
+    stall_port = random_below(BUS_STREAM, PORTS);
+    idle_percent = 10;
+    load_case(case_name);
+    sender_enabled = 1;
+    patterns_until_sent(prim_count / 4);
+
+    // A release fifo writes its register files only while the output behind it stalls, so every port is
+    // held low long enough for each slice to queue records.
+    step = "every port stalled";
+    hold_ready_low = 1;
+    stall_start = cycle;
+    while (cycle - stall_start < STALL_CYCLES) begin
+      random_pattern();
+    end
+    hold_ready_low = 0;
+
+    step = "traffic";
+    patterns_until_sent(prim_count / 2);
+
+    // the register file reset alone, with traffic running
+    step = "hresetn in traffic";
+    alternate(2, "before hresetn falls");
+    hresetn_next = 1'b0;
+    alternate(5, "hresetn low");
+    hresetn_next = 1'b1;
+    read_revision("first cycle after hresetn rises");
+    alternate(4, "after hresetn rises");
+    if (next_prim >= prim_count) begin
+      fail("the case was sent whole before hresetn fell");
+    end
+
+    step = "traffic";
+    while (!case_done()) begin
+      random_pattern();
+      if (cycle - last_progress > DRAIN_CYCLES) begin
+        fail($sformatf("no progress for %0d cycles: %s", DRAIN_CYCLES, progress_text()));
+      end
+    end
+    sender_enabled = 0;
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] status;
+    step = "counters";
+    repeat (100) idle();
+    write(CONTROL_ADDRESS, 32'd1, "snapshot request");
+    status = '1;
+    for (int poll = 0; poll < POLL_LIMIT && status[1:0] != 2'b00; poll++) begin
+      fetch(STATUS_ADDRESS, status);
+    end
+    if (status[1:0] != 2'b00) begin
+      fail($sformatf("snapshot still busy after %0d STATUS reads", POLL_LIMIT));
+    end
+    for (int index = 0; index < COUNTERS; index++) begin
+      read(COUNTER_BASE + 12'(4 * index), counter_memory[index + 1], $sformatf("counter %0d", index));
+      read_revision("between counters");
+    end
+  endtask
+
+  // Scan_en opens every clock gate of the design, so the counter registers and the held snapshot load
+  // while it is high. It is raised only once the counters have been read, and a core reset follows.
+  task automatic scan_enable();
+    longint scan_start;
+    step = "scan_en high";
+    alternate(2, "before scan_en rises");
+    scan_request = 1;
+    scan_start = cycle;
+    while (cycle - scan_start < SCAN_CYCLES) begin
+      alternate(2, "scan_en high");
+    end
+    scan_request = 0;
+    alternate(4, "after scan_en falls");
+  endtask
+
+  task automatic core_reset();
+    int waited;
+    step = "core reset alone";
+    alternate(2, "before core_rst_n falls");
+    core_rst_n_next = 1'b0;
+    while (edges_in_reset < RESET_CYCLES) begin
+      alternate(2, "core_rst_n low");
+    end
+    core_rst_n_next = 1'b1;
+    read_revision("first cycle after core_rst_n rises");
+    alternate(8, "after core_rst_n rises");
+
+    // the core grants its pool again
+    waited = 0;
+    while (credits != CREDIT_POOL) begin
+      if (waited++ > 100) begin
+        fail($sformatf("setup unit holds %0d credits after the core reset, not the pool of %0d", credits,
+                       CREDIT_POOL));
+      end
+      read_revision("while credits return");
+    end
+    idle();
+  endtask
+
+  // every port must have been seen both enabled and idle
+  task automatic report_files();
+    string missing;
+    missing = "";
+    for (int file = 0; file < FILES; file++) begin
+      $display("%s: read enabled %0d idle %0d, write enabled %0d idle %0d, reset %0d, scan_en %0d",
+               file_name(file), read_enabled_cycles[file], read_idle_cycles[file], write_enabled_cycles[file],
+               write_idle_cycles[file], reset_cycles[file], scan_cycles[file]);
+      if (read_enabled_cycles[file] == 0 || read_idle_cycles[file] == 0 || write_enabled_cycles[file] == 0
+          || write_idle_cycles[file] == 0 || reset_cycles[file] == 0 || scan_cycles[file] == 0) begin
+        missing = {missing, " ", file_name(file)};
+      end
+    end
+    if (missing != "") begin
+      fail($sformatf("register file ports never enabled, idle, in reset or with scan_en high:%s", missing));
+    end
+    if (revision_reads_in_hreset == 0 || revision_reads_in_core_reset == 0 || revision_reads_in_both == 0
+        || revision_reads_in_scan == 0) begin
+      fail("REVISION was not read in each reset alone, in both and with scan_en high");
+    end
+  endtask
+
+  // main sequence
+  initial begin
+    failed = 0;
+    cycle = 0;
+    last_progress = 0;
+    edges_in_reset = 0;
+    outputs_judged = 0;
+    credits = 0;
+    sender_enabled = 0;
+    idle_percent = 0;
+    prim_count = 0;
+    next_prim = 0;
+    stall_port = -1;
+    hold_ready_low = 0;
+    scan_request = 0;
+    records_total = 0;
+    pending_read = 0;
+    pending_hidden = 0;
+    pending_write = 0;
+    pending_value = '0;
+    pending_write_data = '0;
+    pending_address = '0;
+    pending_what = "none";
+    revision_reads = 0;
+    revision_reads_in_hreset = 0;
+    revision_reads_in_core_reset = 0;
+    revision_reads_in_both = 0;
+    revision_reads_in_scan = 0;
+    id_reads = 0;
+    hidden_phases = 0;
+    step = "none";
+    case_name = "none";
+    for (int port = 0; port < PORTS; port++) begin
+      ready_percent[port] = 100;
+      stall_left[port] = 0;
+      expected_count[port] = 0;
+      received[port] = 0;
+      held[port] = 0;
+      held_data[port] = '0;
+    end
+    for (int file = 0; file < FILES; file++) begin
+      file_armed[file] = 0;
+      read_due[file] = 0;
+      write_due[file] = 0;
+      sampled_read_enable[file] = 1'b0;
+      sampled_write_enable[file] = 1'b0;
+      sampled_rst_n[file] = 1'b0;
+      sampled_scan_en[file] = 1'b0;
+      sampled_read_data[file] = '0;
+      read_edges[file] = 0;
+      write_edges[file] = 0;
+      read_enabled_cycles[file] = 0;
+      read_idle_cycles[file] = 0;
+      write_enabled_cycles[file] = 0;
+      write_idle_cycles[file] = 0;
+      reset_cycles[file] = 0;
+      scan_cycles[file] = 0;
+    end
+
+    core_rst_n = 1'b0;
+    core_rst_n_next = 1'b0;
+    hresetn = 1'b0;
+    hresetn_next = 1'b0;
+    prim_valid = 1'b0;
+    prim_data = '0;
+    rast_ready = '0;
+    hsel = 1'b0;
+    haddr = '0;
+    htrans = IDLE;
+    hwrite = 1'b0;
+    hsize = WORD;
+    hwdata = '0;
+    hready = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("revision=%s", revision)) begin
+      revision = "base";
+    end
+    if (revision == "base") begin
+      drop = 0;
+      revision_value = BASE_REVISION;
+    end else if (revision == "drop") begin
+      drop = 1;
+      revision_value = DROP_REVISION;
+    end else begin
+      fail($sformatf("+revision=%s is neither base nor drop", revision));
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("cases=%s", case_folder)) begin
+      case_folder = drop ? "tests/cases/drop" : "tests/cases";
+    end
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "edges";
+    end
+    for (int stream = 0; stream < PORTS + 2; stream++) begin
+      random_state[stream] = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B) ^ (32'(stream + 1) * 32'hC2B2_AE35);
+      if (random_state[stream] == 0) begin
+        random_state[stream] = 32'h1;
+      end
+    end
+
+    start_up();
+    register_checks();
+    traffic();
+    check_counters();
+    scan_enable();
+    core_reset();
+    report_files();
+
+    $display("REVISION reads %0d (%0d with hresetn low alone, %0d with core_rst_n low alone, %0d with both, %0d with scan_en high), ID reads %0d, untaken or write phases %0d",
+             revision_reads, revision_reads_in_hreset, revision_reads_in_core_reset, revision_reads_in_both,
+             revision_reads_in_scan, id_reads, hidden_phases);
+    $display("records %0d, core cycles %0d", records_total, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
