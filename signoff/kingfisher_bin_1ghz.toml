@@ -103,3 +103,9 @@ reason = "the register file answers every transfer at once and always with OKAY,
 what = "unread_input"
 names = ["haddr[0]", "haddr[1]", "hsize", "htrans[0]", "hwdata[2]", "hwdata[3]", "hwdata[4]", "hwdata[5]", "hwdata[6]", "hwdata[7]", "hwdata[8]", "hwdata[9]", "hwdata[10]", "hwdata[11]", "hwdata[12]", "hwdata[13]", "hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "only word accesses are defined and any size acts on the aligned word, SEQ and NONSEQ transfers are taken alike, and CONTROL uses only bits 1 and 0 of the write data"
+
+# REVISION and the register files' gated clocks, which the locked bench never sees
+[[extra_bench]]
+top = "kingfisher_bin_power_tb"
+files = ["tests/power_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

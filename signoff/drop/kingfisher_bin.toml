@@ -105,3 +105,9 @@ reason = "only word accesses are defined and any size acts on the aligned word, 
 [[goal]]
 figure = "bench_state_span_pct"
 min = 90
+
+# REVISION and the register files' gated clocks, which the locked bench never sees
+[[extra_bench]]
+top = "kingfisher_bin_power_tb"
+files = ["tests/power_tb.sv"]
+plusargs = ["+seed=1 +revision=drop", "+seed=2 +revision=drop"]
