@@ -117,44 +117,26 @@ module kingfisher_bin_power_tb;
     .scan_out    (scan_out)
   );
 
-  // register file taps, four in each slice in the order of FILE_NAMES
+  // Every register file is checked by its own register_file_check, bound to the macro's model so that it
+  // finds the macro in the design as written and in a flattened copy alike. The flattened copy keeps no
+  // name of the wrapper's rst_n, so the unit's reset is modelled here: core_rst_n passes the two-flop
+  // synchronizer, the slice's reset register in the top and the unit's copy in the slice, and the unit
+  // is in reset at the fourth edge after the edge that samples core_rst_n low.
   localparam int FILES = 4 * PORTS;
-  localparam string FILE_NAMES [4] = '{"u_payload.u_low", "u_payload.u_high", "u_release.u_low", "u_release.u_high"};
 
-  wire [FILES-1:0] read_clock;
-  wire [FILES-1:0] read_enable;
-  wire [FILES-1:0][63:0] read_data;
-  wire [FILES-1:0] write_clock;
-  wire [FILES-1:0] write_enable;
-  wire [FILES-1:0] unit_rst_n;
-  wire [FILES-1:0] test_enable;
+  bind fakeregfile_128x64 register_file_check u_power_check (
+    .rclk      (rclk),
+    .wclk      (wclk),
+    .ren_in    (ren_in),
+    .wen_in    (wen_in),
+    .rdata_out (rdata_out)
+  );
 
-`define REGISTER_FILE_TAP(file, slice, path) \
-  assign read_clock[file] = dut.u_slice``slice.path.u_macro.rclk; \
-  assign read_enable[file] = dut.u_slice``slice.path.u_macro.ren_in; \
-  assign read_data[file] = dut.u_slice``slice.path.u_macro.rdata_out; \
-  assign write_clock[file] = dut.u_slice``slice.path.u_macro.wclk; \
-  assign write_enable[file] = dut.u_slice``slice.path.u_macro.wen_in; \
-  assign unit_rst_n[file] = dut.u_slice``slice.path.rst_n; \
-  assign test_enable[file] = dut.u_slice``slice.path.scan_en;
-
-`define SLICE_TAPS(slice) \
-  `REGISTER_FILE_TAP(4 * slice, slice, u_payload.u_low) \
-  `REGISTER_FILE_TAP(4 * slice + 1, slice, u_payload.u_high) \
-  `REGISTER_FILE_TAP(4 * slice + 2, slice, u_release.u_low) \
-  `REGISTER_FILE_TAP(4 * slice + 3, slice, u_release.u_high)
-
-  `SLICE_TAPS(0)
-  `SLICE_TAPS(1)
-  `SLICE_TAPS(2)
-  `SLICE_TAPS(3)
-  `SLICE_TAPS(4)
-  `SLICE_TAPS(5)
-  `SLICE_TAPS(6)
-  `SLICE_TAPS(7)
-
-`undef SLICE_TAPS
-`undef REGISTER_FILE_TAP
+  logic [3:0] core_rst_n_history;
+  logic unit_rst_n;
+  int files_bound = 0;
+  int files_reported = 0;
+  bit report_now = 0;
 
   // run settings
   int seed;
@@ -192,25 +174,6 @@ module kingfisher_bin_power_tb;
   bit held [PORTS];
   logic [139:0] held_data [PORTS];
   longint records_total;
-
-  // register file ports: what each edge samples, the gated clock edges since the last falling edge of
-  // core_clk, and the cycles counted by kind
-  bit file_armed [FILES];
-  bit read_due [FILES];
-  bit write_due [FILES];
-  logic sampled_read_enable [FILES];
-  logic sampled_write_enable [FILES];
-  logic sampled_rst_n [FILES];
-  logic sampled_scan_en [FILES];
-  logic [63:0] sampled_read_data [FILES];
-  int read_edges [FILES];
-  int write_edges [FILES];
-  longint read_enabled_cycles [FILES];
-  longint read_idle_cycles [FILES];
-  longint write_enabled_cycles [FILES];
-  longint write_idle_cycles [FILES];
-  longint reset_cycles [FILES];
-  longint scan_cycles [FILES];
 
   // bus side: the address phase driven last, judged in its data phase
   logic hresetn_next;
@@ -367,99 +330,10 @@ module kingfisher_bin_power_tb;
     end
   endtask
 
-  // register file ports
-  function automatic string file_name(int file);
-    return $sformatf("u_slice%0d.%s", file / 4, FILE_NAMES[file % 4]);
-  endfunction
-
-  // Each edge samples the enables and resets as the clock gate's latch holds them, before the edge's own
-  // updates. The gated edges are counted apart and judged at the falling edge of core_clk, so that the order
-  // in which a simulator wakes the gated clocks and this block within one time step does not matter.
-  task automatic sample_file(int file);
-    logic read_now;
-    logic write_now;
-    logic rst_n_now;
-    logic scan_now;
-    logic [63:0] data_now;
-    read_now = read_enable[file];
-    write_now = write_enable[file];
-    rst_n_now = unit_rst_n[file];
-    scan_now = test_enable[file];
-    data_now = read_data[file];
-
-    // the port is judged once the core reset has reached its unit
-    if (!file_armed[file]) begin
-      if (rst_n_now !== 1'b0) begin
-        return;
-      end
-      file_armed[file] = 1;
-    end else if ($isunknown({read_now, write_now, rst_n_now, scan_now})) begin
-      fail($sformatf("%s: ren_in %b, wen_in %b, rst_n %b, scan_en %b after reset", file_name(file), read_now,
-                     write_now, rst_n_now, scan_now));
-    end else if (data_now !== sampled_read_data[file] && sampled_read_enable[file] !== 1'b1) begin
-      fail($sformatf("%s: rdata_out changed from %h to %h at an edge with ren_in %b", file_name(file),
-                     sampled_read_data[file], data_now, sampled_read_enable[file]));
-    end
-
-    read_due[file] = read_now | ~rst_n_now | scan_now;
-    write_due[file] = write_now | ~rst_n_now | scan_now;
-    sampled_read_enable[file] = read_now;
-    sampled_write_enable[file] = write_now;
-    sampled_rst_n[file] = rst_n_now;
-    sampled_scan_en[file] = scan_now;
-    sampled_read_data[file] = data_now;
-
-    if (!rst_n_now) begin
-      reset_cycles[file]++;
-    end else begin
-      if (read_now) begin
-        read_enabled_cycles[file]++;
-      end else if (!scan_now) begin
-        read_idle_cycles[file]++;
-      end
-      if (write_now) begin
-        write_enabled_cycles[file]++;
-      end else if (!scan_now) begin
-        write_idle_cycles[file]++;
-      end
-      if (scan_now) begin
-        scan_cycles[file]++;
-      end
-    end
-  endtask
-
-  for (genvar file = 0; file < FILES; file++) begin : g_file
-    always @(posedge read_clock[file]) begin
-      read_edges[file]++;
-    end
-
-    always @(posedge write_clock[file]) begin
-      write_edges[file]++;
-    end
-  end
-
-  function automatic string cause_text(int file, logic enable, string enable_name);
-    return $sformatf("%s %b, rst_n %b, scan_en %b", enable_name, enable, sampled_rst_n[file], sampled_scan_en[file]);
-  endfunction
-
+  // unit reset model and scan_en, both changed between edges
   always @(negedge core_clk) begin
+    unit_rst_n = core_rst_n_history[3];
     scan_en = scan_request;
-    for (int file = 0; file < FILES; file++) begin
-      if (file_armed[file]) begin
-        assert (read_edges[file] == int'(read_due[file])) else begin
-          fail($sformatf("%s: rclk rose %0d times at the edge, expected %0d with %s", file_name(file),
-                         read_edges[file], int'(read_due[file]),
-                         cause_text(file, sampled_read_enable[file], "ren_in")));
-        end
-        assert (write_edges[file] == int'(write_due[file])) else begin
-          fail($sformatf("%s: wclk rose %0d times at the edge, expected %0d with %s", file_name(file),
-                         write_edges[file], int'(write_due[file]),
-                         cause_text(file, sampled_write_enable[file], "wen_in")));
-        end
-      end
-      read_edges[file] = 0;
-      write_edges[file] = 0;
-    end
   end
 
   always @(posedge core_clk) begin
@@ -471,9 +345,7 @@ module kingfisher_bin_power_tb;
     if (edges_in_reset == 6) begin
       outputs_judged = 1;
     end
-    for (int file = 0; file < FILES; file++) begin
-      sample_file(file);
-    end
+    core_rst_n_history = {core_rst_n_history[2:0], core_rst_n};
     for (int port = 0; port < PORTS; port++) begin
       watch_port(port);
     end
@@ -941,21 +813,15 @@ module kingfisher_bin_power_tb;
     idle();
   endtask
 
-  // every port must have been seen both enabled and idle
+  // each register file prints its counts and fails the run when one of them is zero
   task automatic report_files();
-    string missing;
-    missing = "";
-    for (int file = 0; file < FILES; file++) begin
-      $display("%s: read enabled %0d idle %0d, write enabled %0d idle %0d, reset %0d, scan_en %0d",
-               file_name(file), read_enabled_cycles[file], read_idle_cycles[file], write_enabled_cycles[file],
-               write_idle_cycles[file], reset_cycles[file], scan_cycles[file]);
-      if (read_enabled_cycles[file] == 0 || read_idle_cycles[file] == 0 || write_enabled_cycles[file] == 0
-          || write_idle_cycles[file] == 0 || reset_cycles[file] == 0 || scan_cycles[file] == 0) begin
-        missing = {missing, " ", file_name(file)};
-      end
+    if (files_bound != FILES) begin
+      fail($sformatf("%0d register files were checked, not %0d", files_bound, FILES));
     end
-    if (missing != "") begin
-      fail($sformatf("register file ports never enabled, idle, in reset or with scan_en high:%s", missing));
+    report_now = 1;
+    #(HOLD_NS);
+    if (files_reported != FILES) begin
+      fail($sformatf("%0d register files reported their counts, not %0d", files_reported, FILES));
     end
     if (revision_reads_in_hreset == 0 || revision_reads_in_core_reset == 0 || revision_reads_in_both == 0
         || revision_reads_in_scan == 0) begin
@@ -1003,24 +869,8 @@ module kingfisher_bin_power_tb;
       held[port] = 0;
       held_data[port] = '0;
     end
-    for (int file = 0; file < FILES; file++) begin
-      file_armed[file] = 0;
-      read_due[file] = 0;
-      write_due[file] = 0;
-      sampled_read_enable[file] = 1'b0;
-      sampled_write_enable[file] = 1'b0;
-      sampled_rst_n[file] = 1'b0;
-      sampled_scan_en[file] = 1'b0;
-      sampled_read_data[file] = '0;
-      read_edges[file] = 0;
-      write_edges[file] = 0;
-      read_enabled_cycles[file] = 0;
-      read_idle_cycles[file] = 0;
-      write_enabled_cycles[file] = 0;
-      write_idle_cycles[file] = 0;
-      reset_cycles[file] = 0;
-      scan_cycles[file] = 0;
-    end
+    core_rst_n_history = '1;
+    unit_rst_n = 1'b1;
 
     core_rst_n = 1'b0;
     core_rst_n_next = 1'b0;
