@@ -107,5 +107,5 @@ reason = "only word accesses are defined and any size acts on the aligned word, 
 # REVISION and the register files' gated clocks, which the locked bench never sees
 [[extra_bench]]
 top = "kingfisher_bin_power_tb"
-files = ["tests/power_tb.sv"]
+files = ["tests/register_file_check.sv", "tests/power_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]

@@ -111,5 +111,5 @@ min = 90
 # REVISION and the register files' gated clocks, which the locked bench never sees
 [[extra_bench]]
 top = "kingfisher_bin_power_tb"
-files = ["tests/power_tb.sv"]
+files = ["tests/register_file_check.sv", "tests/power_tb.sv"]
 plusargs = ["+seed=1 +revision=drop", "+seed=2 +revision=drop"]
