@@ -51,3 +51,9 @@ load_ff = 5.0
 what = "unread_input"
 names = ["bcast_prim[116]", "bcast_prim[117]", "bcast_prim[118]"]
 reason = "the binner's own flags (state change, flush, scissor) reach the slice decoded on bcast_flags and are not forwarded, while the port carries the whole primitive as the partition interface fixes it"
+
+# the power bench, with the top's units around the slice as in the slice's own bench
+[[extra_bench]]
+top = "kingfisher_bin_power_tb"
+files = ["rtl/west_intake.sv", "rtl/box_unit.sv", "rtl/issue_broadcast.sv", "rtl/east_stage.sv", "rtl/ahb_regfile.sv", "rtl/event_counters.sv", "rtl/reset_control.sv", "rtl/kingfisher_bin.sv", "tests/register_file_check.sv", "tests/power_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

@@ -60,3 +60,9 @@ load_ff = 5.0
 what = "unread_input"
 names = ["bcast_prim[116]", "bcast_prim[117]", "bcast_prim[118]"]
 reason = "the binner's own flags (state change, flush, scissor) reach the slice decoded on bcast_flags and are not forwarded, while the port carries the whole primitive as the partition interface fixes it"
+
+# the power bench, with the top's units around the slice as in the slice's own bench
+[[extra_bench]]
+top = "kingfisher_bin_power_tb"
+files = ["build/1ghz/rtl/west_intake.sv", "build/1ghz/rtl/box_unit.sv", "build/1ghz/rtl/issue_broadcast.sv", "build/1ghz/rtl/east_stage.sv", "build/1ghz/rtl/ahb_regfile.sv", "build/1ghz/rtl/event_counters.sv", "build/1ghz/rtl/reset_control.sv", "build/1ghz/rtl/kingfisher_bin.sv", "tests/register_file_check.sv", "tests/power_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

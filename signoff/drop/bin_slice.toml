@@ -62,3 +62,9 @@ reason = "the binner's own flags (state change, flush, scissor) reach the slice 
 [[goal]]
 figure = "bench_state_span_pct"
 min = 90
+
+# the power bench, with the top's units around the slice as in the slice's own bench
+[[extra_bench]]
+top = "kingfisher_bin_power_tb"
+files = ["build/drop/rtl/west_intake.sv", "build/drop/rtl/box_unit.sv", "build/drop/rtl/issue_broadcast.sv", "build/drop/rtl/east_stage.sv", "build/drop/rtl/ahb_regfile.sv", "build/drop/rtl/event_counters.sv", "build/drop/rtl/reset_control.sv", "build/drop/rtl/kingfisher_bin.sv", "tests/register_file_check.sv", "tests/power_tb.sv"]
+plusargs = ["+seed=1 +revision=drop", "+seed=2 +revision=drop"]

@@ -64,3 +64,9 @@ reason = "the binner's own flags (state change, flush, scissor) reach the slice 
 [[goal]]
 figure = "bench_state_span_pct"
 min = 90
+
+# the power bench, with the top's units around the slice as in the slice's own bench
+[[extra_bench]]
+top = "kingfisher_bin_power_tb"
+files = ["build/1ghz/drop/rtl/west_intake.sv", "build/1ghz/drop/rtl/box_unit.sv", "build/1ghz/drop/rtl/issue_broadcast.sv", "build/1ghz/drop/rtl/east_stage.sv", "build/1ghz/drop/rtl/ahb_regfile.sv", "build/1ghz/drop/rtl/event_counters.sv", "build/1ghz/drop/rtl/reset_control.sv", "build/1ghz/drop/rtl/kingfisher_bin.sv", "tests/register_file_check.sv", "tests/power_tb.sv"]
+plusargs = ["+seed=1 +revision=drop", "+seed=2 +revision=drop"]
