@@ -28,6 +28,10 @@ check-unknown check-latency: check-%:
 	  || { tail -n 8 $(CHECKS_BUILD)/$*/run.log; echo "$(rtl_run_name.$*) FAIL, see $(CHECKS_BUILD)/$*/run.log"; exit 1; }
 	@$(call check_verdict,$(CHECKS_BUILD)/$*/run.log,$(rtl_run_name.$*))
 
+# the power bench on copies of the rtl of both revisions, good and with one fault each
+check-power-bench-faults:
+	@bash tests/power_faults.sh $(CHECKS_BUILD)/power_faults '$(CHECK_SIM_SCRIPT)'
+
 # scan shift through the routed netlist, with the slice's own netlist under the top
 SCAN_NETLIST_bin_slice ?= $(FLOW_BUILD)/bin_slice/6_final.v
 SCAN_MAP_bin_slice ?= $(FLOW_BUILD)/bin_slice/scan_chains.map
@@ -154,4 +158,4 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: check-origins checks worst-paths check-unknown check-latency check-slvt check-utilization check-outline check-ir-split
+.PHONY: check-origins checks worst-paths check-power-bench-faults check-unknown check-latency check-slvt check-utilization check-outline check-ir-split
