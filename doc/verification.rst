@@ -10,7 +10,9 @@ same primitives. The bench runs in Verilator (``--binary --timing``) and in the
 four-state simulator, and takes no parameter override, DPI or file output.
 
 The drop after metal ECO 1 has a second bench for its ``REVISION`` register,
-which the locked bench never reads (ECO 1 bench).
+which the locked bench never reads (ECO 1 bench). Release 1.4 has a third,
+for ``REVISION`` in both revisions and for the clock gates of the register
+files (Power and REVISION bench).
 
 The same bench serves the base and the final RTL drop. ``+revision=drop``
 selects the drop, whose state tokens (record kind 2) are then taken as records
@@ -803,3 +805,359 @@ These are not covered by the ECO 1 bench:
 * narrow writes, and bursts other than one incrementing burst of three words,
 * gate-level simulation of the patched netlists and every layout check of
   the ECO, which were not run with this bench.
+
+Power and REVISION bench
+------------------------
+
+Release 1.4 makes two changes that no port shows in traffic. ``REVISION`` is
+part of the RTL of both revisions (Kingfisher-BIN interface, Register file),
+and the read clock (``rclk``) and the write clock (``wclk``) of every register
+file are gated. Each ``sram_2p_128x64`` wrapper holds a clock gate for each
+port, enabled by the port's enable or the unit's reset, with ``scan_en`` as
+its test enable. A port must therefore clock in every ``core_clk`` cycle in
+which it reads or writes, in every cycle of its unit's reset and whenever
+``scan_en`` is high, and never in any other cycle.
+
+Both changes are checked by ``kingfisher_bin_power_tb`` in
+``tests/power_tb.sv``. It instantiates the design as ``dut`` and drives it
+only at its ports, with the clocks, reset sequence, setup-unit model, raster
+engine models and AHB-Lite master of the ECO 1 bench. ``+revision=drop``
+selects the drop, its value of ``REVISION`` and its cases in
+``tests/cases/drop``. The base is the default.
+
+Register file checker
+~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 32 register files (``u_payload.u_low``, ``u_payload.u_high``,
+``u_release.u_low`` and ``u_release.u_high`` in each slice) is watched by a
+``register_file_check`` from ``tests/register_file_check.sv``. The bench binds
+it to every instance of the model ``fakeregfile_128x64``, whose ports it reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Signal
+     - Source
+   * - ``rclk``, ``ren_in``, ``wclk``, ``wen_in``, ``rdata_out``
+     - ports of the register file (``u_macro``)
+   * - unit reset
+     - the bench's model of the wrapper's ``rst_n``
+   * - ``scan_en``
+     - the top's input, which reaches every wrapper unchanged
+
+The sign-off's mutant check simulates a flattened copy of the design, which
+keeps the register file instances but no name of the wrappers' ``rst_n``. A
+bench that named ``dut.u_sliceN.u_payload.u_low.rst_n`` did not build there.
+The unit's reset is therefore modelled from ``core_rst_n``, which passes the
+two-flop synchronizer, the slice's reset register in the top and the unit's
+copy in the slice (Implementation plan, Clocks and resets). The unit is in
+reset at the fourth ``core_clk`` edge after the edge that samples
+``core_rst_n`` low, and leaves it in the same way. A checker bound to the
+wrappers for a trial, and not kept, compared the model with every wrapper's
+``rst_n``, and the bench's ``scan_en`` with every wrapper's ``scan_en``, at
+every edge after the eighth, in six runs of both revisions at both periods in
+the four-state simulator. They were equal at every edge.
+
+These checks are made at every rising edge of ``core_clk`` from the first edge
+at which the modelled reset is asserted:
+
+* ``rclk`` rises exactly once if ``ren_in``, the unit reset or ``scan_en`` was
+  high before the edge, and not at all otherwise. The same holds for ``wclk``
+  and ``wen_in``.
+* ``rdata_out`` changes only after an edge at which ``ren_in`` was high.
+* ``ren_in`` and ``wen_in`` are never unknown.
+
+The enables are sampled as the gate's latch holds them, before the edge's
+own updates. The rising edges of each gated clock are counted from one
+falling edge of ``core_clk`` to the next and judged at the falling edge, so a
+clock that rises twice or between edges fails too.
+
+A cycle of a port is counted as enabled, idle (enable low, unit out of reset
+and ``scan_en`` low), in reset or with ``scan_en`` high. At the end each
+checker prints its counts, and the run fails when any of them is zero, when
+not all 32 checkers reported, or when ``REVISION`` was not read in each reset
+alone, in both resets and with ``scan_en`` high.
+
+Steps
+~~~~~
+
+A read taken at an edge that samples ``hresetn`` low must return zero. Every
+other read of ``REVISION`` must return the value of the revision's 1.4 part,
+and of ``ID`` 0x4B464231.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - Reads, traffic and checks
+   * - Start-up
+     - Both resets are low from time zero, and ``REVISION`` and ``ID`` are read
+       in alternate cycles while both are low. ``hresetn`` rises with a
+       ``REVISION`` address phase in the same cycle, the core still in reset.
+       The reads go on until the core reset has lasted 24 ``core_clk`` edges,
+       and ``core_rst_n`` rises with a ``REVISION`` address phase in the same
+       cycle.
+   * - Register checks
+     - Those of the ECO 1 bench: back-to-back reads, writes to 0x050, narrow
+       reads, the neighbouring words and the words one address bit away
+       (0x04C, 0x054, 0x058, 0x070, 0x0D0, 0x150, 0x250, 0x450, 0x850), which
+       must read zero, a burst, and untaken phases, whose data phase must not
+       show the value.
+   * - Traffic
+     - The case ``edges``, with a ready density of 30 to 100% for each port,
+       stalls of 50 to 400 cycles on one port and 10% idle cycles at the
+       sender. Every record is compared with the case's streams, and the
+       register patterns are drawn at random throughout. After a quarter of
+       the primitives every ``rastN_ready`` is held low for 300 ``core_clk``
+       cycles, so the output of every slice stalls and its release FIFO
+       writes its register files. After half of them, ``hresetn`` is held low
+       for five cycles with ``REVISION`` and ``ID`` read in every cycle, and
+       rises with a ``REVISION`` address phase in the same cycle.
+   * - Counters
+     - A snapshot after the drain, whose 12 counters must equal the case's.
+   * - ``scan_en``
+     - ``scan_en`` is held high for 16 ``core_clk`` cycles with the traffic
+       drained, while ``REVISION`` and ``ID`` are read in alternate cycles.
+   * - Core reset
+     - With ``hresetn`` high, ``core_rst_n`` is held low for 24 edges with
+       reads in alternate cycles, and rises with a ``REVISION`` address
+       phase in the same cycle. The setup unit must then hold its 12 credits
+       again.
+
+``scan_en`` opens every clock gate of the design, so the held snapshot and
+the counter registers load while it is high. It is raised only after the
+counters have been read, and the core reset follows it. It is the only step
+in which a test enable tied low can show.
+
+The run ends at the first failed check with a ``BENCH FAIL`` line and
+``$error``. Its watchdog fails it after 200,000 ``core_clk`` cycles, or after
+10,000 cycles without an accepted primitive or a transfer while the case
+runs.
+
+Runs of the power bench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every top and slice configuration of both revisions at both grades lists the
+bench as an extra bench with the runs ``+seed=1`` and ``+seed=2``, with
+``+revision=drop`` added in the drop's. A slice configuration builds it with
+the top's units around the slice, as the slice's own bench is built. The
+sign-off adds ``+period_ns``. Its bench check runs the locked bench alone,
+and the extra bench is run by the mutant and coverage checks, which need
+every run to pass with no mutant in place.
+
+The runs below were made in Verilator (``--binary --timing``), each in 0.4
+to 0.7 s. The four-state simulator took about 1.3 s a run at 1.176 ns and
+printed the same counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, ``+period_ns``
+     - Seed
+     - ``REVISION`` reads
+     - ``hresetn`` low alone, ``core_rst_n`` low alone, both, ``scan_en``
+     - ``ID`` reads
+     - Records
+     - ``core_clk`` cycles
+   * - base, 1.176
+     - 1
+     - 333
+     - 3, 9, 2, 4
+     - 129
+     - 988
+     - 1,880
+   * - base, 1.176
+     - 2
+     - 421
+     - 3, 9, 2, 4
+     - 141
+     - 988
+     - 2,337
+   * - drop, 1.176
+     - 1
+     - 334
+     - 3, 9, 2, 4
+     - 129
+     - 991
+     - 1,886
+   * - drop, 1.176
+     - 2
+     - 423
+     - 3, 9, 2, 4
+     - 142
+     - 991
+     - 2,339
+   * - base, 1.000
+     - 1
+     - 280
+     - 3, 8, 2, 4
+     - 111
+     - 988
+     - 1,896
+   * - base, 1.000
+     - 2
+     - 269
+     - 3, 8, 2, 4
+     - 102
+     - 988
+     - 1,881
+   * - drop, 1.000
+     - 1
+     - 276
+     - 3, 7, 2, 4
+     - 109
+     - 991
+     - 1,883
+   * - drop, 1.000
+     - 2
+     - 266
+     - 3, 8, 2, 4
+     - 101
+     - 991
+     - 1,866
+
+In every run every port was enabled and idle. The fewest cycles of any port
+are in the table below. A release FIFO reads each word that it writes once,
+so its two ports end a run with equal counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register files
+     - Enabled, read or write
+     - Idle
+     - In reset
+     - ``scan_en`` high
+   * - payload RAM
+     - 66
+     - 1,578
+     - 52
+     - 17 at 1.176 ns, 20 at 1.000 ns
+   * - release FIFO
+     - 52
+     - 1,591
+     - 52
+     - 17 at 1.176 ns, 20 at 1.000 ns
+
+Results of the power bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each configuration was run with ``--only design,bench``, its output under
+``build/so_NAME``, and ended in ``SIGNOFF PARTIAL`` with both groups passed.
+Since that bench check does not run the extra bench, the coverage check of
+each top but the base was run as well (``build/so_cov_NAME``), and the base's
+design, bench, mutant and coverage checks together (``build/so_mut_base``).
+Both runs of the power bench passed in each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - design, bench
+     - Coverage, lines and branches
+     - Power bench runs
+   * - ``signoff/kingfisher_bin.toml``
+     - passed
+     - 726 of 726, 234 of 234
+     - passed in coverage and with no mutant
+   * - ``signoff/kingfisher_bin_1ghz.toml``
+     - passed
+     - 744 of 744, 237 of 237
+     - passed in coverage
+   * - ``signoff/drop/kingfisher_bin.toml``
+     - passed, ``state_span_pct`` 99.8
+     - 757 of 757, 251 of 251
+     - passed in coverage
+   * - ``signoff/drop/kingfisher_bin_1ghz.toml``
+     - passed, ``state_span_pct`` 99.8
+     - 775 of 775, 254 of 254
+     - passed in coverage
+
+The base top's mutant draw caught 29 of 30 over all modules and 19 of 20 in
+control logic. The two survivors are those that stay in the base (Mutants):
+the clock of a range array entry's clock gate inverted (survivor 17) and
+the core reset lost from an open-window count in the top's window model
+(survivor 103). One drawn mutant fell in a register file wrapper, the read
+gate's enable of ``u_slice2.u_release.u_high`` stuck at 0, and the locked
+bench caught it first (``scissor``). None fell in the ``REVISION`` decode. A
+trial of the base slice's mutant check with the power bench built and passed
+it on the flattened slice and caught 30 of 30 and 20 of 20. The slices' other
+configurations were not run.
+
+Faulty copies
+~~~~~~~~~~~~~
+
+``make check-power-bench-faults`` (Project checks) runs the bench in the
+four-state simulator on copies of the RTL with one hand-made fault each,
+and passes only when the good copies of both revisions pass both seeds and
+every faulty copy fails as expected. It passed. Each copy failed at the
+first failure below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault
+     - First failure
+   * - ``LAYERS`` 0x13 (``kfb_pkg``)
+     - first read after ``hresetn`` rises returns 0x00130000
+   * - ``ECO`` 0x01
+     - first read returns 0x00140100
+   * - ``REV`` 0x01 on the base
+     - first read returns 0x00140001
+   * - ``REV`` 0x00 on the drop
+     - first read returns 0x00140000, expected 0x00140001
+   * - bit 24 set in the ``hrdata`` term
+     - first read returns 0x01140000
+   * - decode of word 0x015 (0x054)
+     - first read returns zero
+   * - decode of word bits 4:0 alone
+     - 0x0D0 reads 0x00140000 in the register checks
+   * - read flag not reset by ``hresetn``
+     - read with both resets low at start-up returns 0x00140000
+   * - read flag gated by the core domain's reset
+     - first read after ``hresetn`` rises, with the core in reset, returns
+       zero
+   * - read gate enable stuck at 1 (``sram_2p_128x64``)
+     - ``rclk`` rises in the first cycle after the unit leaves the start-up
+       reset
+   * - write gate enable stuck at 1
+     - ``wclk`` rises in the same cycle
+   * - read gate enable without the reset
+     - ``rclk`` stays low in the first cycle of the unit's start-up reset
+   * - write gate enable without the reset
+     - ``wclk`` stays low in the same cycle
+   * - read gate enabled by ``wr_en``
+     - ``rclk`` rises at the first write, with ``ren_in`` low
+   * - write gate enabled by ``rd_en``
+     - ``wclk`` stays low at the first write
+   * - read gate test enable tied to 0
+     - ``rclk`` stays low in the first cycle with ``scan_en`` high
+   * - write gate test enable tied to 0
+     - ``wclk`` stays low in the same cycle
+   * - register file model reads at every read clock edge
+       (``fakeregfile_128x64``)
+     - ``rdata_out`` changes with ``ren_in`` low at the first edge with
+       ``scan_en`` high (in the start-up reset the register file still holds
+       unknown words, which read back unchanged)
+
+With the read data check turned off, the last copy passed and the check
+failed (Project checks).
+
+These are not covered by the power bench:
+
+* ``scan_en`` in traffic or in shift, since it is raised only with the
+  traffic drained. ``make check-scan-LEVEL`` shifts the chains of the routed
+  netlists.
+* The wrapper's own ``rst_n`` and ``scan_en``, which are modelled and not
+  read, so a fault that gave a unit another reset than the plan's would fail
+  as a gated clock error.
+* The clock gates in the netlists and the layouts: the bench runs on the RTL
+  with the project's model of the gate cell (and the kit's in the sign-off's
+  runs), and the timing of the gates' enables is left to timing analysis.
+* The power that the gates save, which is not measured here.
+* A core reset in traffic with ``REVISION`` read, and ``hresetn`` falling at
+  any moment other than just after an ``hclk`` edge.
+* ``REVISION`` of the drop after ECO 1, which the ECO 1 bench keeps.
