@@ -142,7 +142,7 @@ CI_LANE.revisions := ci-function-drop
 CI_LANE.grade := ci-function-1ghz ci-function-1ghz-drop
 CI_LANE.slice := cases-check ci-design-slice place-bin_slice check-floorplan-bin_slice ci-equiv ci-early-bin_slice \
   ci-early-kingfisher_bin
-CI_LANE.netlists_drop := ci-early-drop
+CI_LANE.netlists_drop := ci-early-drop check-power-breakdown-fails check-power-bench-faults
 CI_LANE.netlists_1ghz := ci-early-1ghz
 CI_STEPS := ci-rtl $(foreach lane,$(CI_LANES),$(CI_LANE.$(lane)))
 CI_COPIES := REVISION=drop GRADE=1ghz "GRADE=1ghz REVISION=drop"
