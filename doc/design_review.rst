@@ -412,7 +412,8 @@ the grade's limits were corrected for each.
        accesses, and the ECO's test is an added bench run of its own.
      - the locked testbench unchanged on the drop after ECO 1 (bench check of
        ``kingfisher_bin-drop-eco1`` and ``kingfisher_bin_1ghz-drop-eco1``),
-       and ``tests/eco1_revision_tb.sv`` as an extra bench there
+       and ``tests/eco1_revision_tb.sv`` as an extra bench there (at commit
+       45e78db; in release 1.4, ``tests/power_tb.sv`` on both revisions)
    * - 20
      - A plain incremental route of the new nets moves neighbouring wires
        and the clock trunks on M4 to M7, which a frozen table holding those
@@ -452,3 +453,54 @@ the grade's limits were corrected for each.
      - For the drop, release 1.2 is a base-layer release only, and its metal
        is the ECO's (release 1.3).
      - none, the release notes state it
+   * - 24
+     - Moving a clock gate toward the root, or adding an enable on a tight
+       path, takes setup from paths that have little: the east stage's held
+       gate takes ``rastN_ready`` on its enable with about +51 ps at 850 MHz,
+       and an enable from the picker's move decision would sit on the
+       grade's worst path.
+     - high
+     - Every new enable is bounded by its setup slack at SS at 1 GHz. Release
+       1.4's only new enables are the register files' own (530 to 660 ps at
+       SS at 1 GHz in release 1.2), no gate is moved, and the ready-driven
+       gates and the picker's registers are as they were.
+     - sign-off setup at SS at both grades (runs clean-1.4-850 and
+       clean-1.4-1ghz), and the breakdown before and after
+       (``runs/r21_release_1_4.rst``)
+   * - 25
+     - The SLVT share is SLVT cells over all cells, so taking cells out
+       raises it with no SLVT cell added.
+     - medium
+     - The share is judged on release 1.4's own cell count.
+     - ``make check-slvt`` on every 1.4 layout, within ``make signoff`` at
+       both grades
+   * - 26
+     - In ``func`` the scan input arc is disabled, so a hold buffer on a scan
+       link shows no hold path and looks surplus; taken out, the link fails
+       hold in ``shift`` at FF.
+     - medium
+     - The trim stage (``flow/hold_trim.tcl``) checks hold in ``func`` and
+       ``shift`` at SS and FF before each removal, and takes out no buffer
+       on a scan link.
+     - the stage's reports (``reports/5_5_trim.rpt``), sign-off hold in both
+       modes and flat timing at FF (runs clean-1.4-850 and clean-1.4-1ghz)
+   * - 27
+     - Release 1.3's ECO configurations start from release 1.2's drop and
+       apply a patch that 1.4 already holds, so ``make signoff`` fails on
+       them at the 1.4 head.
+     - medium
+     - The ECO 1 set, revision and configurations leave the head; release
+       1.3 rebuilds from commit 45e78db. The ECO stage's held routing and
+       splice stay in ``flow/eco.mk``.
+     - ``make signoff`` and ``make GRADE=1ghz signoff`` at the 1.4 head
+       (runs clean-1.4-850 and clean-1.4-1ghz)
+   * - 28
+     - A 1.4 base part and a 1.2 base part both read ``ID`` and zero at
+       0x050, so a driver workaround for the new clock gating could not be
+       limited to 1.4 parts.
+     - low
+     - Both revisions of 1.4 carry ``REVISION``: 0x00140000 in the base and
+       0x00140001 in the drop.
+     - ``tests/power_tb.sv`` on both revisions at both grades (reads in
+       traffic, in each reset alone and in the first cycle after each), and
+       ``make check-power-bench-faults`` (18 faulty copies)

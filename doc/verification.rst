@@ -9,7 +9,7 @@ bit and in order, with the stream that the reference model computes for the
 same primitives. The bench runs in Verilator (``--binary --timing``) and in the
 four-state simulator, and takes no parameter override, DPI or file output.
 
-The drop after metal ECO 1 has a second bench for its ``REVISION`` register,
+The drop after metal ECO 1 had a second bench for its ``REVISION`` register,
 which the locked bench never reads (ECO 1 bench). Release 1.4 has a third,
 for ``REVISION`` in both revisions and for the clock gates of the register
 files (Power and REVISION bench).
@@ -572,6 +572,10 @@ carry out of it into the upper bits.
 
 ECO 1 bench
 -----------
+
+Release 1.4 took this bench out of the head with the rest of release 1.3;
+it stands at commit 45e78db, which rebuilds release 1.3. This section
+records its runs there.
 
 Metal ECO 1 adds the read-only register ``REVISION`` at offset 0x050 to the
 drop (Kingfisher-BIN interface, Register file). It is checked by
