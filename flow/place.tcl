@@ -31,12 +31,20 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # timing-driven global placement, repair and legalization
+# The spine's edge bands steer global placement alone. Kept through repair and
+# legalization, they pushed the buffers at u_slice2's and u_slice6's pins onto
+# those slices' corners and packed the east stages' logic into rows along their
+# inner edges, and the global route overflowed at both.
+set bands {}
 if {[info exists spine_edge_bands]} {
   foreach band $spine_edge_bands {
-    create_blockage -region $band -max_density $spine_edge_density
+    lappend bands [create_blockage -region $band -max_density $spine_edge_density]
   }
 }
 global_placement -timing_driven -routability_driven -density $place_density
+foreach band $bands {
+  odb::dbBlockage_destroy $band
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

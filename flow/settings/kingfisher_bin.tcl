@@ -67,8 +67,8 @@ set place_density 0.60
 # spine's edges over u_slice3 and u_slice7. The placer put the east stages'
 # logic and their repair buffers against those edges, a third of the area in
 # a band 12 um high, so the wires hugged the slices' corners where they turn
-# into the east column. These bands keep cells to 30% there during placement,
-# and the stages' logic moves into the spine's empty middle.
+# into the east column. These bands keep cells to 30% there during global
+# placement, and the stages' logic moves into the spine's empty middle.
 set spine_edge_bands {{381.5 80.5 506 92} {381.5 114 506 125.5}}
 set spine_edge_density 30
 
