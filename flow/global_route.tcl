@@ -33,6 +33,18 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
 
+# spine corner keep-outs
+# The clock tree stage took them off, and its repair put buffers back into the
+# corners. Those cells move out before the first route, so that the repairs
+# below time them where they stand.
+set keepouts {}
+if {[info exists spine_corner_keepouts]} {
+  foreach keepout $spine_corner_keepouts {
+    lappend keepouts [create_blockage -region $keepout]
+  }
+  detailed_placement
+}
+
 global_route -congestion_report_file $results/reports/5_3_grt_congestion.rpt
 estimate_parasitics -global_routing
 
@@ -51,6 +63,10 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 read_sdc $::env(SDC)
 detailed_placement
+# check_placement counts every tap under a blockage as a fault
+foreach keepout $keepouts {
+  odb::dbBlockage_destroy $keepout
+}
 check_placement
 
 unset_clock_uncertainty -hold $sram_clocks

@@ -41,6 +41,11 @@ if {[info exists spine_edge_bands]} {
     lappend bands [create_blockage -region $band -max_density $spine_edge_density]
   }
 }
+if {[info exists spine_corner_keepouts]} {
+  foreach keepout $spine_corner_keepouts {
+    create_blockage -region $keepout
+  }
+}
 global_placement -timing_driven -routability_driven -density $place_density
 foreach band $bands {
   odb::dbBlockage_destroy $band

@@ -71,6 +71,13 @@ set place_density 0.60
 # placement, and the stages' logic moves into the spine's empty middle.
 set spine_edge_bands {{381.5 80.5 506 92} {381.5 114 506 125.5}}
 set spine_edge_density 30
+# About 440 wires turn from each spine edge into the east column round the
+# corner of u_slice3 or u_slice7. With their last repeaters in the spine's
+# first rows they could take only the few gcell rows between those rows and the
+# slice, and those were full. These keep-outs hold every cell out of the
+# corners until the global route's repair, and reach 4.4 um into the east
+# column, since ending at its edge lined the repeaters up along it.
+set spine_corner_keepouts {{455 80.5 510 90} {455 116 510 125.5}}
 
 # spares
 # Thirty-six groups of eleven cells, 1% of the top's cells, at the register
