@@ -62,7 +62,10 @@ set synchronizer_first_stage {*_sync.first_stage*}
 # placement
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.60
+# At 0.60 the east stages' register banks at 1 GHz packed gcells whose tracks
+# the buses over them also need. The top's cells fill about a fifth of the rows
+# outside the slices.
+set place_density 0.50
 # The buses from the slices' north-east pins to the east stages run along the
 # spine's edges over u_slice3 and u_slice7. The placer put the east stages'
 # logic and their repair buffers against those edges, a third of the area in
