@@ -283,14 +283,30 @@ placer put a third of the area of a 12 um band along each spine edge there
 into those stages and their repair buffers, and every wire hugged the slice's
 edge, so nine gcell edges stayed over capacity after the global route. Two
 partial placement blockages, over the spine's south and north edges from x =
-381.5 to 506 um and 11.5 um deep, keep cells to 30% there during placement
-(``spine_edge_bands`` in ``flow/settings/kingfisher_bin.tcl``). The stages'
-logic then sits in rows along the bands' inner edges, and the base's global
-route ends with no edge over capacity. The drop's ends with one, by one
-track, inside ``u_slice3``'s outline at its north-east corner, which the
-detailed router clears (runs top-route-12 and drop-top-route-3,
-``runs/r14_spine_edge_bands.rst``). The clock tree stage removes the bands
-with the slice's pin channels.
+381.5 to 506 um and 11.5 um deep, keep cells to 30% there during global
+placement (``spine_edge_bands`` in ``flow/settings/kingfisher_bin.tcl``), and
+the stages' logic sits along the bands' inner edges (run top-route-12,
+``runs/r14_spine_edge_bands.rst``). The bands are taken off before repair and
+legalization. Kept through them, they pushed the buffers at the east pins of
+``u_slice2`` and ``u_slice6`` onto those slices' corners and packed the
+stages' logic into full rows along their inner edges, and the global route
+overflowed at both.
+
+About 440 wires turn from each spine edge into the east column round the
+corner of ``u_slice3`` or ``u_slice7``. Where their last repeaters stood in
+the spine's first rows, they could take only the gcell rows between those
+repeaters and the slice, and those rows were full. Two hard placement
+blockages, from x = 455 to 510 um and 9.5 um deep at the spine's south and
+north edges (``spine_corner_keepouts``), keep every cell out of those corners
+from global placement on. They reach 4.4 um into the east column, because
+ending at its edge lined the repeaters up along it. The clock tree stage
+takes them off with every other blockage, and the global route stage puts
+them back and moves the cells out of them before its first route and its
+repair. The top's cells are placed at a target density of 0.50, since at 0.60
+the east stages' register banks at 1 GHz packed gcells that the buses over
+them also need. The global route after repair then leaves no gcell edge over
+capacity at either revision at either grade (run overflow-6,
+``runs/r20_top_overflow.rst``).
 
 Slice placement in the top
 --------------------------
@@ -577,7 +593,8 @@ placement by the spares stage, which reads the placed units by name and puts
 the groups at the medians of equal shares of each unit's cells, taken along
 the unit's longer side, so they follow the unit's own placement and need no
 coordinates. A group whose place would touch a macro halo, a placement
-blockage (the slice's pin channels, the top's slice channels and spine bands)
+blockage (the slice's pin channels, the top's slice channels and spine
+corners)
 or the core edge, widened by 1 um, takes the first cell of its share that is
 clear. The groups are then legalized with the rest, and each cell is named
 ``spare_REGION_GROUP_KIND`` (for example ``spare_regfile_2_nand2``), which is

@@ -836,3 +836,77 @@ the figures of that stage.
      - slice 3,092, top 6,144
      - ``r18_spares.rst``
 
+   * - overflow-0
+     - ``kingfisher_bin``
+     - global route, base and drop at both grades, flow of 6c02e0b
+     - 850 MHz +79.6, -2.1; 1 GHz +17.8, -28.0
+     - 850 MHz 0, -2.1; 1 GHz 0, -407.8
+     - 850 MHz +15.3, +13.6; 1 GHz +9.1, +9.8
+     - 10, 1; 1, 3
+     - n/a
+     - 6,145, 6,232; 6,155, 6,229
+     - ``r20_top_overflow.rst``
+   * - overflow-1
+     - ``kingfisher_bin``
+     - global route, base and drop, bands from x = 393.5 um (not taken)
+     - +60.1, +74.5
+     - 0, 0
+     - +15.8, +16.4
+     - 3, 1
+     - n/a
+     - n/a
+     - ``r20_top_overflow.rst``
+   * - overflow-2
+     - ``kingfisher_bin``
+     - global route, base and drop, bands for global placement alone (taken)
+     - +58.7, +57.3
+     - 0, 0
+     - +15.6, +18.8
+     - 1, 3
+     - n/a
+     - n/a
+     - ``r20_top_overflow.rst``
+   * - overflow-3
+     - ``kingfisher_bin``
+     - global route, base and drop, and corner keep-outs to x = 505.6 um (not
+       taken)
+     - +36.7, +53.9
+     - 0, 0
+     - +6.3, +16.8
+     - 2, 0
+     - n/a
+     - n/a
+     - ``r20_top_overflow.rst``
+   * - overflow-4
+     - ``kingfisher_bin``
+     - global route, base and drop at both grades, corner keep-outs to
+       x = 510 um (taken)
+     - 850 MHz +46.0, +53.5; 1 GHz -1.9, -40.2
+     - 850 MHz 0, 0; 1 GHz -2.4, -110.7
+     - 850 MHz +16.4, +11.5; 1 GHz -1.4, -4.6
+     - 0, 0; 4, 3
+     - n/a
+     - n/a
+     - ``r20_top_overflow.rst``
+   * - overflow-5
+     - ``kingfisher_bin``
+     - global route, base and drop at both grades, and a target density of
+       0.50 (taken)
+     - 850 MHz +81.8, +58.0; 1 GHz -16.1, +10.1
+     - 850 MHz 0, 0; 1 GHz -242.0, 0
+     - 850 MHz +18.1, +16.7; 1 GHz -1.1, +9.4
+     - 0, 0; 0, 0
+     - n/a
+     - n/a
+     - ``r20_top_overflow.rst``
+   * - overflow-6
+     - ``kingfisher_bin``
+     - global route, base and drop at both grades, and the keep-outs cleared
+       before the global route stage's first route (taken, commit 582c54b)
+     - 850 MHz +84.3, +57.4; 1 GHz -14.9, +12.2
+     - 850 MHz 0, 0; 1 GHz -189.8, 0
+     - 850 MHz +18.2, +17.4; 1 GHz +9.2, +10.3
+     - 0, 0; 0, 0
+     - n/a
+     - 6,227, 6,234; 6,332, 6,209
+     - ``r20_top_overflow.rst``
