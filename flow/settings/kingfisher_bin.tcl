@@ -62,15 +62,25 @@ set synchronizer_first_stage {*_sync.first_stage*}
 # placement
 set signal_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.60
+# At 0.60 the east stages' register banks at 1 GHz packed gcells whose tracks
+# the buses over them also need. The top's cells fill about a fifth of the rows
+# outside the slices.
+set place_density 0.50
 # The buses from the slices' north-east pins to the east stages run along the
 # spine's edges over u_slice3 and u_slice7. The placer put the east stages'
 # logic and their repair buffers against those edges, a third of the area in
 # a band 12 um high, so the wires hugged the slices' corners where they turn
-# into the east column. These bands keep cells to 30% there during placement,
-# and the stages' logic moves into the spine's empty middle.
+# into the east column. These bands keep cells to 30% there during global
+# placement, and the stages' logic moves into the spine's empty middle.
 set spine_edge_bands {{381.5 80.5 506 92} {381.5 114 506 125.5}}
 set spine_edge_density 30
+# About 440 wires turn from each spine edge into the east column round the
+# corner of u_slice3 or u_slice7. With their last repeaters in the spine's
+# first rows they could take only the few gcell rows between those rows and the
+# slice, and those were full. These keep-outs hold every cell out of the
+# corners until the global route's repair, and reach 4.4 um into the east
+# column, since ending at its edge lined the repeaters up along it.
+set spine_corner_keepouts {{455 80.5 510 90} {455 116 510 125.5}}
 
 # spares
 # Thirty-six groups of eleven cells, 1% of the top's cells, at the register
