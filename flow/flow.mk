@@ -132,9 +132,40 @@ $(eval $(call flow_stage,kingfisher_bin,5_4_route,flow/route.tcl,$(top_build)/5_
   $(top_views)))
 $(eval $(call flow_stage,kingfisher_bin,5_5_trim,flow/hold_trim.tcl,$(top_build)/5_4_route.odb $(top_sdc) $(top_views) \
   $(PNR_HOOKS) flow/settings/hold_trim.tcl))
-$(eval $(call flow_stage,kingfisher_bin,6_final,flow/finish.tcl,$(top_build)/5_5_trim.odb $(top_sdc) $(top_views) \
+$(eval $(call flow_inputs,kingfisher_bin,5_6_hold,flow/flat_hold.tcl,$(top_build)/5_5_trim.odb $(SDC_kingfisher_bin) \
+  $(top_views) $(slice_views)/bin_slice_ff.lib $(slice_views)/6_final.v $(slice_views)/6_final.spef $(PNR_HOOKS) \
+  flow/settings/flat_hold.tcl flow/flat_hold_views.tcl flow/flat_hold_find.tcl))
+$(eval $(call flow_stage,kingfisher_bin,6_final,flow/finish.tcl,$(top_build)/5_6_hold.odb $(top_sdc) $(top_views) \
   $(PNR_HOOKS) flow/merge_gds.py $(slice_views)/6_final.gds))
-$(top_build)/5_4_route.odb $(top_build)/5_5_trim.odb: private PNR_THREADS = $(FLOW_ROUTE_THREADS)
+$(top_build)/5_4_route.odb $(top_build)/5_5_trim.odb $(top_build)/5_6_hold.odb: private PNR_THREADS = $(FLOW_ROUTE_THREADS)
+$(top_build)/6_final.odb: export FINISH_SOURCE := 5_6_hold
+
+# Hold at the top's ends as flat timing sees them (flow/flat_hold.tcl): the
+# trimmed top's views, flat timing a corner a session, the mend, and flat
+# timing of the mended top, under which no end may stay.
+hold_views = env $(call flow_env,kingfisher_bin) HOLD_SOURCE=$(1) HOLD_VIEWS=$(2) \
+  $(call pnr,$(top_build)/logs/$(2).log,flow/flat_hold_views.tcl) > /dev/null \
+  || { tail -n 5 $(top_build)/logs/$(2).log; exit 1; }
+hold_flat = for corner in ss ff; do \
+  env $(call flow_env,kingfisher_bin) HOLD_VIEWS=$(1) HOLD_FLAT=$(2) CORNER=$$corner \
+    $(call pnr,$(top_build)/logs/$(2)_$$corner.log,flow/flat_hold_find.tcl) > /dev/null \
+    || { tail -n 5 $(top_build)/logs/$(2)_$$corner.log; exit 1; }; \
+  done
+
+$(top_build)/5_6_hold.odb: $(top_build)/5_6_hold.sum
+	@echo "5_6_hold kingfisher_bin"
+	@$(call hold_views,5_5_trim,5_6_hold_in)
+	@$(call hold_flat,5_6_hold_in,5_6_hold_flat)
+	@env $(call flow_env,kingfisher_bin) $(call pnr,$(top_build)/logs/5_6_hold.log,flow/flat_hold.tcl) > /dev/null \
+	  || { rm -f $@; tail -n 5 $(top_build)/logs/5_6_hold.log; exit 1; }
+	@$(call hold_views,5_6_hold,5_6_hold_out) || { rm -f $@; exit 1; }
+	@$(call hold_flat,5_6_hold_out,5_6_hold_after) || { rm -f $@; exit 1; }
+	@for corner in ss ff; do \
+	  if grep -q '^end ' $(top_build)/reports/5_6_hold_after_$$corner.txt; then \
+	    rm -f $@; echo "5_6_hold: flat hold still under the target at $$corner:"; \
+	    grep '^end ' $(top_build)/reports/5_6_hold_after_$$corner.txt; exit 1; \
+	  fi; \
+	done
 
 $(top_build)/kingfisher_bin_final.png: $(top_build)/6_final.odb flow/picture.tcl
 	@echo "picture kingfisher_bin 6_final"
@@ -146,9 +177,11 @@ cts-kingfisher_bin: $(top_build)/5_2_cts.odb
 grt-kingfisher_bin: $(top_build)/5_3_grt.odb
 route-kingfisher_bin: $(top_build)/5_4_route.odb
 trim-kingfisher_bin: $(top_build)/5_5_trim.odb
+hold-kingfisher_bin: $(top_build)/5_6_hold.odb
 final-kingfisher_bin: $(top_build)/6_final.odb $(top_build)/kingfisher_bin_final.png
 
-.PHONY: stitch-kingfisher_bin cts-kingfisher_bin grt-kingfisher_bin route-kingfisher_bin trim-kingfisher_bin final-kingfisher_bin
+.PHONY: stitch-kingfisher_bin cts-kingfisher_bin grt-kingfisher_bin route-kingfisher_bin trim-kingfisher_bin hold-kingfisher_bin \
+  final-kingfisher_bin
 endif
 
 # congestion and placement density at the end of global routing, as tables and pictures

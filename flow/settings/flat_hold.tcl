@@ -1,0 +1,15 @@
+# hold at the top's ends as flat timing sees them (flow/flat_hold.tcl): an
+# end of the top whose flat hold slack at FF or SS is under the target gets
+# hold buffers before its pin until its own hold slack has gained what flat
+# timing lacks plus the aim, unless its setup slack at SS would fall under
+# the setup floor
+set flat_hold_target 0.0
+set flat_hold_aim 5.0
+set flat_hold_setup_floor 10.0
+set flat_hold_cell BUFx2_ASAP7_75t_R
+set flat_hold_most_buffers 3
+# The buffer delays 11.9 ps at FF on the 1 GHz base top's ready paths and
+# about twice as much at SS; each is counted at 8 ps of hold gained and 30 ps
+# of setup spent.
+set flat_hold_least_gain 8.0
+set flat_hold_setup_cost 30.0
