@@ -514,6 +514,36 @@ gets extra hold uncertainty.
 neighbouring flops of a chain often hang on different leaves of the tree, so
 6,715 of the 7,377 hold buffers stand on chain links.
 
+Hold on the routed top
+~~~~~~~~~~~~~~~~~~~~~~
+
+Two stages change the routed top before its final views, each with its
+report under ``build/kingfisher_bin/reports/``.
+
+``5_5_trim`` (``flow/hold_trim.tcl``, at both levels) takes a hold buffer
+out of a path that ends under 50 ps of setup at SS when every hold path
+through it keeps the level's margin without its delay, at SS and FF in
+``func`` and ``shift``, and none on a scan link (``doc/plan.rst``, Power).
+
+``5_6_hold`` (``flow/flat_hold.tcl``, at the top only) mends hold as flat
+timing sees it. The top's own timing counts each port's budget from the
+mean clock arrival at the top's registers, which is all it can see; flat
+timing counts it from the mean over every register of the clock, the
+slices' among them. The slices' registers are clocked earlier than the
+top's, so at FF the 1 GHz base top of release 1.4 counts from 203.9 ps in
+its own timing and from 188.6 ps flat, and every path from an input port
+has 15.3 ps less hold flat. The stage writes the trimmed top's netlist and
+parasitics as the final stage does, times them flat with the routed slices
+at SS and at FF, one corner a session, and puts ``BUFx2_ASAP7_75t_R`` hold
+buffers before the pin of every end of the top under 0 ps, enough to reach
++5 ps at the buffer's least delay (8 ps counted), and no more than leaves
+10 ps of setup at SS (30 ps counted a buffer). The buffers are legalized
+with the rest in place, routed, and the layout is timed flat again: the
+stage fails if any end is still under 0 ps, if an end under it lies inside
+a slice, or if a report line does not parse. A layout with no such end
+passes through as the trim left it. The values are in
+``flow/settings/flat_hold.tcl``.
+
 Routing and power at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -910,3 +910,70 @@ the figures of that stage.
      - n/a
      - 6,227, 6,234; 6,332, 6,209
      - ``r20_top_overflow.rst``
+   * - power-1
+     - ``bin_slice``
+     - sign-off (``--only``), base at both grades, register file gates joined
+       at the leaf level (not taken)
+     - 850 MHz +55.6; 1 GHz +22.2
+     - n/a
+     - 850 MHz +1.6; 1 GHz +8.6
+     - n/a
+     - n/a
+     - n/a
+     - ``r21_release_1_4.rst``
+   * - power-2
+     - ``bin_slice``
+     - sign-off (``--only``), base at 850 MHz, register file gates joined one
+       level above the leaf (taken, commit e938ef3)
+     - +65.0
+     - n/a
+     - +6.3
+     - n/a
+     - n/a
+     - n/a
+     - ``r21_release_1_4.rst``
+   * - trim-1
+     - ``kingfisher_bin``
+     - routed, base and drop at both grades, hold trim timed without the
+       extracted wires (not taken)
+     - flow's report: 850 MHz drop -8.0 as the stage read it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r21_release_1_4.rst``
+   * - trim-2
+     - ``kingfisher_bin``
+     - routed, base and drop at both grades, hold trim on the extraction read
+       back (taken, commit f91d8c8)
+     - flow's report: 850 MHz +88.0, +50.2; 1 GHz +43.0, +25.8
+     - n/a
+     - flow's report: 850 MHz +12.5, +13.8; 1 GHz +7.3, +8.5
+     - n/a
+     - n/a
+     - n/a
+     - ``r21_release_1_4.rst``
+   * - clk-1
+     - ``bin_slice``
+     - sign-off (``--only``), base at 850 MHz, clock tree of ``BUFx8`` and
+       ``BUFx4f`` (not taken)
+     - +86.4
+     - n/a
+     - +8.3
+     - n/a
+     - n/a
+     - n/a
+     - ``r21_release_1_4.rst``
+   * - clean-1.4-850
+     - ``bin_slice``, ``kingfisher_bin``
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of 7cbceef:
+       every level of both revisions SIGNOFF PASS with every project check;
+       flat +108.3 and +2.3 at FF in the base, +75.7 and +5.8 in the drop
+     - base slice +65.0, top +92.0; drop slice +75.2, top +83.5
+     - 0
+     - base slice +6.25, top +8.5; drop slice +8.0, top +17.1
+     - 0 at every level
+     - 0
+     - 3,149, 6,227; drop slice 3,452, top 6,234
+     - ``r21_release_1_4.rst``

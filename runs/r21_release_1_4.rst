@@ -180,3 +180,158 @@ slice 33 ps later, which the top's tree must then allow for. Its top was
 not built: the sign-off runs of release 1.4 had started on the tree of
 release 1.2, and the lever would have meant starting them again. It stays
 for the next base-layer release.
+
+clean-1.4-850: sign-off at 850 MHz from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make REVISION=REV final-bin_slice abstract-bin_slice final-kingfisher_bin``
+for both revisions side by side, then ``make signoff SIGNOFF_FLAGS=--record``,
+on a clean clone of commit 7cbceef (the layout inputs of commit c4374f2 and
+an empty ``signoff/pending``) with an empty build folder, on the build
+machine's 15 cores, from 12:37 to 13:51 UTC. The flows took 5 minutes; the
+sign-off the rest, while the hand-offs and CI shared the machine for part of
+it. Every routed figure equals that of the clean build made from commit
+c4374f2 in the session before, which a stop of the machine cut off during
+its sign-off; that run's partial records were not used.
+
+.. code-block:: text
+
+   SIGNOFF PASS bin_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kingfisher_bin: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   checks: 8 passed, 0 failed
+   signoff base: every level passed
+   SIGNOFF PASS bin_slice-drop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kingfisher_bin-drop: 30 passed; not applicable: antenna, rebuilt, faults, record
+   checks: 8 passed, 0 failed
+   signoff drop: every level passed
+   signoff: every level of every revision passed
+
+``record`` is not applicable under ``--record``, which wrote the figures
+into ``runs/signoff.csv``. The rows named ``-eco1`` there are release
+1.3's and were not renewed, since release 1.4 has no such configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Drop
+   * - Setup at SS, slice and top (ps)
+     - +65.0, +92.0
+     - +75.2, +83.5
+   * - Hold at FF, slice and top (ps)
+     - +6.25, +8.5
+     - +8.0, +17.1
+   * - Flat timing: setup at SS, hold at SS, hold at FF (ps)
+     - +108.3, +30.2, +2.3
+     - +75.7, +27.9, +5.8
+   * - ``power_mw``, slice and top
+     - 19.21, 166.35
+     - 19.01, 164.72
+   * - Placed cells, slice and top (spares among them)
+     - 17,836, 39,708 (176, 396)
+     - 19,615, 40,445 (176, 396)
+   * - Slice utilization, without spares
+     - 50.83%, 50.60%
+     - 54.41%, 54.17%
+   * - SLVT share: slice, top, all
+     - 0.02%, 2.27%, 0.51%
+     - 0.06%, 2.36%, 0.53%
+   * - Static IR drop over both levels, VDD and VSS
+     - 0.63%, 0.77%
+     - 0.63%, 0.77%
+   * - Latency: acceptance to insertion, tile pick to east edge (cycles)
+     - 7, 5
+     - 7, 5
+
+The flat hold at FF of the base, +2.3 ps, is the scan link from
+``g_east[1]``'s ``pair_event`` register into
+``u_issue.g_copy[3].copy_prim[11]``'s ``SI``, across 42 ps of clock skew;
+the flow's report gives the same path at the top (+2.3 ps). Release 1.2's
+flat hold at FF was +8.2 ps. The chains are stitched by location and were
+not reordered.
+
+``make GRADE=G REVISION=R handoff check-handoff`` for both grades and
+revisions, in the same checkout after the flows: ``check-handoff: 10
+passed, 0 failed`` for each of the four.
+
+clean-1.4-1ghz-1: flat hold missed at the 1 GHz base top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make GRADE=1ghz signoff SIGNOFF_FLAGS=--record`` in the checkout of
+clean-1.4-850 (commit 7cbceef), from 13:52 UTC. Both levels of the base
+ended in SIGNOFF PASS, and every project check passed but flat timing:
+
+.. code-block:: text
+
+   SIGNOFF PASS bin_slice_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kingfisher_bin_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+   corner ff
+   setup 169.7 ps
+   hold -0.1 ps
+   signoff base: not signed off: flat-timing
+
+The path is ``prim_valid`` into ``u_intake.port_valid`` through the port's
+input buffer, one ``rebuffer`` and an ``AND2``, with no hold buffer. Flat
+timing counts the port's budget from 188.6 ps at FF, the mean clock arrival
+over every register of ``core_clk``, the slices' among them. The top's own
+timing, in its flow and in its sign-off, sees the slices as their timing
+views and counts from the mean at the top's registers, 203.9 ps, where the
+same path keeps +15.2 ps (probe ``report_checks`` on ``6_final``). Every
+path from an input port thus has 15.3 ps less hold flat than in the top's
+own timing at this layout, and the top's repair, which aims at 20 ps of hold
+on its own timing, cannot see it. Release 1.2's flat hold of the same
+configuration was +9.7 ps. The drop's sign-off at 1 GHz was stopped once its
+slice had passed, since the fix below changes the flow.
+
+flat-hold-1: the flat hold stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage ``5_6_hold`` (commit 22cd9b6, ``doc/clock_and_route.rst``, Hold on the
+routed top) times the trimmed top flat with the routed slices, a corner a
+session, puts hold buffers before every end of the top under 0 ps, aimed at
++5 ps, routes them, and times the result flat again. On a copy of the
+1 GHz base build:
+
+.. code-block:: text
+
+   ends of the top under 0.0 ps of flat hold slack, aimed at 5.0 ps
+     -0.11  u_intake.port_valid$_DFF_P_/D: 1 x BUFx2_ASAP7_75t_R, setup 262.2 ps at SS before
+   1 hold buffers put in
+   corner ff worst_hold 5.91
+   corner ss worst_hold 16.50
+
+Legalizing moved cells by 0.3 um in all, and the detailed router ended with
+no violation. ``make flat-timing`` then gave setup +50.9 ps and hold
++16.5 ps at SS, and hold +5.9 ps at FF; the flow's final report, which
+times the top with the slices' views, was unchanged (setup +29.7 ps, hold
++9.0 ps at FF).
+
+The first try wrote the top's parasitics in a session with no Liberty
+loaded. Its extraction differs from the final stage's in the split of each
+net's capacitance over its nodes, though not in the totals, and its flat
+hold at FF came out at +5.66 ps, so the stage found nothing. The views are
+now written as the final stage writes them, with the libraries and
+constraints loaded, and their parasitics equal ``6_final.spef`` byte for
+byte.
+
+The stage was seen to fail on three bad inputs, each on the same copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - A slack written ``-0.11x`` in the flat report
+     - ``unparsed line 'end u_intake.port_valid$_DFF_P_/D -0.11x top'``
+   * - At most 0 buffers an end
+     - ``cannot mend u_intake.port_valid$_DFF_P_/D: flat hold -0.11 ps needs 1 buffers``
+   * - A target of 10 ps
+     - ``flat hold of u_slice1/u_ranges.g_window[1].g_entry[42].first_row[4]$_SDFF_PP0_/SI is 9.37 ps inside a slice, which the top cannot mend``
+   * - A target of 5.95 ps with the aim at 5 ps
+     - the end at +5.91 ps took no buffer, and the check after the mend
+       failed: ``5_6_hold: flat hold still under the target at ff``
+
+The last shows a weakness of the settings: an end between the aim and the
+target takes no buffer. With the target at 0 ps and the aim at +5 ps no
+end can fall there.
