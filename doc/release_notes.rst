@@ -439,3 +439,150 @@ Two of the 40 nets that the ECO routes again had wires on M6 and M7, which
 go with their old wiring, so the frozen table holds V0, V7 and M8 upward
 only. Keeping the old wires of the nets that only gain pins failed in the
 router (``runs/r17_eco1.rst``).
+
+Release 1.4
+-----------
+
+Release 1.4 is a base-layer release of both revisions at both grades that
+cuts the block's logic power, on the outline, pins and slice origins frozen
+at RTL freeze. The block's logic power is the sign-off's ``power_mw`` less
+the 2.5 mW that the sign-off assumes for each register file (10 mW in a
+slice, 80 mW in the top with its slices), on the locked testbench's
+workload at the grade's period. ``doc/plan.rst`` (Power) ranks the levers
+by release 1.2's breakdown (``runs/r19_power_breakdown.rst``), and
+``runs/r21_release_1_4.rst`` gives the runs.
+
+What changed:
+
+* Each register file port's clock is gated on its enable
+  (``rtl/payload_ram.sv``, ``rtl/release_fifo.sv``), behind the clock gate
+  wrapper with its test enable on ``scan_en`` and the domain's reset in its
+  enable. The register files' clock pins, which drew 18.30 of the slice's
+  22.65 mW of logic power at 850 MHz, draw 4.61 mW. The clock tree joins
+  each gate one level above the register's leaf buffer, so the register
+  files' clocks arrive within a few ps of release 1.2's.
+* ``REVISION`` at 0x050 is in the RTL of both revisions: 0x00140000 in the
+  base and 0x00140001 in the drop (``doc/interface.rst``). The power bench
+  ``tests/power_tb.sv`` reads it on both revisions in traffic, during each
+  reset alone and in the first cycle after each, and checks that each gated
+  register file port is enabled whenever its contents must change.
+* A flow stage on the routed layout (``flow/hold_trim.tcl``, ``5_5_trim``)
+  takes a hold buffer out of a path that ends under 50 ps of setup when every
+  hold path through it keeps the level's margin at SS and FF in ``func`` and
+  ``shift``, and never on a scan link.
+* The top's cells keep out of the spine's corners at the east column until
+  the global route's repair, the spine's edge bands bind global placement
+  alone, and the top is placed at a target density of 0.50, so the global
+  route after timing repair leaves no overflow at any of the four tops
+  (``runs/r20_top_overflow.rst``). The three project rows of release 1.2 left
+  ``signoff/pending``, which is empty.
+* A flow stage on the routed top (``flow/flat_hold.tcl``, ``5_6_hold``)
+  times it flat with the routed slices and puts hold buffers before every
+  end that flat timing finds under 0 ps, aimed at +5 ps. The top's own
+  timing counts each port's budget from the mean clock arrival at the top's
+  registers, and flat timing from the mean over every register with the
+  slices', 15.3 ps earlier at FF at the 1 GHz base top, whose flat hold at
+  FF was -0.1 ps without it (``runs/r21_release_1_4.rst``). It put one
+  buffer in that top and none in the others.
+* ECO 1's patch set, its revision ``drop-eco1`` and its two sign-off
+  configurations left the head, since the drop's RTL now holds the register.
+  The ECO stage's routing with every other net held, and its splice, stay
+  in ``flow/eco.mk`` for the next metal change. The spares of 1.4 are
+  placed anew, and all are free.
+
+Release 1.3 rebuilds from its own commit, 45e78db:
+
+.. code-block:: sh
+
+   git checkout 45e78db
+   make REVISION=drop-eco1 signoff-revision
+   make GRADE=1ghz REVISION=drop-eco1 signoff-revision
+
+A part tells its release by ``REVISION``: zero on a release 1.0 to 1.2 part
+of either revision, 0x00000101 on the drop with release 1.3's metal, and
+0x0014000R on a release 1.4 part of revision R.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz, base
+     - 850 MHz, drop
+     - 1 GHz, base
+     - 1 GHz, drop
+   * - Sign-off, every level
+     - SIGNOFF PASS (clean-1.4-850)
+     - SIGNOFF PASS (clean-1.4-850)
+     - SIGNOFF PASS (clean-1.4-1ghz)
+     - SIGNOFF PASS (clean-1.4-1ghz)
+   * - Logic power, slice, 1.2 and 1.4 (mW)
+     - 22.65, 9.21 (-59.4%)
+     - 22.92, 9.01 (-60.7%)
+     - 26.59, 10.70 (-59.8%)
+     - 26.82, 10.72 (-60.0%)
+   * - Logic power, block, 1.2 and 1.4 (mW)
+     - 194.12, 86.35 (-55.5%)
+     - 196.00, 84.72 (-56.8%)
+     - 228.15, 101.94 (-55.3%)
+     - 230.40, 101.01 (-56.2%)
+   * - ``power_mw``, top with its slices, 1.2 and 1.4
+     - 274.12, 166.35
+     - 276.00, 164.72
+     - 308.15, 181.94
+     - 310.40, 181.01
+   * - Setup at SS, slice and top (ps)
+     - +65.0, +92.0
+     - +75.2, +83.5
+     - +42.5, +31.8
+     - +40.5, +62.3
+   * - Hold at FF, slice and top (ps)
+     - +6.25, +8.5
+     - +8.0, +17.1
+     - +9.2, +9.1
+     - +8.0, +6.4
+   * - Flat timing, setup at SS and hold at FF (ps)
+     - +108.3, +2.3
+     - +75.7, +5.8
+     - +50.9, +5.9
+     - +31.3, +4.5
+   * - Placed cells, spares among them
+     - 182,396, 1,804
+     - 197,365, 1,804
+     - 180,417, 1,804
+     - 194,142, 1,804
+   * - Slice utilization, without spares
+     - 50.83%, 50.60%
+     - 54.41%, 54.17%
+     - 50.77%, 50.54%
+     - 54.35%, 54.12%
+
+Build and sign-off
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: sh
+
+   make signoff
+   make GRADE=1ghz signoff
+
+Run clean-1.4-850 was ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+clone of commit 7cbceef with an empty build folder, and ended in SIGNOFF
+PASS at every level of both revisions, with every project check, flat
+timing at SS and FF, the floorplan checks and ``check-origins`` for the
+drop. Run clean-1.4-1ghz was ``make GRADE=1ghz signoff SIGNOFF_FLAGS=--record``
+on a clean clone of commit 3de1b15, which adds the flat hold stage above,
+and ended in SIGNOFF PASS at every level of both revisions in the same way,
+with ``check-origins`` for both. At that commit the 850 MHz layouts equal
+those of clean-1.4-850 in every view but the GDS files' time stamps.
+``make handoff`` and ``make check-handoff`` passed 10 of 10 for each
+revision at each grade in the checkout of clean-1.4-1ghz. The 850 MHz
+figures come from commit 7cbceef and the 1 GHz figures from commit 3de1b15;
+the commits after 3de1b15 change records and documents only.
+
+Open
+~~~~
+
+The README lists what is open (Status): the base top's scan link at +2.3 ps
+of flat hold at FF at 850 MHz, the reference of the port budgets that the
+top's repair does not yet share with flat timing, the slices' setup below
+release 1.2's, three power levers not built, and two surviving mutants of
+the top.

@@ -977,3 +977,40 @@ the figures of that stage.
      - 0
      - 3,149, 6,227; drop slice 3,452, top 6,234
      - ``r21_release_1_4.rst``
+   * - clean-1.4-1ghz-1
+     - ``bin_slice``, ``kingfisher_bin``
+     - ``make GRADE=1ghz signoff SIGNOFF_FLAGS=--record`` on the checkout of
+       clean-1.4-850: base slice and top SIGNOFF PASS, flat hold at FF
+       -0.1 at the base top (failed); stopped in the drop's top
+     - base slice +42.5, top +31.8
+     - 0
+     - base slice +9.2, top +9.1; flat -0.1
+     - 0 at every level
+     - 0
+     - 3,144, 6,330
+     - ``r21_release_1_4.rst``
+   * - flat-hold-1
+     - ``kingfisher_bin``
+     - the flat hold stage on a copy of the 1 GHz base build: 1 buffer, flat
+       hold at FF +5.9 (taken, commit 22cd9b6), and four bad inputs on which
+       it failed
+     - flow's report +29.7; flat +50.9
+     - 0
+     - flow's report +9.0; flat +5.9 at FF
+     - n/a
+     - 0
+     - n/a
+     - ``r21_release_1_4.rst``
+   * - clean-1.4-1ghz
+     - ``bin_slice``, ``kingfisher_bin``
+     - ``make GRADE=1ghz signoff SIGNOFF_FLAGS=--record`` on a clean checkout
+       of 3de1b15: every level of both revisions SIGNOFF PASS with every
+       project check; flat +50.9 and +5.9 at FF in the base, +31.3 and +4.5
+       in the drop
+     - base slice +42.5, top +31.8; drop slice +40.5, top +62.3
+     - 0
+     - base slice +9.2, top +9.1; drop slice +8.0, top +6.4
+     - 0 at every level
+     - 0
+     - 3,144, 6,330; drop slice 3,448, top 6,209
+     - ``r21_release_1_4.rst``

@@ -315,7 +315,7 @@ now written as the final stage writes them, with the libraries and
 constraints loaded, and their parasitics equal ``6_final.spef`` byte for
 byte.
 
-The stage was seen to fail on three bad inputs, each on the same copy:
+The stage was seen to fail on four bad inputs, each on the same copy:
 
 .. list-table::
    :header-rows: 1
@@ -335,3 +335,267 @@ The stage was seen to fail on three bad inputs, each on the same copy:
 The last shows a weakness of the settings: an end between the aim and the
 target takes no buffer. With the target at 0 ps and the aim at +5 ps no
 end can fall there.
+
+clean-1.4-1ghz: sign-off at 1 GHz from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A clean clone of commit 3de1b15 (the flat hold stage merged) with an empty
+build folder: ``make GRADE=G REVISION=R final-bin_slice abstract-bin_slice
+final-kingfisher_bin`` for both grades and revisions, two at a time (14:41
+to 14:54 UTC), then ``make GRADE=1ghz signoff SIGNOFF_FLAGS=--record``
+(14:55 to 16:08 UTC), while the hand-offs of all four configurations were
+built and checked beside it (``check-handoff: 10 passed, 0 failed`` each).
+
+.. code-block:: text
+
+   SIGNOFF PASS bin_slice_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kingfisher_bin_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+   checks: 8 passed, 0 failed
+   signoff base: every level passed
+   SIGNOFF PASS bin_slice_1ghz-drop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kingfisher_bin_1ghz-drop: 30 passed; not applicable: antenna, rebuilt, faults, record
+   checks: 8 passed, 0 failed
+   signoff drop: every level passed
+   signoff: every level of every revision passed
+
+The stage put one buffer in the 1 GHz base top and none in the other three
+tops. The 850 MHz layouts of this checkout equal those of clean-1.4-850 in
+their DEF, netlist, parasitics, databases and slice views byte for byte;
+their GDS files differ only in the structures' time stamps (same size, 1,302
+bytes apart at the top). The 1 GHz drop's layouts equal those of the
+stopped run clean-1.4-1ghz-1 in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Drop
+   * - Setup at SS, slice and top (ps)
+     - +42.5, +31.8 (release 1.2: +46.3, +11.2)
+     - +40.5, +62.3 (release 1.2: +31.3, +16.7)
+   * - Hold at FF, slice and top (ps)
+     - +9.2, +9.1
+     - +8.0, +6.4
+   * - Flat timing: setup at SS, hold at SS, hold at FF (ps)
+     - +50.9, +16.5, +5.9
+     - +31.3, +22.3, +4.5
+   * - ``power_mw``, slice and top
+     - 20.70, 181.94
+     - 20.72, 181.01
+   * - Placed cells, slice and top (spares among them)
+     - 17,738, 38,513 (176, 396)
+     - 19,521, 37,974 (176, 396)
+   * - Slice utilization, without spares
+     - 50.77%, 50.54%
+     - 54.35%, 54.12%
+   * - SLVT share: slice, top, all
+     - 0.03%, 12.07%, 2.60%
+     - 0.80%, 5.18%, 1.66%
+   * - Static IR drop over both levels, VDD and VSS
+     - 0.72%, 0.92%
+     - 0.68%, 0.83%
+
+Both tops keep more setup than release 1.2's at the grade (+11.2 and
++16.7 ps), as the issue asks.
+
+Power before and after
+----------------------
+
+``make power-breakdown`` (``checks/power_breakdown.py``) on the sign-off
+report folders of clean-1.4-850 (850 MHz) and clean-1.4-1ghz (1 GHz), each
+with ``POWER-BREAKDOWN PASS``; release 1.2's figures are those of
+``r19_power_breakdown.rst``. The workload ran at the grade's period, 1.176
+and 1.000 ns. Each cell gives release 1.2's figure, then release 1.4's.
+
+The slice by kind of cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (mW), 1.2 and 1.4
+     - 850 MHz, base
+     - 850 MHz, drop
+     - 1 GHz, base
+     - 1 GHz, drop
+   * - Register file clock pins
+     - 18.30, 4.61
+     - 18.30, 4.61
+     - 21.52, 5.43
+     - 21.52, 5.43
+   * - Register files otherwise
+     - 0.54, 0.54
+     - 0.54, 0.54
+     - 0.55, 0.55
+     - 0.55, 0.55
+   * - Clock tree
+     - 1.10, 1.31
+     - 1.32, 1.09
+     - 1.35, 1.50
+     - 1.48, 1.49
+   * - Clock gates
+     - 0.09, 0.10
+     - 0.08, 0.09
+     - 0.10, 0.12
+     - 0.11, 0.10
+   * - Flip-flop clock pins
+     - 1.15, 1.15
+     - 1.18, 1.18
+     - 1.36, 1.36
+     - 1.39, 1.39
+   * - Flip-flops otherwise
+     - 0.55, 0.56
+     - 0.55, 0.54
+     - 0.64, 0.65
+     - 0.64, 0.64
+   * - Hold buffers
+     - 0.15, 0.17
+     - 0.15, 0.15
+     - 0.17, 0.20
+     - 0.19, 0.19
+   * - Other logic
+     - 0.76, 0.76
+     - 0.80, 0.80
+     - 0.90, 0.88
+     - 0.94, 0.94
+   * - Table, the logic power
+     - 22.65, 9.21 (-59.4%)
+     - 22.92, 9.01 (-60.7%)
+     - 26.59, 10.70 (-59.8%)
+     - 26.82, 10.72 (-60.0%)
+
+The register files' clock pins, which drew 81% of the slice's logic power,
+draw 4.61 mW at 850 MHz: 4.47 mW in ``u_payload``'s two, whose ports are
+enabled on the workload with duties of 0.629 (read) and 0.315 (write), and
+0.14 mW in ``u_release``'s two, which neither read nor write on the
+workload and are clocked only while the gates pass every edge, in reset.
+The saving, 13.69 mW, is within 0.3 mW of the 13.98 mW that the plan
+derived from the duties before the change (``doc/plan.rst``, Power). The
+base slice's clock tree draws 0.21 mW more than in 1.2, the gates' own
+clock buffers and the ``BUFx8`` beside each register file among it, and the
+drop's 0.23 mW less.
+
+The top's own cells by kind (the slices count with their own ``power_mw``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (mW), 1.2 and 1.4
+     - 850 MHz, base
+     - 850 MHz, drop
+     - 1 GHz, base
+     - 1 GHz, drop
+   * - Clock tree
+     - 2.68, 2.24
+     - 2.35, 2.31
+     - 2.53, 2.61
+     - 2.73, 2.61
+   * - Clock gates
+     - 0.05, 0.04
+     - 0.05, 0.05
+     - 0.04, 0.04
+     - 0.05, 0.04
+   * - Flip-flop clock pins
+     - 2.99, 3.06
+     - 3.04, 3.03
+     - 4.14, 4.37
+     - 4.21, 4.10
+   * - Flip-flops otherwise
+     - 1.90, 1.90
+     - 1.87, 1.87
+     - 2.17, 2.34
+     - 2.33, 2.23
+   * - Hold buffers
+     - 0.41, 0.39
+     - 0.44, 0.41
+     - 0.20, 0.34
+     - 0.27, 0.27
+   * - Other logic
+     - 4.91, 5.07
+     - 4.86, 4.99
+     - 6.38, 6.69
+     - 6.21, 5.96
+   * - The top's own cells
+     - 12.94, 12.70
+     - 12.61, 12.65
+     - 15.46, 16.38
+     - 15.80, 15.21
+
+The top's own cells change by -0.24 to +0.92 mW; the block's saving is the
+slices'. The 1 GHz base top's own cells draw 0.92 mW more, in its flops and
+other logic: its placement differs from 1.2's with the target density and
+keep-outs of ``r20_top_overflow.rst``, and it carries 0.14 mW more of hold
+buffers.
+
+The base slice at 850 MHz by unit (the assumed 5 mW of each unit's two
+register files left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (mW)
+     - 1.2
+     - 1.4
+   * - ``u_payload``
+     - 9.58
+     - 4.86
+   * - ``u_release``
+     - 10.04
+     - 1.01
+   * - ``u_intake``
+     - 0.63
+     - 0.67
+   * - ``u_ranges``
+     - 0.42
+     - 0.43
+   * - ``u_scanner``
+     - 0.33
+     - 0.33
+   * - ``u_compare``
+     - 0.29
+     - 0.32
+   * - ``u_output``
+     - 0.31
+     - 0.32
+   * - ``u_bitmap``
+     - 0.22
+     - 0.24
+   * - ``u_picker``
+     - 0.12
+     - 0.13
+   * - ``u_window``
+     - 0.05
+     - 0.05
+   * - ``bin_slice``, spare cells, synthesis unattributed
+     - 0.05
+     - 0.05
+   * - flow, unattributed (the clock tree's trunk)
+     - 0.60
+     - 0.80
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic power (mW)
+     - 850 MHz, base
+     - 850 MHz, drop
+     - 1 GHz, base
+     - 1 GHz, drop
+   * - Slice, 1.2 and 1.4
+     - 22.65, 9.21 (-59.4%)
+     - 22.92, 9.01 (-60.7%)
+     - 26.59, 10.70 (-59.8%)
+     - 26.82, 10.72 (-60.0%)
+   * - Block, 1.2 and 1.4
+     - 194.12, 86.35 (-55.5%)
+     - 196.00, 84.72 (-56.8%)
+     - 228.15, 101.94 (-55.3%)
+     - 230.40, 101.01 (-56.2%)
+
+Each is at least 10% lower, as the issue asks. The locked testbench passed
+unchanged in every sign-off run above (its bench, mutant and coverage
+checks), with ``accept_pct`` 100, ``release_pct`` 99.63 and, in the drop,
+``state_span_pct`` 99.8, and both latency bounds held (7 and 5 cycles).
