@@ -572,11 +572,14 @@ drop. Run clean-1.4-1ghz was ``make GRADE=1ghz signoff SIGNOFF_FLAGS=--record``
 on a clean clone of commit 3de1b15, which adds the flat hold stage above,
 and ended in SIGNOFF PASS at every level of both revisions in the same way,
 with ``check-origins`` for both. At that commit the 850 MHz layouts equal
-those of clean-1.4-850 in every view but the GDS files' time stamps.
+those of clean-1.4-850 in every view but the GDS files' time stamps, and
+``make signoff SIGNOFF_FLAGS=--record`` in the same checkout (run
+clean-1.4-850-2) ended in SIGNOFF PASS at every level of both revisions
+with every project check and recorded the same figures.
 ``make handoff`` and ``make check-handoff`` passed 10 of 10 for each
-revision at each grade in the checkout of clean-1.4-1ghz. The 850 MHz
-figures come from commit 7cbceef and the 1 GHz figures from commit 3de1b15;
-the commits after 3de1b15 change records and documents only.
+revision at each grade in the checkout of clean-1.4-1ghz. The figures come
+from commit 3de1b15; the commits after it change records and documents
+only.
 
 Open
 ~~~~

@@ -1014,3 +1014,15 @@ the figures of that stage.
      - 0
      - 3,144, 6,330; drop slice 3,448, top 6,209
      - ``r21_release_1_4.rst``
+   * - clean-1.4-850-2
+     - ``bin_slice``, ``kingfisher_bin``
+     - ``make signoff SIGNOFF_FLAGS=--record`` in the checkout of
+       clean-1.4-1ghz (3de1b15): every level of both revisions SIGNOFF PASS
+       with every project check; figures as clean-1.4-850
+     - as clean-1.4-850
+     - 0
+     - as clean-1.4-850
+     - 0 at every level
+     - 0
+     - as clean-1.4-850
+     - ``r21_release_1_4.rst``

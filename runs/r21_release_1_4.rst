@@ -399,6 +399,28 @@ stopped run clean-1.4-1ghz-1 in the same way.
 Both tops keep more setup than release 1.2's at the grade (+11.2 and
 +16.7 ps), as the issue asks.
 
+clean-1.4-850-2: sign-off at 850 MHz at the release commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff SIGNOFF_FLAGS=--record`` in the checkout of clean-1.4-1ghz
+(commit 3de1b15), from 16:08 to 17:21 UTC, while CI ran beside it for ten
+minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS bin_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kingfisher_bin: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   signoff base: every level passed
+   SIGNOFF PASS bin_slice-drop: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kingfisher_bin-drop: 30 passed; not applicable: antenna, rebuilt, faults, record
+   signoff drop: every level passed
+   signoff: every level of every revision passed
+
+Its records in ``runs/signoff.csv`` equal those of clean-1.4-850 and
+clean-1.4-1ghz together, line for line, and the project checks' figures
+(SLVT, utilization, static drop, flat timing, latency) equal clean-1.4-850's.
+So both grades pass from the one commit.
+
 Power before and after
 ----------------------
 
