@@ -82,11 +82,11 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # no hold check on the asynchronous reset pin
 set_false_path -hold -from [get_ports core_rst_n]
 
-# AHB requests reach the core as synchronized toggles, and snapshots return as held data qualified by a synchronized acknowledge, so each direction gets a bound of one functional core period
+# requests cross as four-phase levels into two-flop synchronizers. The clear flag goes with the snapshot request, and the core takes it only after the request's rise has passed its synchronizer, so one functional core period bounds each path.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks core_clk]
 # no hold check from hclk to core_clk, because the clocks are asynchronous
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-# bound from core_clk to hclk, as above
+# acknowledges and the core reset level cross as levels into two-flop synchronizers. The held snapshot leaves with its acknowledge's rise and is copied only after the acknowledge's fall has passed its synchronizer, so the same bound holds this way.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks core_clk] -to [get_clocks hclk]
 # no hold check from core_clk to hclk, because the clocks are asynchronous
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

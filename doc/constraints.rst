@@ -266,9 +266,14 @@ Each exception has its reason written directly above it in the SDC.
    * - ``set_max_delay -ignore_clock_latency 1176`` between ``hclk`` and
        ``core_clk``, each direction
      - top, both modes
-     - The clocks are asynchronous. Requests cross as synchronized toggles and
-       snapshots return as held data qualified by a synchronized acknowledge,
-       so one core period bounds the spread of a crossing word.
+     - The clocks are asynchronous. Requests and acknowledges cross as
+       four-phase levels into two-flop synchronizers. The held snapshot leaves
+       with its acknowledge's rise, and the ``hclk`` side copies it only after
+       the acknowledge's fall has passed the synchronizer. The clear flag is
+       set no later than its snapshot request, and the core takes it only
+       after the request's rise has passed the synchronizer. One core period
+       bounds every path of the crossing, so each word has settled before it
+       is taken.
    * - ``set_false_path -hold`` between ``hclk`` and ``core_clk``, each
        direction
      - top, both modes

@@ -227,8 +227,8 @@ Both resets are active low and independent of each other.
 #. ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite requires of
    the system. It resets the AHB side alone, which takes a transfer in the
    first cycle after the rise. A snapshot or clear in progress is abandoned,
-   and a ``CONTROL`` write right after the rise may be ignored while
-   ``STATUS`` still shows the old operation busy.
+   ``STATUS`` reads idle, and a ``CONTROL`` write right after the rise is
+   taken.
 
 West port and credits
 ---------------------

@@ -437,7 +437,8 @@ above. A clear sets every counter to zero at one ``core_clk`` edge. Writing
 request for an operation in progress is ignored. The busy bit rises in the
 cycle after the write and falls when the operation is complete. Software polls
 ``STATUS``. While a snapshot is in progress the counter registers keep the
-previous snapshot. Snapshot and clear requested by one write act at the same
+previous snapshot, and they take the new one at the edge at which its busy bit
+falls. Snapshot and clear requested by one write act at the same
 edge, so the snapshot holds the counts just before the clear.
 
 No register access waits on the core domain, and none changes core-domain
@@ -492,19 +493,21 @@ Resets
    * - ``hresetn`` rises
      - the first transfer is taken in the first cycle after the rise
 
-Requests wait seven ``hclk`` cycles after ``hresetn`` rises, so that an
-acknowledge of an abandoned request that is still in a synchronizer is not
-taken for a new one. Cycles are counted from the ``hclk`` edge that takes the
+Requests wait six ``hclk`` cycles after ``hresetn`` rises, so that an
+acknowledge of an abandoned request that is still in a synchronizer has
+reached the second stage before a new request leaves, and is not taken for
+the new one's. Cycles are counted from the ``hclk`` edge that takes the
 address phase of the ``CONTROL`` write. A write taken at the first edge that
 samples ``hresetn`` high completes, with its busy bit low, within 18 cycles
 when no earlier request is still in progress. Its request leaves for the core
-at edge 7, when the wait ends. The core answers within five ``core_clk``
+at edge 6, when the wait ends. The core answers within five ``core_clk``
 cycles, which allows its first synchronizer stage to take the request one edge
 late, and at 850 MHz these are 5.9 ns, less than three ``hclk`` cycles. The
 ``hclk`` side takes the acknowledge at the next edge or one edge later, passes
-it through the second stage and drops the request at edge 13. The fall returns
-the same way in five cycles, so busy falls at edge 18. A write taken after the
-wait sends its request at edge 2 and completes within 13 cycles. For another
+it through the second stage and drops the request at edge 12. The fall returns
+the same way in five cycles and reaches the second stage at edge 17, and busy
+falls at edge 18 with the copy of the snapshot. A write taken after the wait
+sends its request at edge 1 and completes within 13 cycles. For another
 ``core_clk`` the counts are 14 + 2F and 9 + 2F, where F is the number of whole
 ``hclk`` periods in five ``core_clk`` periods, so 18 and 13 hold for any
 ``core_clk`` period below 1.5 ns. ``core_clk`` must run, but the core domain
@@ -517,9 +520,9 @@ never repeats or tears:
 
 * An ``hresetn`` that abandons a snapshot may or may not let the core take
   it, and the counter registers read zero afterwards. An abandoned clear may
-  or may not clear the counters. A new request is taken only after the core
-  side has seen the old one end, so ``CONTROL`` writes right after ``hresetn``
-  may be ignored while ``STATUS`` shows the old operation busy.
+  or may not clear the counters. ``STATUS`` reads idle after ``hresetn``, and
+  a ``CONTROL`` write is taken. Its request leaves when the wait is over and
+  the acknowledge of the abandoned request, if one rose, has fallen.
 * A core reset during a snapshot or clear lets the operation complete. A
   snapshot taken while the core domain is in reset holds zeros. A core reset
   never starts an operation and never changes the snapshot.

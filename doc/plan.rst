@@ -320,10 +320,11 @@ idle at zero. The core side acts only on a rising synchronized request. Its
 request synchronizer and edge detector have no reset, so they follow the
 request through a core reset and never see a false edge. The held snapshot in
 the core domain is loaded only by a snapshot request and is never reset, and
-the AHB side copies it when the synchronized acknowledge rises. After an
-``hresetn`` the AHB side waits seven ``hclk`` cycles before it raises a new
-request, so an acknowledge of an abandoned request still in the synchronizer
-is not taken for the new one.
+the AHB side copies it at the end of the handshake, when the synchronized
+acknowledge has fallen and the busy bit falls. After an ``hresetn`` the AHB
+side waits six ``hclk`` cycles before it raises a new request, and it raises
+none while a synchronized acknowledge is high, so an acknowledge of an
+abandoned request is not taken for the new one.
 
 Every flop resets synchronously, because ASAP7's scan flops have no
 asynchronous reset. The exceptions are the synchronizer stages, the core-side

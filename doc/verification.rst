@@ -344,19 +344,20 @@ well after the first ``hresetn`` within 13, and the run prints both counts.
 The simulators take a synchronizer's input at the first edge after it
 changes, so the counts are 14 and 9, four cycles inside bounds that allow one
 late edge at each of the four synchronizer crossings. A copy of the design
-with a settle count of 15 instead of 7 failed the run on the first ("still
-busy 18 hclk cycles after its address phase, bound 18"), and a copy that
-restarts the settle count at every ``CONTROL`` write failed it on the second
-(still busy after 13).
+with a settle count of 15 instead of 6 failed the run on the first ("still
+busy 18 hclk cycles after its address phase, bound 18").
 
 The specification also gives the simulated counts, so the run holds every
 request to them exactly: the write at the release of ``hresetn`` must take 14
 cycles, and the snapshot after the settle wait and six more written at
 changing phases of ``hclk`` against ``core_clk`` must take 9 each. A copy of
-the design with one bit of the settle counter stuck in its hold path, so that
-the counter falls back once settled, failed the run on the third of them
-("snapshot 2 after the settle wait completed in 10 hclk cycles, 9 in
-simulation"), and the design passed with all counts at 14 and 9.
+the design that restarts the settle count at every ``CONTROL`` write failed
+the run on the write at the release ("completed in 16 hclk cycles, 14 in
+simulation"), and a copy with one bit of the settle counter stuck in its hold
+path, so that the counter falls back once settled, failed it on the third
+snapshot after the wait ("snapshot 2 after the settle wait completed in 10
+hclk cycles, 9 in simulation"). The design passed with all counts at 14 and
+9.
 
 Throughput figures
 ------------------

@@ -29,7 +29,7 @@ WHOLE_SCREEN = (0, 0, SCREEN_MAX, SCREEN_MAX)
 # register requests, in hclk cycles from the edge that takes the CONTROL write
 CORE_PERIOD_NS = 1.176
 HCLK_PERIOD_NS = 2.5
-SETTLE_CYCLES = 7
+SETTLE_CYCLES = 6
 HRESET_REQUEST_CYCLES = 18
 REQUEST_CYCLES = 13
 
@@ -60,11 +60,11 @@ def window_depth(package=PACKAGE):
 def request_cycles(core_period_ns, hclk_period_ns, at_release):
     # each way through the handshake takes up to five core_clk cycles (a late first synchronizer stage, the
     # second stage and two registers), then the first hclk edge after them, a late edge and the second stage.
-    # The request leaves at the end of the settle wait, or two edges after a later write, and falls one edge
-    # after its acknowledge is seen.
+    # The request leaves at the end of the settle wait, or one edge after a later write, and falls one edge
+    # after its acknowledge is seen. Busy falls one edge after the acknowledge's fall is seen, with the copy.
     whole_periods = math.floor(5 * core_period_ns / hclk_period_ns)
-    leaves = SETTLE_CYCLES if at_release else 2
-    return leaves + (whole_periods + 4) + (whole_periods + 3)
+    leaves = SETTLE_CYCLES if at_release else 1
+    return leaves + (whole_periods + 4) + (whole_periods + 3) + 1
 
 
 def register_read(offset, revision="base"):

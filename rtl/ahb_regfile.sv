@@ -43,6 +43,11 @@ module ahb_regfile (
   logic              settled;
   logic              snapshot_pending;
   logic              clear_pending;
+  logic              snapshot_closing;
+  logic              clear_closing;
+  logic              snapshot_ready;
+  logic              clear_ready;
+  logic              start_clear_alone;
   logic              snapshot_done;
   logic              clear_done;
   logic              snapshot_busy;
@@ -115,18 +120,21 @@ module ahb_regfile (
     .q   (core_in_reset)
   );
 
-  // an acknowledge still high counts as busy, because a new request must wait
-  // until the core side has seen the old one end
-  assign snapshot_busy = snapshot_pending | snapshot_request | snapshot_done;
-  assign clear_channel_busy = clear_pending | clear_request | clear_done;
+  // An operation is busy from the edge after its write until the edge after its acknowledge has fallen
+  // through the synchronizer, which ends the four-phase handshake. An acknowledge that hresetn's abandoned
+  // request left behind belongs to no operation of this side, so it never makes a write be ignored; a new
+  // request waits for it to fall instead.
+  assign snapshot_busy = snapshot_pending | snapshot_request | snapshot_closing;
+  assign clear_channel_busy = clear_pending | clear_request | clear_closing;
   assign clear_busy = clear_channel_busy | (snapshot_busy & snapshot_with_clear);
 
   // one write asking for both sends the clear with the snapshot, to make both act at one core edge
   assign start_snapshot = control_write & hwdata[0] & ~snapshot_busy;
   assign start_clear = control_write & hwdata[1] & ~clear_busy;
+  assign start_clear_alone = start_clear & ~start_snapshot;
 
-  // requests wait seven cycles after hresetn. An acknowledge of an abandoned request
-  // may still be in the synchronizer and must not be taken for a new one.
+  // Requests wait six cycles after hresetn, so that an acknowledge of an abandoned request that is still in
+  // the synchronizer has shown in it by then and is not taken for a new one.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       settle <= '0;
@@ -135,25 +143,26 @@ module ahb_regfile (
     end
   end
 
-  assign settled = &settle;
+  assign settled = settle == 3'd6;
+
+  // a request leaves at the edge after its write, or later when the wait is not over or the
+  // acknowledge of an earlier request is still high
+  assign snapshot_ready = settled & ~snapshot_done;
+  assign clear_ready = settled & ~clear_done;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       snapshot_pending <= 1'b0;
       snapshot_with_clear <= 1'b0;
       snapshot_request <= 1'b0;
+      snapshot_closing <= 1'b0;
     end else begin
       if (start_snapshot) begin
-        snapshot_pending <= 1'b1;
         snapshot_with_clear <= start_clear;
-      end else if (snapshot_pending & settled & ~snapshot_done) begin
-        snapshot_pending <= 1'b0;
       end
-      if (snapshot_pending & settled & ~snapshot_done) begin
-        snapshot_request <= 1'b1;
-      end else if (snapshot_done) begin
-        snapshot_request <= 1'b0;
-      end
+      snapshot_pending <= (snapshot_pending | start_snapshot) & ~snapshot_ready;
+      snapshot_request <= (snapshot_request & ~snapshot_done) | ((snapshot_pending | start_snapshot) & snapshot_ready);
+      snapshot_closing <= (snapshot_closing | snapshot_request) & snapshot_done;
     end
   end
 
@@ -161,22 +170,17 @@ module ahb_regfile (
     if (!hresetn) begin
       clear_pending <= 1'b0;
       clear_request <= 1'b0;
+      clear_closing <= 1'b0;
     end else begin
-      if (start_clear & ~start_snapshot) begin
-        clear_pending <= 1'b1;
-      end else if (clear_pending & settled & ~clear_done) begin
-        clear_pending <= 1'b0;
-      end
-      if (clear_pending & settled & ~clear_done) begin
-        clear_request <= 1'b1;
-      end else if (clear_done) begin
-        clear_request <= 1'b0;
-      end
+      clear_pending <= (clear_pending | start_clear_alone) & ~clear_ready;
+      clear_request <= (clear_request & ~clear_done) | ((clear_pending | start_clear_alone) & clear_ready);
+      clear_closing <= (clear_closing | clear_request) & clear_done;
     end
   end
 
-  // counter registers take the held snapshot when its acknowledge arrives
-  assign copy = snapshot_request & snapshot_done;
+  // The counter registers take the held snapshot at the edge at which busy falls. The core side loaded it
+  // at the edge that raised the acknowledge, and has not loaded it since, because the request stays low.
+  assign copy = snapshot_closing & ~snapshot_done;
 
   clock_gate u_copy_gate (
     .clk         (hclk),

@@ -86,13 +86,13 @@ reason = "snapshot and clear requests and their acknowledges are four-phase leve
 scheme = "qualified"
 from = ["u_counters.snapshot_counts"]
 to = ["u_regfile.counter_value"]
-reason = "the held snapshot is stable from before its acknowledge rises until the request falls, and the hclk side loads it only when the synchronized acknowledge rises"
+reason = "the held snapshot and its acknowledge are launched by one core_clk edge, and the snapshot holds until the core sees the next request rise. The hclk side copies it only at the edge after the acknowledge's fall has passed both synchronizer stages, so under the one-period bound it has settled for the whole handshake"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regfile.snapshot_with_clear"]
 to = ["u_counters.snapshot_clear"]
-reason = "the clear flag is set with the snapshot request and held until the request falls, and the core side loads it only when the synchronized request rises"
+reason = "the clear flag is set at or before the edge that raises the snapshot request and holds until the handshake ends, and the core side takes it only at the edge after the request's rise has passed both synchronizer stages, later than the one-period bound on its path"
 
 [[allow]]
 what = "constant_output"
