@@ -475,9 +475,9 @@ the grade's limits were corrected for each.
      - ``make check-slvt`` on every 1.4 layout, within ``make signoff`` at
        both grades
    * - 26
-     - In ``func`` the scan input arc is disabled, so a hold buffer on a scan
-       link shows no hold path and looks surplus; taken out, the link fails
-       hold in ``shift`` at FF.
+     - The drop top's scan link from the event counters holds a few ps at
+       FF, so a hold buffer taken off it fails hold there by about one
+       buffer delay.
      - medium
      - The trim stage (``flow/hold_trim.tcl``) checks hold in ``func`` and
        ``shift`` at SS and FF before each removal, and takes out no buffer

@@ -359,7 +359,8 @@ Register file
 
 The slave has no wait states: ``hreadyout`` is always high and ``hresp`` is
 always OKAY. A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready``
-are high. Only word accesses are defined. An access of another size acts on
+are high. A read returns the register as it stands after the edge that takes
+its address phase. Only word accesses are defined. An access of another size acts on
 the aligned word as a word access. Reading an address that is not listed
 returns zero, and writing it has no effect.
 
@@ -391,7 +392,8 @@ returns zero, and writing it has no effect.
      - ``ACCEPTED``
      - RO
      - 0
-     - primitives taken at the west port
+     - records taken at the west port, scissor records and empty primitives
+       included
    * - 0x014 + 4N
      - ``PAIRSN``
      - RO
@@ -406,17 +408,18 @@ returns zero, and writing it has no effect.
      - ``CLOSE_FLUSH``
      - RO
      - 0
-     - windows closed by ``flush``
+     - windows closed by ``flush``, over all slices
    * - 0x03C
      - ``CLOSE_STATE``
      - RO
      - 0
-     - windows closed by ``state_change``
+     - windows closed by ``state_change``, over all slices
    * - 0x040
      - ``STALL``
      - RO
      - 0
-     - cycles in which the issue stage held a record for lack of a window
+     - cycles in which the issue stage held a record for lack of a window,
+       including the cycle in which a split record's close is broadcast
    * - 0x050
      - ``REVISION``
      - RO
@@ -433,8 +436,9 @@ counter registers read the last snapshot, never the live counts.
 
 A snapshot copies every counter at one ``core_clk`` edge into the registers
 above. A clear sets every counter to zero at one ``core_clk`` edge. Writing
-``CONTROL`` starts the requested operations unless one is in progress; a
-request for an operation in progress is ignored. The busy bit rises in the
+``CONTROL`` starts each requested operation unless that operation is in
+progress, and its request is then ignored. A snapshot and a clear from
+different writes may act in either order. The busy bit rises in the
 cycle after the write and falls when the operation is complete. Software polls
 ``STATUS``. While a snapshot is in progress the counter registers keep the
 previous snapshot, and they take the new one at the edge at which its busy bit
@@ -510,7 +514,9 @@ falls at edge 18 with the copy of the snapshot. A write taken after the wait
 sends its request at edge 1 and completes within 13 cycles. For another
 ``core_clk`` the counts are 14 + 2F and 9 + 2F, where F is the number of whole
 ``hclk`` periods in five ``core_clk`` periods, so 18 and 13 hold for any
-``core_clk`` period below 1.5 ns. ``core_clk`` must run, but the core domain
+``core_clk`` period below 1.5 ns. ``core_clk`` must have a period below
+2.5 ns (one ``hclk`` period), so that an abandoned acknowledge reaches the
+second stage within the wait. ``core_clk`` must run, but the core domain
 may be in reset, since the core's side of the handshake has no reset. Where
 each synchronizer takes a level at the first edge after it changes, as in
 simulation, the counts are 14 and 9.

@@ -815,8 +815,9 @@ A scripted stage on the routed layout takes a hold buffer out where a setup
 path through it ends under 50 ps at SS and every hold path through it keeps
 the level's hold margin without it, at SS and FF in ``func`` and in
 ``shift``, and routes the changed nets again. No buffer on a scan link comes
-out, since in ``func`` the scan input arc is disabled and such a buffer
-shows no hold path there.
+out. A scan link carries data only in ``shift``, where the period is 10 ns,
+so its setup in ``func`` is no reason to spend the little hold margin that
+such links keep at FF.
 
 ``REVISION``
 ~~~~~~~~~~~~

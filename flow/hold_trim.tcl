@@ -13,8 +13,8 @@ set report_file $results/reports/5_5_trim.rpt
 # needs more for its setup. A hold buffer comes out when a setup path through
 # it ends under the target at SS, and every hold path through it keeps the
 # margin without its delay at SS and FF, in func and in shift. None on a
-# scan link comes out: in func the scan input arc is disabled, so such a
-# buffer shows no hold path there at all.
+# scan link comes out, because a link carries data only in shift, at 10 ns,
+# so its setup in func is no reason to spend its small hold margin at FF.
 
 read_db $results/5_4_route.odb
 define_corners ss ff
