@@ -73,10 +73,15 @@ unset_clock_uncertainty -hold $sram_clocks
 set report [open $report_file w]
 puts $report "global route parasitics"
 close $report
-# The router writes the congestion report only when an edge ends over
-# capacity, so the report of the first route or of an earlier run is
-# deleted first, and one stands exactly when this route left overflow.
+# The router writes the congestion report whenever the database holds
+# global route markers, those of the first route too. The report of an
+# earlier run and the first route's markers are deleted first, so a report
+# stands exactly when this route left overflow.
 file delete -force $results/reports/5_3_grt_congestion.rpt
+set first_markers [[ord::get_db_block] findMarkerCategory "Global route"]
+if {$first_markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $first_markers
+}
 tee -file $report_file -append -quiet [list global_route -verbose -congestion_report_file $results/reports/5_3_grt_congestion.rpt]
 estimate_parasitics -global_routing
 foreach corner {ss ff} {
