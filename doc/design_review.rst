@@ -503,4 +503,4 @@ the grade's limits were corrected for each.
        0x00140001 in the drop.
      - ``tests/power_tb.sv`` on both revisions at both grades (reads in
        traffic, in each reset alone and in the first cycle after each), and
-       ``make check-power-bench-faults`` (18 faulty copies)
+       ``make check-power-bench-faults`` (23 faulty copies)

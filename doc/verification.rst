@@ -828,7 +828,9 @@ Both changes are checked by ``kingfisher_bin_power_tb`` in
 only at its ports, with the clocks, reset sequence, setup-unit model, raster
 engine models and AHB-Lite master of the ECO 1 bench. ``+revision=drop``
 selects the drop, its value of ``REVISION`` and its cases in
-``tests/cases/drop``. The base is the default.
+``tests/cases/drop``. The base is the default. After the core reset the bench
+also checks the snapshot and clear handshake of the register file
+(Kingfisher-BIN interface, Register file and Resets) read by read.
 
 Register file checker
 ~~~~~~~~~~~~~~~~~~~~~
@@ -930,11 +932,51 @@ and of ``ID`` 0x4B464231.
        reads in alternate cycles, and rises with a ``REVISION`` address
        phase in the same cycle. The setup unit must then hold its 12 credits
        again.
+   * - Counters during a snapshot
+     - The case starts again, with every port ready and the sender idle in
+       half the cycles. In each of two passes the sender runs for eight
+       ``hclk`` cycles and pauses, and ``CONTROL`` is written with 1. The
+       counter registers (``ACCEPTED`` and ``PAIRS0`` in turn) and ``STATUS``
+       are then read in alternate cycles, the counters at odd edges after the
+       write in the first pass and at even edges in the second. A counter
+       read before the last ``STATUS`` read with bit 0 set must return the
+       previous snapshot, and one after the first ``STATUS`` read with bit 0
+       clear the new one. Bit 0 must be set at the first read after the write
+       and clear from edge 13 on, and the new ``ACCEPTED`` must equal the
+       primitives sent and differ from the previous one.
+   * - Write after ``hresetn``
+     - Three sweeps, with ``CONTROL`` written with 1 and then 1, 3 and then
+       1, and 2 and then 2. For each offset from 1 to 8, the first value is
+       written at edge A with the sender running, ``hresetn`` is sampled low
+       at the one edge R = A + offset, ``STATUS`` is read at R + 1 and the
+       second value is written at R + 2. The sender then pauses and
+       ``STATUS`` is read in every cycle until it is idle. Where the read at
+       R + 1 found the operation idle, its busy bit must be set at R + 3 and
+       clear 18 edges after the write at the latest. A snapshot must then
+       hold the primitives sent before the write, and a clear must leave
+       ``ACCEPTED`` at zero in a further snapshot.
 
 ``scan_en`` opens every clock gate of the design, so the held snapshot and
 the counter registers load while it is high. It is raised only after the
 counters have been read, and the core reset follows it. It is the only step
 in which a test enable tied low can show.
+
+The last two steps count from the core reset, which clears the counts as the
+case starts again, so the bench knows which primitives a snapshot must hold.
+A primitive is counted at the third ``core_clk`` edge after it is sent, and a
+request acts on the counts at the third ``core_clk`` edge after the ``hclk``
+edge that follows its write, or later. A clear abandoned by ``hresetn`` may
+act up to three ``core_clk`` edges after R, so after a first write of 3 the
+snapshot must hold at least the primitives sent after R and at most those
+sent since the last completed clear. An ignored clear would leave in
+``ACCEPTED`` the primitives sent between R and the clear's write, and the run
+fails if no offset of that sweep sent one. It also fails if the case was
+sent whole before the end of either step.
+
+The offsets run from a request that ``hresetn`` removes before it leaves
+(offset 1) to one whose acknowledge has passed through the synchronizer
+before R + 2 (offset 8). Between them the acknowledge of the abandoned
+request is in the synchronizer around R + 2.
 
 The run ends at the first failed check with a ``BENCH FAIL`` line and
 ``$error``. Its watchdog fails it after 200,000 ``core_clk`` cycles, or after
@@ -952,9 +994,12 @@ sign-off adds ``+period_ns``. Its bench check runs the locked bench alone,
 and the extra bench is run by the mutant and coverage checks, which need
 every run to pass with no mutant in place.
 
-The runs below were made in Verilator (``--binary --timing``), each in 0.4
-to 0.7 s. The four-state simulator took about 1.3 s a run at 1.176 ns and
-printed the same counts.
+The runs below were made in the four-state simulator through
+``tools/check_sim.sh``, as ``make check-power-bench-faults`` runs the bench,
+each in about 1 s, and in Verilator (``--binary --timing``), each in 0.7 to
+0.9 s, which printed the same counts. The counts of ``REVISION`` and ``ID``
+reads come from the earlier steps and did not change when the last two steps
+were added.
 
 .. list-table::
    :header-rows: 1
@@ -971,57 +1016,66 @@ printed the same counts.
      - 333
      - 3, 9, 2, 4
      - 129
-     - 988
-     - 1,880
+     - 1,225
+     - 3,400
    * - base, 1.176
      - 2
      - 421
      - 3, 9, 2, 4
      - 141
-     - 988
-     - 2,337
+     - 1,225
+     - 3,857
    * - drop, 1.176
      - 1
      - 334
      - 3, 9, 2, 4
      - 129
-     - 991
-     - 1,886
+     - 1,229
+     - 3,406
    * - drop, 1.176
      - 2
      - 423
      - 3, 9, 2, 4
      - 142
-     - 991
-     - 2,339
+     - 1,229
+     - 3,859
    * - base, 1.000
      - 1
      - 280
      - 3, 8, 2, 4
      - 111
-     - 988
-     - 1,896
+     - 1,225
+     - 3,683
    * - base, 1.000
      - 2
      - 269
      - 3, 8, 2, 4
      - 102
-     - 988
-     - 1,881
+     - 1,290
+     - 3,668
    * - drop, 1.000
      - 1
      - 276
      - 3, 7, 2, 4
      - 109
-     - 991
-     - 1,883
+     - 1,229
+     - 3,671
    * - drop, 1.000
      - 2
      - 266
      - 3, 8, 2, 4
      - 101
-     - 991
-     - 1,866
+     - 1,294
+     - 3,653
+
+In every run the bench printed these figures for the last two steps. In the
+first pass of Counters during a snapshot, ``STATUS`` read busy to edge 8 and
+idle from edge 10, and in the second busy to edge 7 and idle from edge 9.
+Every second write of Write after ``hresetn`` found ``STATUS`` idle and was
+taken, and its busy bit read set for the last time 12 edges after the write.
+The clear sweep sent primitives between R and the clear at 7 of the 8
+offsets in the base at 1.000 ns with seed 1, and at all 8 in every other
+run.
 
 In every run every port was enabled and idle. The fewest cycles of any port
 are in the table below. A release FIFO reads each word that it writes once,
@@ -1036,13 +1090,13 @@ so its two ports end a run with equal counts.
      - In reset
      - ``scan_en`` high
    * - payload RAM
-     - 66
-     - 1,578
+     - 67
+     - 3,060
      - 52
      - 17 at 1.176 ns, 20 at 1.000 ns
    * - release FIFO
      - 52
-     - 1,591
+     - 3,123
      - 52
      - 17 at 1.176 ns, 20 at 1.000 ns
 
@@ -1147,9 +1201,22 @@ first failure below.
      - ``rdata_out`` changes with ``ren_in`` low at the first edge with
        ``scan_en`` high (in the start-up reset the register file still holds
        unknown words, which read back unchanged)
+   * - snapshot busy also while its synchronized acknowledge is high
+       (``ahb_regfile``)
+     - the write of 1 at R + 2 is not taken after a first write of 1 at
+       offset 2, with ``STATUS`` idle at R + 1 and R + 3
+   * - clear busy also while its synchronized acknowledge is high
+     - the same for the clear after a first write of 2 at offset 2
+   * - snapshot write ignored while its synchronized acknowledge is high,
+       on the drop
+     - as for the snapshot's busy
+   * - counter registers copied at the acknowledge's rise, on the base and
+       on the drop
+     - ``ACCEPTED`` returns the new snapshot at edge 5 in the first pass of
+       Counters during a snapshot, with ``STATUS`` busy at edge 8
 
-With the read data check turned off, the last copy passed and the check
-failed (Project checks).
+With the read data check turned off, the copy of the register file model
+passed and the check failed (Project checks).
 
 These are not covered by the power bench:
 
@@ -1166,3 +1233,14 @@ These are not covered by the power bench:
 * A core reset in traffic with ``REVISION`` read, and ``hresetn`` falling at
   any moment other than just after an ``hclk`` edge.
 * ``REVISION`` of the drop after ECO 1, which the ECO 1 bench keeps.
+* The wait of six ``hclk`` cycles after ``hresetn`` and the acknowledge term
+  that holds a new request until an old acknowledge has fallen. In
+  simulation at both periods the acknowledge of an abandoned request has
+  fallen before a request written at R + 2 can leave. Copies of the base
+  with a wait of five or seven cycles, with no wait, without the acknowledge
+  term of either channel, or with neither wait nor term in the snapshot
+  channel passed with seed 1 at both periods, and so did the snapshot
+  channel's copies in a trial with the second write at R + 1. The simulated
+  counts of the waits are held exactly by the locked bench (Request waits).
+* The end of the clear's busy bit, since the clear has acted when its
+  acknowledge rises. A copy whose clear busy ended with the request passed.

@@ -80,6 +80,11 @@ faults=(
   "read gate test enable tied to 0@base@rtl/sram_2p_128x64.sv@u_read_gate@.test_enable (scan_en)@.test_enable (1'b0)@rclk rose 0 times at the edge, expected 1 with ren_in 0, rst_n 1, scan_en 1"
   "write gate test enable tied to 0@base@rtl/sram_2p_128x64.sv@u_write_gate@.test_enable (scan_en)@.test_enable (1'b0)@wclk rose 0 times at the edge, expected 1 with wen_in 0, rst_n 1, scan_en 1"
   "read data taken at every read clock edge@base@sim/fakeregfile_128x64.sv@posedge rclk@if (ren_in) begin@if (1'b1) begin@rdata_out changed"
+  "snapshot busy with its synchronized acknowledge@base@rtl/ahb_regfile.sv@@snapshot_request | snapshot_closing;@snapshot_request | snapshot_closing | snapshot_done;@then 1: the write at R + 2 was not taken"
+  "clear busy with its synchronized acknowledge@base@rtl/ahb_regfile.sv@@clear_request | clear_closing;@clear_request | clear_closing | clear_done;@then 2: the write at R + 2 was not taken"
+  "snapshot write ignored while an acknowledge is high@drop@rtl/ahb_regfile.sv@@hwdata[0] & ~snapshot_busy;@hwdata[0] & ~snapshot_busy & ~snapshot_done;@then 1: the write at R + 2 was not taken"
+  "counter registers copied at the acknowledge's rise@base@rtl/ahb_regfile.sv@@assign copy = snapshot_closing & ~snapshot_done;@assign copy = snapshot_request & snapshot_done;@while busy, expected the previous snapshot"
+  "counter registers copied at the acknowledge's rise on the drop@drop@rtl/ahb_regfile.sv@@assign copy = snapshot_closing & ~snapshot_done;@assign copy = snapshot_request & snapshot_done;@while busy, expected the previous snapshot"
 )
 
 # runs: the good copies with both seeds, each faulty copy with seed 1

@@ -11,6 +11,11 @@ module kingfisher_bin_power_tb;
   localparam longint STALL_CYCLES = 300;
   localparam longint SCAN_CYCLES = 16;
   localparam int POLL_LIMIT = 40;
+  localparam int SNAPSHOT_BOUND = 13;
+  localparam int RESET_WRITE_BOUND = 18;
+  localparam int LEAD_CYCLES = 8;
+  localparam int PROBE_EDGES = 32;
+  localparam int RESET_OFFSETS = 8;
   localparam longint WATCHDOG_CYCLES = 200000;
   localparam realtime HOLD_NS = 0.1;
 
@@ -18,6 +23,8 @@ module kingfisher_bin_power_tb;
   localparam logic [11:0] STATUS_ADDRESS = 12'h004;
   localparam logic [11:0] CONTROL_ADDRESS = 12'h008;
   localparam logic [11:0] COUNTER_BASE = 12'h010;
+  localparam logic [11:0] ACCEPTED_ADDRESS = 12'h010;
+  localparam logic [11:0] PAIRS0_ADDRESS = 12'h014;
   localparam logic [11:0] REVISION_ADDRESS = 12'h050;
   localparam logic [31:0] ID_VALUE = 32'h4B46_4231;
   localparam logic [31:0] BASE_REVISION = 32'h0014_0000;
@@ -193,6 +200,11 @@ module kingfisher_bin_power_tb;
   int revision_reads_in_scan;
   int id_reads;
   int hidden_phases;
+
+  // the live counts hold every primitive sent after next_prim had the value of clear_mark, and none sent
+  // before it had the value of count_origin
+  int clear_mark;
+  int count_origin;
 
   // random streams, one per consumer so both simulators draw alike
   localparam int SENDER_STREAM = PORTS;
@@ -539,10 +551,14 @@ module kingfisher_bin_power_tb;
   endtask
 
   // an unchecked read, whose data is in bus_data after the next phase
-  task automatic fetch(logic [11:0] address, output logic [31:0] data);
+  task automatic probe(logic [11:0] address);
     bus_edge();
     bus_phase(1'b1, NONSEQ, 1'b1, address, 1'b0, WORD, '0, '0, "poll");
     pending_read = 0;
+  endtask
+
+  task automatic fetch(logic [11:0] address, output logic [31:0] data);
+    probe(address);
     idle();
     data = bus_data;
   endtask
@@ -813,6 +829,281 @@ module kingfisher_bin_power_tb;
     idle();
   endtask
 
+  // The case starts again from the core reset, so ACCEPTED counts the primitives sent since then. Each
+  // figure below rests on two delays: a primitive is counted at the third core edge after it is sent, and
+  // a request acts on the counts at the third core edge after the hclk edge that follows its write, or
+  // later. The sender runs only where a step says so.
+  task automatic restart_traffic();
+    for (int port = 0; port < PORTS; port++) begin
+      ready_percent[port] = 100;
+    end
+    stall_port = -1;
+    idle_percent = 50;
+    load_case(case_name);
+    clear_mark = 0;
+    count_origin = 0;
+    sender_enabled = 0;
+  endtask
+
+  task automatic check_traffic_left();
+    if (next_prim >= prim_count) begin
+      fail($sformatf("%s: the case was sent whole, so later counts would not change", step));
+    end
+  endtask
+
+  // a snapshot with STATUS read in every cycle, the sender paused
+  task automatic snapshot(string what, output logic [31:0] accepted);
+    logic [31:0] status;
+    int at;
+    write(CONTROL_ADDRESS, 32'd1, what);
+    probe(STATUS_ADDRESS);
+    status = '1;
+    at = 1;
+    while (status[0]) begin
+      probe(STATUS_ADDRESS);
+      status = bus_data;
+      if (status[0] && at >= SNAPSHOT_BOUND) begin
+        fail($sformatf("%s, %s: snapshot busy at edge %0d after the write, beyond the bound of %0d", step, what, at,
+                       SNAPSHOT_BOUND));
+      end
+      at++;
+    end
+    fetch(ACCEPTED_ADDRESS, accepted);
+  endtask
+
+  // Counter registers and STATUS in alternate cycles from the edge after a snapshot request, the counters at
+  // odd edges in the first pass and at even edges in the second. Edges are counted from the write's.
+  task automatic counters_during_snapshot();
+    logic [31:0] previous [2];
+    logic [31:0] current [2];
+    logic [11:0] address [PROBE_EDGES];
+    logic [31:0] value [PROBE_EDGES];
+    int sent;
+    int index;
+    int last;
+    int first_status;
+    int last_busy;
+    int first_idle;
+    int kept;
+    int renewed;
+    string what;
+    step = "counters during a snapshot";
+    restart_traffic();
+    for (int pass = 0; pass < 2; pass++) begin
+      what = pass == 0 ? "counters at odd edges" : "counters at even edges";
+      first_status = pass == 0 ? 2 : 1;
+      sender_enabled = 1;
+      repeat (LEAD_CYCLES) idle();
+      fetch(ACCEPTED_ADDRESS, previous[0]);
+      fetch(PAIRS0_ADDRESS, previous[1]);
+      sent = next_prim;
+      sender_enabled = 0;
+      write(CONTROL_ADDRESS, 32'd1, what);
+
+      last_busy = 0;
+      first_idle = 0;
+      last = PROBE_EDGES - 1;
+      for (int at = 1; at < PROBE_EDGES; at++) begin
+        if (at % 2 == 1 - pass) begin
+          address[at] = (at / 2) % 2 == 0 ? ACCEPTED_ADDRESS : PAIRS0_ADDRESS;
+        end else begin
+          address[at] = STATUS_ADDRESS;
+        end
+        probe(address[at]);
+        if (at > 1) begin
+          value[at - 1] = bus_data;
+          if (address[at - 1] == STATUS_ADDRESS && bus_data[0]) begin
+            last_busy = at - 1;
+          end else if (address[at - 1] == STATUS_ADDRESS && first_idle == 0) begin
+            first_idle = at - 1;
+          end
+        end
+        if (first_idle != 0 && at >= first_idle + 4) begin
+          last = at;
+          break;
+        end
+      end
+      idle();
+      value[last] = bus_data;
+      fetch(ACCEPTED_ADDRESS, current[0]);
+      fetch(PAIRS0_ADDRESS, current[1]);
+
+      if (!value[first_status][0]) begin
+        fail($sformatf("%s, %s: STATUS reads %h at edge %0d, the first read after the write, expected snapshot busy",
+                       step, what, value[first_status], first_status));
+      end
+      if (first_idle == 0) begin
+        fail($sformatf("%s, %s: snapshot still busy %0d edges after the write", step, what, last));
+      end
+      if (last_busy > first_idle) begin
+        fail($sformatf("%s, %s: STATUS reads busy at edge %0d after idle at edge %0d", step, what, last_busy,
+                       first_idle));
+      end
+      if (last_busy >= SNAPSHOT_BOUND) begin
+        fail($sformatf("%s, %s: snapshot busy at edge %0d after the write, beyond the bound of %0d", step, what,
+                       last_busy, SNAPSHOT_BOUND));
+      end
+
+      // a read between the last busy STATUS and the first idle one may return either snapshot
+      kept = 0;
+      renewed = 0;
+      for (int at = 1; at <= last; at++) begin
+        if (address[at] != STATUS_ADDRESS) begin
+          index = address[at] == ACCEPTED_ADDRESS ? 0 : 1;
+          if (at < last_busy) begin
+            if (value[at] !== previous[index]) begin
+              fail($sformatf("%s, %s: read of 0x%03h at edge %0d returned %h while busy, expected the previous snapshot %h (STATUS busy at edge %0d)",
+                             step, what, address[at], at, value[at], previous[index], last_busy));
+            end
+            kept++;
+          end else if (at > first_idle) begin
+            if (value[at] !== current[index]) begin
+              fail($sformatf("%s, %s: read of 0x%03h at edge %0d returned %h after idle, expected the new snapshot %h (STATUS idle at edge %0d)",
+                             step, what, address[at], at, value[at], current[index], first_idle));
+            end
+            renewed++;
+          end
+        end
+      end
+      if (kept == 0 || renewed == 0) begin
+        fail($sformatf("%s, %s: %0d counter reads fell while busy and %0d after idle, so one side went unchecked",
+                       step, what, kept, renewed));
+      end
+      if (current[0] != sent) begin
+        fail($sformatf("%s, %s: ACCEPTED of the new snapshot is %0d, expected the %0d primitives sent before the write",
+                       step, what, current[0], sent));
+      end
+      if (current[0] == previous[0]) begin
+        fail($sformatf("%s, %s: ACCEPTED reads %0d in both snapshots, so the counts did not change", step, what,
+                       current[0]));
+      end
+      $display("%s, %s: busy from edge 1 to %0d, idle from edge %0d, %0d counter reads of the previous snapshot and %0d of the new one, ACCEPTED %0d then %0d",
+               step, what, last_busy, first_idle, kept, renewed, previous[0], current[0]);
+    end
+    check_traffic_left();
+  endtask
+
+  // A CONTROL write of FIRST, hresetn low at the one edge R that follows it by 1 to RESET_OFFSETS edges,
+  // STATUS read at R + 1 and a write of SECOND at R + 2, which must be taken whenever that read found its
+  // operation idle. The acknowledge of the abandoned request may still be high at R + 2. The sender runs
+  // from the first write to the second, so that primitives are sent between R and the second request.
+  task automatic write_after_hresetn(logic [1:0] first, logic [1:0] second);
+    logic [31:0] status;
+    logic [31:0] reset_status;
+    logic [31:0] write_status;
+    logic [31:0] accepted;
+    int sent;
+    int last_busy;
+    int taken;
+    int skipped;
+    int longest;
+    int snapshots;
+    int clears_seen;
+    string what;
+    step = "write after hresetn";
+    taken = 0;
+    skipped = 0;
+    longest = 0;
+    snapshots = 0;
+    clears_seen = 0;
+    for (int offset = 1; offset <= RESET_OFFSETS; offset++) begin
+      what = $sformatf("CONTROL = %0d written %0d edges before R, then %0d", first, offset, second);
+      sender_enabled = 1;
+      write(CONTROL_ADDRESS, 32'(first), what);
+      for (int at = 1; at < offset; at++) begin
+        probe(STATUS_ADDRESS);
+        if (at == 2 && (bus_data[1:0] & first) != first) begin
+          fail($sformatf("%s, %s: STATUS reads %h after the first write", step, what, bus_data));
+        end
+      end
+      hresetn_next = 1'b0;
+      read(STATUS_ADDRESS, 32'd0, "hresetn low");
+      if (offset == 2 && (bus_data[1:0] & first) != first) begin
+        fail($sformatf("%s, %s: STATUS reads %h after the first write", step, what, bus_data));
+      end
+
+      // an abandoned clear acts three core edges after R at the latest, if at all
+      hresetn_next = 1'b1;
+      bus_edge();
+      if (first[1]) begin
+        clear_mark = next_prim;
+      end
+      bus_phase(1'b1, NONSEQ, 1'b1, STATUS_ADDRESS, 1'b0, WORD, '0, '0, "poll");
+      pending_read = 0;
+      write(CONTROL_ADDRESS, 32'(second), what);
+      reset_status = bus_data;
+      probe(STATUS_ADDRESS);
+      sent = next_prim;
+      sender_enabled = 0;
+      probe(STATUS_ADDRESS);
+      write_status = bus_data;
+      status = write_status;
+      last_busy = status[1:0] != 0 ? 1 : 0;
+      for (int at = 3; status[1:0] != 0 && at <= POLL_LIMIT; at++) begin
+        probe(STATUS_ADDRESS);
+        status = bus_data;
+        if (status[1:0] != 0) begin
+          last_busy = at - 1;
+        end
+      end
+      if (status[1:0] != 0) begin
+        fail($sformatf("%s, %s: STATUS still reads %h %0d edges after the second write", step, what, status,
+                       POLL_LIMIT));
+      end
+
+      // a write that meets STATUS busy may be ignored
+      if ((reset_status[1:0] & second) != 0) begin
+        skipped++;
+        continue;
+      end
+      taken++;
+      if ((write_status[1:0] & second) != second) begin
+        fail($sformatf("%s, %s: the write at R + 2 was not taken, STATUS reads %h at R + 1 and %h at R + 3", step,
+                       what, reset_status, write_status));
+      end
+      if (last_busy >= RESET_WRITE_BOUND) begin
+        fail($sformatf("%s, %s: busy at edge %0d after the write at R + 2, beyond the bound of %0d", step, what,
+                       last_busy, RESET_WRITE_BOUND));
+      end
+      longest = last_busy + 1 > longest ? last_busy + 1 : longest;
+
+      // the two marks differ only after an abandoned clear
+      if (second[0]) begin
+        fetch(ACCEPTED_ADDRESS, accepted);
+        if (accepted < sent - clear_mark || accepted > sent - count_origin) begin
+          fail($sformatf("%s, %s: ACCEPTED of the snapshot is %0d, expected %0d to %0d from the primitives sent before the write",
+                         step, what, accepted, sent - clear_mark, sent - count_origin));
+        end
+        snapshots++;
+      end
+
+      // an ignored clear would leave ACCEPTED at sent - clear_mark or above
+      if (second[1]) begin
+        snapshot($sformatf("%s, snapshot after the clear", what), accepted);
+        if (accepted != 0) begin
+          fail($sformatf("%s, %s: the snapshot after the clear holds ACCEPTED %0d, expected 0 with the sender paused since the clear was written",
+                         step, what, accepted));
+        end
+        if (sent > clear_mark) begin
+          clears_seen++;
+        end
+        clear_mark = sent;
+        count_origin = sent;
+        snapshots++;
+      end
+    end
+    if (taken == 0) begin
+      fail($sformatf("%s, CONTROL = %0d then %0d: STATUS read busy before every second write", step, first, second));
+    end
+    if (second[1] && clears_seen == 0) begin
+      fail($sformatf("%s, CONTROL = %0d then %0d: no primitive was sent between R and a clear, so no ignored clear could show",
+                     step, first, second));
+    end
+    check_traffic_left();
+    $display("%s, CONTROL = %0d then %0d: offsets 1 to %0d, %0d second writes taken after STATUS read idle and %0d after busy, busy at most %0d edges after the write, %0d snapshots, %0d clears with primitives sent after R, %0d primitives sent",
+             step, first, second, RESET_OFFSETS, taken, skipped, longest, snapshots, clears_seen, next_prim);
+  endtask
+
   // each register file prints its counts and fails the run when one of them is zero
   task automatic report_files();
     if (files_bound != FILES) begin
@@ -859,6 +1150,8 @@ module kingfisher_bin_power_tb;
     revision_reads_in_scan = 0;
     id_reads = 0;
     hidden_phases = 0;
+    clear_mark = 0;
+    count_origin = 0;
     step = "none";
     case_name = "none";
     for (int port = 0; port < PORTS; port++) begin
@@ -923,6 +1216,10 @@ module kingfisher_bin_power_tb;
     check_counters();
     scan_enable();
     core_reset();
+    counters_during_snapshot();
+    write_after_hresetn(2'd1, 2'd1);
+    write_after_hresetn(2'd3, 2'd1);
+    write_after_hresetn(2'd2, 2'd2);
     report_files();
 
     $display("REVISION reads %0d (%0d with hresetn low alone, %0d with core_rst_n low alone, %0d with both, %0d with scan_en high), ID reads %0d, untaken or write phases %0d",
