@@ -1,7 +1,7 @@
 # Flat timing of the top's views (HOLD_VIEWS), with every slice as its
-# routed netlist and parasitics, at one corner: the ends whose hold slack is
-# under the target (flow/flat_hold.tcl), into reports/HOLD_FLAT_CORNER.txt.
-# One corner a session.
+# routed netlist and parasitics, at one corner: the ends whose hold or setup
+# slack is under its target (flow/flat_hold.tcl), into
+# reports/HOLD_FLAT_CORNER.txt. One corner a session.
 source flow/settings/platform.tcl
 source flow/settings/flat_hold.tcl
 set corner $::env(CORNER)
@@ -28,11 +28,17 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 set file [open $out w]
-puts $file [format "corner %s worst_hold %.2f" $corner [worst_slack -min]]
+puts $file [format "corner %s worst_hold %.2f worst_setup %.2f" $corner [worst_slack -min] [worst_slack -max]]
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $flat_hold_target] {
   set pin [get_full_name [get_property $path endpoint]]
   set inside [regexp {^u_slice[0-7]/} $pin]
   puts $file [format "end %s %.2f %s" $pin [get_property $path slack] [expr {$inside ? "slice" : "top"}]]
+}
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $flat_setup_target] {
+  set pin [get_full_name [get_property $path endpoint]]
+  set inside [regexp {^u_slice[0-7]/} $pin]
+  puts $file [format "late %s %.2f %s" $pin [get_property $path slack] [expr {$inside ? "slice" : "top"}]]
 }
 close $file

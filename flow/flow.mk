@@ -140,9 +140,10 @@ $(eval $(call flow_stage,kingfisher_bin,6_final,flow/finish.tcl,$(top_build)/5_6
 $(top_build)/5_4_route.odb $(top_build)/5_5_trim.odb $(top_build)/5_6_hold.odb: private PNR_THREADS = $(FLOW_ROUTE_THREADS)
 $(top_build)/6_final.odb: export FINISH_SOURCE := 5_6_hold
 
-# Hold at the top's ends as flat timing sees them (flow/flat_hold.tcl): the
-# trimmed top's views, flat timing a corner a session, the mend, and flat
-# timing of the mended top, under which no end may stay.
+# Hold and setup at the top's ends as flat timing sees them
+# (flow/flat_hold.tcl): the trimmed top's views, flat timing a corner a
+# session, the mend, and flat timing of the mended top, under which no end
+# may stay.
 hold_views = env $(call flow_env,kingfisher_bin) HOLD_SOURCE=$(1) HOLD_VIEWS=$(2) \
   $(call pnr,$(top_build)/logs/$(2).log,flow/flat_hold_views.tcl) > /dev/null \
   || { tail -n 5 $(top_build)/logs/$(2).log; exit 1; }
@@ -161,9 +162,9 @@ $(top_build)/5_6_hold.odb: $(top_build)/5_6_hold.sum
 	@$(call hold_views,5_6_hold,5_6_hold_out) || { rm -f $@; exit 1; }
 	@$(call hold_flat,5_6_hold_out,5_6_hold_after) || { rm -f $@; exit 1; }
 	@for corner in ss ff; do \
-	  if grep -q '^end ' $(top_build)/reports/5_6_hold_after_$$corner.txt; then \
-	    rm -f $@; echo "5_6_hold: flat hold still under the target at $$corner:"; \
-	    grep '^end ' $(top_build)/reports/5_6_hold_after_$$corner.txt; exit 1; \
+	  if grep -q '^end \|^late ' $(top_build)/reports/5_6_hold_after_$$corner.txt; then \
+	    rm -f $@; echo "5_6_hold: flat hold or setup still under the target at $$corner:"; \
+	    grep '^end \|^late ' $(top_build)/reports/5_6_hold_after_$$corner.txt; exit 1; \
 	  fi; \
 	done
 
