@@ -525,22 +525,30 @@ out of a path that ends under 50 ps of setup at SS when every hold path
 through it keeps the level's margin without its delay, at SS and FF in
 ``func`` and ``shift``, and none on a scan link (``doc/plan.rst``, Power).
 
-``5_6_hold`` (``flow/flat_hold.tcl``, at the top only) mends hold as flat
-timing sees it. The top's own timing counts each port's budget from the
+``5_6_hold`` (``flow/flat_hold.tcl``, at the top only) mends hold and setup
+as flat timing sees them. The top's own timing counts each port's budget from the
 mean clock arrival at the top's registers, which is all it can see; flat
 timing counts it from the mean over every register of the clock, the
 slices' among them. The slices' registers are clocked earlier than the
 top's, so at FF the 1 GHz base top of release 1.4 counts from 203.9 ps in
 its own timing and from 188.6 ps flat, and every path from an input port
-has 15.3 ps less hold flat. The stage writes the trimmed top's netlist and
+has 15.3 ps less hold flat. At SS the 1 GHz base top of release 1.4.1
+counts from 339.4 ps in its own timing and from 313.1 ps flat, so every
+path to an output port has about 46 ps less setup flat, once the clock
+reconvergence pessimism of each reference is counted. The stage writes the trimmed top's netlist and
 parasitics as the final stage does, times them flat with the routed slices
 at SS and at FF, one corner a session, and puts ``BUFx2_ASAP7_75t_R`` hold
 buffers before the pin of every end of the top under 0 ps, enough to reach
 +5 ps at the buffer's least delay (8 ps counted), and no more than leaves
-10 ps of setup at SS (30 ps counted a buffer). The buffers are legalized
-with the rest in place, routed, and the layout is timed flat again: the
-stage fails if any end is still under 0 ps, if an end under it lies inside
-a slice, or if a report line does not parse. A layout with no such end
+10 ps of setup at SS (30 ps counted a buffer). For every end of the top
+under 0 ps of flat setup it sizes up the buffers and inverters of the end's
+path in the top, one drive step within the cell's family and threshold at
+a time and the step that gains most first, until the top's own setup slack
+has gained what flat timing lacks plus 10 ps, and it fails after six steps.
+The changed cells are legalized with the rest in place, routed, and the
+layout is timed flat again: the stage fails if any end is still under 0 ps
+of hold or setup, if an end under a target lies inside a slice, or if a
+report line does not parse. A layout with no such end
 passes through as the trim left it. The values are in
 ``flow/settings/flat_hold.tcl``.
 

@@ -472,9 +472,10 @@ routing congestion of both levels at the end of global routing, drawn by
 and ``flow/heatmap.py`` draws the tables). Congestion runs from blue through
 green and yellow to red at full use, and white is over capacity. The slices
 and register files count as fully used. The maps come from the base, the
-slice of run route-7 and the top of run top-route-12; the routed pictures
-are of release 1.4's base at 850 MHz (run clean-1.4-850), as
-``flow/picture.tcl`` draws them.
+slice of run route-7 and the top of run top-route-12. The routed pictures
+are of the base at 850 MHz, the slice of release 1.4 (run clean-1.4-850),
+which release 1.4.1 keeps, and the top of release 1.4.1 (run
+clean-1.4.1-850), as ``flow/picture.tcl`` draws them.
 
 .. image:: images/bin_slice_routed.png
    :width: 45%

@@ -461,9 +461,9 @@ state except through these two requests.
      - 0x00000000
    * - drop after metal ECO 1, release 1.3
      - 0x00000101
-   * - base, release 1.4
+   * - base, releases 1.4 and 1.4.1
      - 0x00140000
-   * - drop, release 1.4
+   * - drop, releases 1.4 and 1.4.1
      - 0x00140001
 
 A part that reads zero has no ``REVISION`` register, as at any unlisted

@@ -589,3 +589,98 @@ of flat hold at FF at 850 MHz, the reference of the port budgets that the
 top's repair does not yet share with flat timing, the slices' setup below
 release 1.2's, three power levers not built, and two surviving mutants of
 the top.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 mends the register file's request handshake in the top of
+both revisions at both grades. The slices are release 1.4's, unchanged, and
+the outline, pins and slice origins stay frozen. ``runs/r22_register_file_handshake.rst``
+gives the runs.
+
+What changed:
+
+* ``STATUS`` busy covers the whole four-phase handshake of an operation, and
+  the counter registers take a snapshot at the edge at which its busy bit
+  falls, so a counter read never returns the new snapshot while a later
+  ``STATUS`` read shows it in progress.
+* An acknowledge left by a request that ``hresetn`` abandoned no longer
+  makes a ``CONTROL`` write be ignored. ``STATUS`` reads idle after
+  ``hresetn``, and a write is taken. Its request waits for the wait after
+  ``hresetn``, now six ``hclk`` cycles, and for that acknowledge to fall.
+  The counts stay 9 and 14 cycles in simulation and 13 and 18 as bounds,
+  and ``core_clk`` must have a period below 2.5 ns (``doc/interface.rst``,
+  Resets).
+* The power bench checks both (``doc/verification.rst``, Steps), and five
+  faulty copies of the register file fail it.
+* Stage ``5_6_hold`` also sizes up the paths of the top's ends that flat
+  timing finds late. The 1 GHz base top had four output ports under 0 ps of
+  flat setup at SS, which its own sign-off passes, since the top's own
+  timing counts the port budgets from a later clock reference.
+* The global route after repair deletes the first route's congestion
+  markers, so a congestion report stands exactly when that route left
+  overflow.
+
+A part of release 1.4.1 reads the same ``REVISION`` as a release 1.4 part
+(0x00140000 in the base, 0x00140001 in the drop), since the register has no
+field for a release within a base-layer release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 850 MHz, base
+     - 850 MHz, drop
+     - 1 GHz, base
+     - 1 GHz, drop
+   * - Sign-off, every level
+     - SIGNOFF PASS (clean-1.4.1-850)
+     - SIGNOFF PASS (clean-1.4.1-850)
+     - SIGNOFF PASS (clean-1.4.1-1ghz)
+     - SIGNOFF PASS (clean-1.4.1-1ghz)
+   * - Setup at SS, slice and top (ps)
+     - +65.0, +69.7
+     - +75.2, +119.6
+     - +42.5, +32.1
+     - +40.5, +40.4
+   * - Hold at FF, slice and top (ps)
+     - +6.25, +7.8
+     - +8.0, +10.8
+     - +9.2, +8.7
+     - +8.0, +7.6
+   * - Flat timing, setup at SS and hold at FF (ps)
+     - +63.5, +5.4
+     - +75.7, +7.3
+     - +4.6, +6.3
+     - +25.7, +2.7
+   * - ``power_mw``, top with its slices
+     - 166.02
+     - 164.92
+     - 180.71
+     - 181.16
+   * - Logic power, block, against release 1.2 (mW)
+     - 86.02 (-55.7%)
+     - 84.92 (-56.7%)
+     - 100.71 (-55.9%)
+     - 101.16 (-56.1%)
+   * - Placed cells, spares among them
+     - 181,644, 1,804
+     - 197,578, 1,804
+     - 180,195, 1,804
+     - 195,389, 1,804
+
+Run clean-1.4.1-850 was ``make signoff SIGNOFF_FLAGS=--record`` on a clean
+clone of commit 8931391, and run clean-1.4.1-1ghz ``make GRADE=1ghz signoff
+SIGNOFF_FLAGS=--record`` in the same checkout at commit a8e912c. Both ended
+in SIGNOFF PASS at every level of both revisions, with every project check,
+flat timing at SS and FF, the floorplan checks and ``check-origins``. At
+a8e912c the 850 MHz layouts equal those of clean-1.4.1-850. ``make
+handoff`` and ``make check-handoff`` passed 10 of 10 for each revision at
+each grade in that checkout. Release 1.4 rebuilds from commit 3de1b15.
+
+The README lists what is open (Status): the ``REVISION`` value that 1.4.1
+shares with 1.4, the wait after ``hresetn`` and the acknowledge term that no
+bench reaches, the port budgets' reference that the top's repair does not
+share with flat timing, the 1 GHz drop top's flat hold of +2.7 ps at FF, the
+slices' setup below release 1.2's, three power levers not built, and two
+surviving mutants of the top.

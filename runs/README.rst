@@ -1026,3 +1026,63 @@ the figures of that stage.
      - 0
      - as clean-1.4-850
      - ``r21_release_1_4.rst``
+   * - mend-1
+     - ``kingfisher_bin``
+     - the four tops with the mended register file, routed; a congestion
+       report of the first route's marker, gone with commit fbfe6ad
+     - n/a
+     - n/a
+     - n/a
+     - 0 after repair at every top
+     - n/a
+     - n/a
+     - ``r22_register_file_handshake.rst``
+   * - clean-1.4.1-850
+     - ``bin_slice``, ``kingfisher_bin``
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+       8931391: every level of both revisions SIGNOFF PASS with every
+       project check; flat +63.5 and +5.4 at FF in the base, +75.7 and +7.3
+       in the drop
+     - base slice +65.0, top +69.7; drop slice +75.2, top +119.6
+     - 0
+     - base slice +6.25, top +7.8; drop slice +8.0, top +10.8
+     - 0 at every level
+     - 0
+     - 3,149, 6,066; drop slice 3,452, top 6,269
+     - ``r22_register_file_handshake.rst``
+   * - clean-1.4.1-1ghz-1
+     - ``bin_slice``, ``kingfisher_bin``
+     - ``make GRADE=1ghz signoff`` in the same checkout at 8931391: the base
+       top's sign-off passed, flat setup -11.1 ps at SS on four output
+       ports; stopped in the drop
+     - base top +32.1; flat -11.1
+     - -19.8 flat
+     - base top +8.7
+     - 0 at every level
+     - 0
+     - n/a
+     - ``r22_register_file_handshake.rst``
+   * - mend-3
+     - ``kingfisher_bin``
+     - stage ``5_6_hold`` sizes up four late paths of the 1 GHz base top
+       (commit a8e912c); flat +4.6 at SS, +6.3 at FF
+     - flat +4.6
+     - 0
+     - flat +6.3 at FF
+     - 0
+     - n/a
+     - n/a
+     - ``r22_register_file_handshake.rst``
+   * - clean-1.4.1-1ghz
+     - ``bin_slice``, ``kingfisher_bin``
+     - ``make GRADE=1ghz signoff SIGNOFF_FLAGS=--record`` in the same
+       checkout at a8e912c: every level of both revisions SIGNOFF PASS with
+       every project check; flat +4.6 and +6.3 at FF in the base, +25.7 and
+       +2.7 in the drop
+     - base slice +42.5, top +32.1; drop slice +40.5, top +40.4
+     - 0
+     - base slice +9.2, top +8.7; drop slice +8.0, top +7.6
+     - 0 at every level
+     - 0
+     - 3,144, 6,193; drop slice 3,448, top 6,273
+     - ``r22_register_file_handshake.rst``

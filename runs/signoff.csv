@@ -64,36 +64,36 @@ bin_slice_1ghz-drop,wire_length_um,120989
 kingfisher_bin,bench_accept_pct,100
 kingfisher_bin,bench_release_pct,99.63
 kingfisher_bin,bench_state_close_pct,97.56
-kingfisher_bin,cell_area_um2,6226.58
+kingfisher_bin,cell_area_um2,6065.64
 kingfisher_bin,core_area_um2,107965
 kingfisher_bin,die_area_um2,109554
 kingfisher_bin,excepted_endpoints,1728
 kingfisher_bin,exceptions,14
-kingfisher_bin,hold_slack_ns,0.00851
+kingfisher_bin,hold_slack_ns,0.007823
 kingfisher_bin,max_delays_ns,1.176
 kingfisher_bin,period_ns,1.176
-kingfisher_bin,power_mw,166.345
-kingfisher_bin,setup_slack_ns,0.091962
-kingfisher_bin,synth_cells,21260
-kingfisher_bin,timed_endpoints,44286
-kingfisher_bin,wire_length_um,569668
+kingfisher_bin,power_mw,166.022
+kingfisher_bin,setup_slack_ns,0.06971
+kingfisher_bin,synth_cells,21253
+kingfisher_bin,timed_endpoints,44294
+kingfisher_bin,wire_length_um,571209
 kingfisher_bin-drop,bench_accept_pct,100
 kingfisher_bin-drop,bench_release_pct,99.63
 kingfisher_bin-drop,bench_state_close_pct,52.82
 kingfisher_bin-drop,bench_state_span_pct,99.8
-kingfisher_bin-drop,cell_area_um2,6233.53
+kingfisher_bin-drop,cell_area_um2,6269.27
 kingfisher_bin-drop,core_area_um2,107965
 kingfisher_bin-drop,die_area_um2,109554
 kingfisher_bin-drop,excepted_endpoints,1728
 kingfisher_bin-drop,exceptions,14
-kingfisher_bin-drop,hold_slack_ns,0.01707
+kingfisher_bin-drop,hold_slack_ns,0.010778
 kingfisher_bin-drop,max_delays_ns,1.176
 kingfisher_bin-drop,period_ns,1.176
-kingfisher_bin-drop,power_mw,164.721
-kingfisher_bin-drop,setup_slack_ns,0.08352
-kingfisher_bin-drop,synth_cells,21373
-kingfisher_bin-drop,timed_endpoints,44414
-kingfisher_bin-drop,wire_length_um,573425
+kingfisher_bin-drop,power_mw,164.917
+kingfisher_bin-drop,setup_slack_ns,0.119635
+kingfisher_bin-drop,synth_cells,21142
+kingfisher_bin-drop,timed_endpoints,44422
+kingfisher_bin-drop,wire_length_um,573939
 kingfisher_bin-drop-eco1,bench_accept_pct,100
 kingfisher_bin-drop-eco1,bench_release_pct,99.63
 kingfisher_bin-drop-eco1,bench_state_close_pct,52.82
@@ -114,36 +114,36 @@ kingfisher_bin-drop-eco1,wire_length_um,561324
 kingfisher_bin_1ghz,bench_accept_pct,100
 kingfisher_bin_1ghz,bench_release_pct,99.63
 kingfisher_bin_1ghz,bench_state_close_pct,97.56
-kingfisher_bin_1ghz,cell_area_um2,6330.18
+kingfisher_bin_1ghz,cell_area_um2,6193.41
 kingfisher_bin_1ghz,core_area_um2,107965
 kingfisher_bin_1ghz,die_area_um2,109554
 kingfisher_bin_1ghz,excepted_endpoints,1728
 kingfisher_bin_1ghz,exceptions,14
-kingfisher_bin_1ghz,hold_slack_ns,0.009117
+kingfisher_bin_1ghz,hold_slack_ns,0.008719
 kingfisher_bin_1ghz,max_delays_ns,1
 kingfisher_bin_1ghz,period_ns,1
-kingfisher_bin_1ghz,power_mw,181.94
-kingfisher_bin_1ghz,setup_slack_ns,0.031832
-kingfisher_bin_1ghz,synth_cells,23601
-kingfisher_bin_1ghz,timed_endpoints,44418
-kingfisher_bin_1ghz,wire_length_um,579977
+kingfisher_bin_1ghz,power_mw,180.71
+kingfisher_bin_1ghz,setup_slack_ns,0.032126
+kingfisher_bin_1ghz,synth_cells,23581
+kingfisher_bin_1ghz,timed_endpoints,44426
+kingfisher_bin_1ghz,wire_length_um,584709
 kingfisher_bin_1ghz-drop,bench_accept_pct,100
 kingfisher_bin_1ghz-drop,bench_release_pct,99.63
 kingfisher_bin_1ghz-drop,bench_state_close_pct,52.82
 kingfisher_bin_1ghz-drop,bench_state_span_pct,99.8
-kingfisher_bin_1ghz-drop,cell_area_um2,6208.51
+kingfisher_bin_1ghz-drop,cell_area_um2,6272.59
 kingfisher_bin_1ghz-drop,core_area_um2,107965
 kingfisher_bin_1ghz-drop,die_area_um2,109554
 kingfisher_bin_1ghz-drop,excepted_endpoints,1728
 kingfisher_bin_1ghz-drop,exceptions,14
-kingfisher_bin_1ghz-drop,hold_slack_ns,0.006377
+kingfisher_bin_1ghz-drop,hold_slack_ns,0.007613
 kingfisher_bin_1ghz-drop,max_delays_ns,1
 kingfisher_bin_1ghz-drop,period_ns,1
-kingfisher_bin_1ghz-drop,power_mw,181.007
-kingfisher_bin_1ghz-drop,setup_slack_ns,0.062265
-kingfisher_bin_1ghz-drop,synth_cells,23787
-kingfisher_bin_1ghz-drop,timed_endpoints,44546
-kingfisher_bin_1ghz-drop,wire_length_um,581874
+kingfisher_bin_1ghz-drop,power_mw,181.161
+kingfisher_bin_1ghz-drop,setup_slack_ns,0.040385
+kingfisher_bin_1ghz-drop,synth_cells,24576
+kingfisher_bin_1ghz-drop,timed_endpoints,44554
+kingfisher_bin_1ghz-drop,wire_length_um,588682
 kingfisher_bin_1ghz-drop-eco1,bench_accept_pct,100
 kingfisher_bin_1ghz-drop-eco1,bench_release_pct,99.63
 kingfisher_bin_1ghz-drop-eco1,bench_state_close_pct,52.82
